@@ -1,0 +1,31 @@
+// Behavioural model of the kit's 64x256 single-port SRAM
+
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] mem [64];
+
+  // An access with an unknown address or write enable spoils every word, as
+  // the kit's other models do, so that four-state runs show the fault.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if ((^{we_in, addr_in}) === 1'bx) begin
+        for (int word = 0; word < 64; word++) begin
+          mem[word] <= 'x;
+        end
+      end else if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
