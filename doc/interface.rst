@@ -189,8 +189,11 @@ Reference coordinates may be negative or beyond the picture; the fabric stop
 supplies whatever pixels the SoC defines there (usually edge padding).
 
 An invalidate command (kind 1) takes no pixels and carries no other field. It
-waits until every search of earlier blocks has finished and no fill is owed,
-then clears every engine's tile cache, and only then lets later commands in.
+waits until every result beat of earlier blocks has left the cluster and no
+fill is owed, then clears every engine's tile cache, and only then lets later
+commands in. A stalled result sink therefore also holds the invalidate. An
+invalidate must come between blocks; one that arrives between the commands of
+a block is dropped like a reserved kind.
 Software sends it after a reference picture has been rewritten and before the
 first command that uses the new picture. Reserved kinds are accepted and
 dropped. A search command of kind 0 must be part of a block: the pixel source
@@ -352,7 +355,8 @@ sampled with the header. Other packets pass unchanged.
    * - 0x03
      - no such register; nothing was written, read data is 0
    * - 0x04
-     - the core did not answer in time; a write may still take effect later
+     - the core did not answer before byte 11 was passed on (six ring cycles
+       after byte 5 arrived); a write may still take effect later
 
 Registers
 ---------
@@ -453,8 +457,11 @@ Resets
 ------
 
 Each reset is asserted and released asynchronously at the port and is
-synchronized in its own domain: both edges pass two flip-flops, so a reset takes
-effect at the second or third edge of its clock after the port changes. Within
+synchronized in its own domain: both edges pass two flip-flops. Counting from
+the first clock edge at which the port's new level is sampled as edge 1, the
+ready and valid outputs are low after edge 3 and the logic is cleared at edge 4;
+on release the logic runs from edge 4 and the ready and valid outputs may rise
+after edge 5. A change that just misses a sampling edge is seen one edge later. Within
 a domain, port flip-flops (every ready and valid output) are cleared one cycle
 before the logic behind them and released one cycle after it. Outputs
 therefore change only on clock edges, and no port accepts a transfer while the

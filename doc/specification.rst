@@ -1,8 +1,216 @@
 Seacliff-ME specification
 =========================
 
-.. The sections below fix the internal interfaces between units. The rest of the
-.. plan (sizes, budgets, floorplan, clocking, power) is added around them.
+Seacliff-ME is the motion-estimation search cluster of an HEVC/VVC encoder. For
+every 16x16 luma block it runs a full integer search of 256 candidates in each
+of one to four reference pictures, and returns for each reference the best cost
+and motion vector of the nine HEVC partitions of the block. The cluster is one
+top level, ``seacliff_me``, that holds eight copies of the hardened engine
+``me_engine`` (``u_engine0`` to ``u_engine7``) and the spine logic that feeds
+them. It is built in ASAP7 and runs at 850 MHz. Beat formats, registers and the
+behaviour seen at the ports are fixed in the Seacliff-ME interface document, and
+this plan follows them.
+
+Operation
+---------
+
+A block arrives as one to four search commands on ``cmd_*`` and eight pixel
+beats on ``pix_*``. The dispatcher collects the commands of a block, picks an
+engine with room for it, and sends it the commands and then the pixel beats
+over the spine. The engine number goes into the order FIFO so that results can
+later be released in block order.
+
+Inside the engine every command becomes a search in one of 16 search slots. The
+first candidate row of a new search is looked up in the tile cache straight
+away, so that missing reference tiles are requested while the array is still
+busy with older searches. The search then enters the search queue with a
+bound of all ones, or, if a tile is missing, waits on a miss slot until its
+fills have arrived. The candidate generator takes the search with the least
+bound, checks the six tiles that its next row touches, and issues the row (16
+candidates) to the array. With 64 units the array produces the nine partition
+costs of one candidate every four cycles. ``me_best`` keeps the best cost of
+each partition, and whenever the 16x16 best falls it lowers the search's bound
+in the queue. The search with the lowest cost so far is served first, because
+it is the one most likely to reach its threshold soon.
+
+A search is finished after its sixteenth row, or earlier, after the row in
+which its 16x16 best first drops to or below the command's threshold. When all
+searches of the oldest block in an engine are finished, ``me_result`` offers
+three beats per search, and the collector moves them to ``res_*`` in block
+order.
+
+Missing tiles leave the cluster as tile requests on ``fab_req_*`` through the
+refill arbiter. The fabric returns eight fill beats per tile in request order,
+and the fill route passes each beat to the engine that asked for it, where
+``me_bank_arb`` writes it into two of the eight data banks.
+
+As an example, take a search of reference 0 for the block at ``block_x = 10``,
+``block_y = 4`` with a zero centre. Its first candidate row (``dy = -8``) has
+``row_x = 152`` and ``row_y = 56``. The row spans pixels 152 to 182 in x and rows
+56 to 71 in y, which are tiles 9 to 11 in x and 3 to 4 in y. The six tiles fall
+into sets 19, 7, 23, 16, 4 and 20, so one lookup never meets the same set twice.
+In the row's first array cycle the candidate ``dx = -8`` reads reference rows 56
+to 59, which are rows 8 to 11 of tile row 3 and so one row from each row phase.
+Its pixels 152 to 167 come from tile 9 (parity 1, pixels 8 to 15) and tile 10
+(parity 0, pixels 0 to 7), so all eight banks are read.
+
+Throughput
+----------
+
+A search is 256 candidates of 256 pixels each, which is 65,536 absolute
+differences. At 64 per cycle a candidate takes four cycles and a search 1,024.
+Eight engines at 850 MHz then complete
+
+  8 x 850 MHz / 1,024 = 6.64 million searches per second
+
+on cache hits. The goal is 6.6 million, which allows
+8 x 850 MHz / 6.6 M = 1,030.3 cycles per search. Everything besides the
+candidates therefore has 6.3 cycles per search, and we budget at most 6 cycles
+per search, averaged over the hit phase of the sustained workload.
+
+.. list-table:: Overhead per search on cache hits
+   :header-rows: 1
+
+   * - Source
+     - Cycles
+     - Reason
+   * - Pixel writes
+     - 4 per block
+     - The holding register pairs the eight beats into four writes. A block with
+       one reference carries all four on one search, which is the worst case.
+   * - Row changes
+     - 0
+     - ``row_ready`` lets a row start straight after the one before it.
+   * - Lookup
+     - 0
+     - A lookup takes under ten cycles against 64 cycles per row, so it is
+       hidden behind the row in flight.
+   * - Result drain
+     - 0
+     - Results are read from the search state and do not use the array.
+
+Without the holding register a one-reference block would cost eight write
+cycles, giving 1,032 cycles per search and 6.59 million searches per second,
+which misses the goal. With ``ARRAY_UNITS = 32`` a search takes 2,048 cycles and
+the cluster gives 3.32 million searches per second.
+
+The streaming phase of the workload sees real misses, and we can estimate its
+fill demand from the window geometry. A search window is 31 pixels wide and 31
+rows tall, so it touches at most three tiles each way (nine tiles). With
+``RUN_LENGTH = 4`` and a zero centre, the first block of a run needs nine new
+tiles per reference and the next three need three each, which is 4.5 tiles or
+36 beats per search. The cluster then needs about 8 x 36 = 288 fill beats per
+1,024 cycles, a little over a quarter of the fill channel. In revision A every
+beat costs its engine one replayed array cycle, about 3.5% of the array. In
+revision B nearly every beat to a searching engine defers four cycles, so the
+channel carries roughly one beat per five cycles (205 per 1,024 cycles), which
+is below the demand. We therefore expect revision B to be fill-limited in the
+streaming phase at about 70% of revision A's search rate. These figures are
+estimates and are replaced by the workload's ``array_util_pct`` and
+``fill_stall_cycles``.
+
+Cluster top
+-----------
+
+The top contains the dispatcher, the refill arbiter, the fill route, the
+collector, the ring node and the configuration registers, about 14,000 cells in
+all.
+
+Dispatcher
+~~~~~~~~~~
+
+``me_dispatch`` holds the commands of the current block in a four-entry buffer
+until the command with ``last`` arrives. It then knows the number of
+references and picks an engine whose ``stat_free_searches`` covers them and
+whose ``stat_free_blocks`` is not zero. Blocks go to one engine in runs of
+``RUN_LENGTH`` so that neighbouring blocks share reference tiles in one cache.
+When the engine in turn has no room, the run ends early and the next engine in
+order that has room takes the block. The choice changes only which cache serves
+a block, because results are released in block order in any case.
+
+After the commands the dispatcher forwards the block's eight pixel beats to the
+same engine and pushes the engine number into the order FIFO. The FIFO has 128
+entries, one for every block slot in the cluster, so it never fills before the
+engines do.
+
+An invalidate command (kind 1) stops the command stream. The dispatcher waits
+until every engine shows ``stat_idle``, the outstanding-request FIFO is empty and
+the fill route holds no beat. It then pulses ``cfg_invalidate`` to all engines
+and takes the next command in the following cycle. Reserved kinds are taken
+and dropped.
+
+Refill arbiter
+~~~~~~~~~~~~~~
+
+``me_refill_arb`` takes tile requests from the engines and puts at most one per
+cycle into the request register at the north edge. Engines whose
+``stat_array_wait`` is high form a first class, which is served before the rest.
+Within a class the arbiter goes round robin and charges every grant against the
+engine's credit. A round ends when no engine that has a request has credit
+left. Every engine then gets its weight (``WEIGHTS_LO``, ``WEIGHTS_HI``) as new
+credit, plus what it left unused for want of requests, with the carried part
+capped at one weight. An engine with weight 0 is granted only when no other
+engine has a request. The credit counters are 9 bits wide.
+
+The request register follows one rule, which is the only use of
+``fab_req_ready``::
+
+  valid_next = valid_q ? ~fab_req_ready : load
+
+The data loads only while the valid flop is low. ``fab_req_ready`` thus drives
+a single gate in front of the valid flop, which fits the 358 ps that the port
+leaves inside the cluster. After every transfer the valid flop is low for one
+cycle, so the cluster issues at most one request every two cycles, far more
+than the 36 tiles per 1,024 cycles estimated above.
+
+Each granted request also pushes its engine and ``req_tag`` into the
+outstanding-request FIFO, which routes the in-order fills. The FIFO has 32
+entries (256 beats), which covers a fabric round trip of up to 256 cycles at
+the full fill rate, and the arbiter grants nothing while it is full.
+
+Fill route
+~~~~~~~~~~
+
+``me_fill_route`` is a valid/ready pipeline of two stages. The port stage sits
+in the north strip and registers ``fab_fill_*`` with no logic in front of it.
+Because ``fab_fill_ready`` is itself a register, the port stage has a two-entry
+skid that takes the beats still in flight when it falls. The spine stage sits in
+the middle of the spine. It attaches the engine and tag from the head of the
+outstanding-request FIFO and the beat number from a three-bit counter, drives
+``fill_data`` to all engines and raises ``fill_valid`` of the target engine
+only. It moves when that engine's ``fill_ready`` is high, and the FIFO head is
+popped after beat 7.
+
+Collector
+~~~~~~~~~
+
+``me_collect`` reads the engine of the next block from the order FIFO and asks
+that engine for one result beat at a time with ``res_ready``. Results travel
+east along the AND-OR result chain, which has a register at each engine column,
+into the output register at the east edge. The collector fills in the block
+number from its own block count, which matches the dispatcher's because blocks
+leave in order. It asks for the next beat once the output register is free
+again. This gives a beat every few cycles, well above the 20 million beats per
+second that 6.6 million searches need. The order FIFO is popped after the last
+beat of the block's last search.
+
+Ring node and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``me_ring_node`` runs on ``ring_clk``. It passes every byte through one
+register, so the ring sees one cycle of delay per node, and it decodes packets
+whose header names ``ring_node_id``. After byte 5 it starts the access through
+the crossing, and it later replaces byte 11 with the status and, for reads,
+bytes 12 to 15 with the read data. ``me_config`` on ``core_clk`` holds the
+registers and counters of the interface document, decodes the register number
+and answers with the read data and a "no such register" flag.
+
+An access normally returns within five ring cycles of byte 5. The request needs
+one cycle to leave the node, two or three core cycles (under half a ring cycle)
+to cross, one core cycle for the access, and two or three ring cycles for the
+acknowledge to come back. Byte 11 is forwarded six cycles after byte 5, so the
+node has one or two cycles to spare. An acknowledge that has not arrived by then
+gives the status "did not answer in time".
 
 Engine ports
 ------------
@@ -107,15 +315,15 @@ registered copy of the synchronized core reset, used synchronously.
 The dispatcher sends a block to one engine as its search commands (the last
 with ``last`` set) followed by its eight pixel beats. It picks an engine whose
 ``stat_free_searches`` covers the block's references and whose
-``stat_free_blocks`` is not 0; since the status is registered, an engine may
+``stat_free_blocks`` is not 0. Since the status is registered, an engine may
 still hold ``asg_cmd_ready`` low for a few cycles, and the dispatcher waits.
-Outputs are registered or depend only on registers; no engine output depends
-combinationally on an engine input.
+Outputs are registered or depend only on registers, and no engine output
+depends combinationally on an engine input.
 
 Fills arrive for an engine in the order of its requests, eight beats a tile.
-In revision A ``fill_ready`` is low only in reset. An engine's results come
-blocks in the order in which it received them, searches in command order, and
-three beats per search.
+In revision A ``fill_ready`` is low only in reset. An engine returns its results
+block by block in the order in which it received the blocks, searches in
+command order, three beats per search.
 
 Engine units
 ------------
@@ -191,6 +399,102 @@ the queue, or of the head that is dequeued at the same edge, changes nothing.
 An updated entry goes behind the entries whose bound equals its new one, as a
 new insert would. The queue holds each id at most once, so it never overflows.
 
+Every entry has its own comparator against the operand bound, and the compare
+results form a thermometer code that tells each entry whether to hold, shift by
+one or take the operand. An update removes the old entry and inserts the new one
+in the same shift, so compare and shift across all 16 entries fit in one cycle.
+
+The queue has one operand port, so ``me_cand_gen`` gives it one insert or
+update per cycle in this order: the update from ``me_best``, the re-insert after
+a row issue, then a new search or a search released from the wait list. An
+operation that has to wait is held for the next cycle, and the order affects
+only throughput. A re-insert takes its bound from the search state when it is
+made, so an update that finds no entry in the queue is not lost.
+
+Search state
+~~~~~~~~~~~~
+
+``me_search_state`` has 16 search slots and 16 block slots. A search slot holds
+its block slot, reference, centre, next row, threshold, the best cost and
+offset of each of the nine partitions, and the flags finished, parked, waiting
+and its generation bit. The bound of a search is its best 16x16 cost, all ones
+at the start. A block slot holds the block's searches in command order and its
+slot in the current-block buffers.
+
+A search slot is released to the dispatcher only when the search is out of the
+queue, not parked, not on the wait list, and has no row in flight. The
+generation bit flips at each release, and every row carries it, so costs of
+rows from an earlier occupant of the slot are discarded.
+
+Candidate generator
+~~~~~~~~~~~~~~~~~~~
+
+``me_cand_gen`` makes one lookup at a time, either for the head of the queue
+when the array path is ready for another row, or for a new search in the
+cycles between. A lookup reads the six tags that the search's next row needs,
+one set per cycle, and pins every way that it finds or allocates. When the row
+issues, either at once or later from a miss slot, the pins of all its ways stay
+until ``row_retire`` of that row. A tile therefore cannot be evicted between the
+lookup and the last bank read that uses it.
+
+.. list-table:: Outcome of a lookup
+   :header-rows: 1
+
+   * - Tiles found
+     - Head of the queue
+     - New search
+   * - All valid
+     - The row issues. The search goes back into the queue unless the row was
+       its last.
+     - Pins are dropped and the search enters the queue.
+   * - Some pending or missing, a miss slot free and a victim in every set
+       that misses
+     - Missing tiles are allocated and requested, and the search parks on one
+       of the four miss slots with its row and pins.
+     - Same as for the head.
+   * - No free miss slot, or a set with no victim
+     - Pins of this lookup are dropped and the search sets its bit in the wait
+       list.
+     - Same as for the head.
+
+A parked search does not return to the queue. Once every way of its row is
+valid, the row issues straight from the miss slot, the slot is freed, and the
+search goes back into the queue. A way is pending while a miss slot holds it
+for a fill that has not completed. A second search whose row needs that tile
+finds the tag, parks on a miss slot of its own without a new request, and is
+released by the same fill.
+
+The wait list has one bit per search slot. When a miss slot frees or a row
+retires, every search on the list goes back into the queue and is looked up
+again at its next dequeue. Either event frees a pin or a miss slot, and rows
+in flight and parked searches always complete, so the engine cannot deadlock
+on pins.
+
+A finished search is dropped when it is next dequeued or released.
+``stat_array_wait`` is high while the array is idle and a search is parked or
+on the wait list.
+
+Tile cache
+~~~~~~~~~~
+
+``me_tile_cache`` has 32 sets of four ways and holds 128 tiles. Only the tags
+sit in SRAM, two ways per 46-bit word: ``me_sram_32x46`` number 0 holds ways 0
+and 1, number 1 ways 2 and 3. Valid bits (128 flip-flops), pending bits (from
+the miss slots), a pin count per way and three pseudo-LRU bits per set
+are all in flip-flops. Reset clears valid, pins and LRU, so no SRAM content can
+reach control before it has been written.
+
+The victim of a missing tile is an invalid way if there is one that is neither
+pinned nor pending, and otherwise the pseudo-LRU choice among the ways that are
+neither pinned nor pending.
+
+The tag macros have no write mask, so an allocation writes the whole word, with
+the new tag in its way and the other way's tag as it was read. Allocations are
+written one per cycle. The last word written is kept in a one-entry bypass, and
+a later allocation to the same word takes the other way's tag from the bypass
+instead of from its own, older read. A lookup that reads a word in the cycle
+after it was written also takes it from the bypass.
+
 Row record
 ~~~~~~~~~~
 
@@ -231,14 +535,30 @@ row straight after the rows it holds, so that rows follow with no gap.
        ``(row_x >> 4) + i``, i = 0 to 2, and tile row ``(row_y >> 4) + j``,
        j = 0 to 1
 
-The set of a tile is ``{tx[0], tx[2:1], ty[1:0]}``; bit 4, the column parity,
+The set of a tile is ``{tx[0], tx[2:1], ty[1:0]}``. Bit 4, the column parity,
 chooses the bank column, and bank (p, q) holds row phase q of parity p at
 address ``{set[3:0], way, row[3:2]}``. A tile's tag is ``{ref, tx[9:3], ty[9:2]}``
-(17 bits); tag word *s* of ``me_sram_32x46`` number 0 holds ways 0 and 1 of set
-*s*, number 1 ways 2 and 3.
+(17 bits). Tag word *s* of ``me_sram_32x46`` number 0 holds ways 0 and 1 of set
+*s*, and number 1 holds ways 2 and 3.
 
 ``row_retire`` (a one-cycle pulse from ``me_array_path``) marks the end of the
 bank reads of the oldest row in flight, when its tiles may be unpinned.
+
+Array path
+~~~~~~~~~~
+
+``me_array_path`` walks a row candidate by candidate, ``dx`` ascending, and
+each candidate in 256 / ``ARRAY_UNITS`` steps. With 64 units a step covers four
+consecutive reference rows. Those rows have four different row phases, and a
+16-pixel candidate spans at most two tile columns of opposite parity, so every
+step reads all eight data banks once. The two current-block buffers give the
+matching four rows of the block in the same cycle. That makes 1,024 reference
+bits and 512 current bits into the array per cycle.
+
+``me_sad_array`` aligns the 32 reference pixels of each row to the candidate's
+x offset, forms the 64 absolute differences, and adds them into 4x4 sub-block
+sums. Its accumulators build the nine partition costs over the candidate's
+steps.
 
 Candidate costs
 ~~~~~~~~~~~~~~~
@@ -268,6 +588,29 @@ Candidate costs
      - 9 x 16
      - partition costs in the order of the result beats
 
+Best costs and termination
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``me_best`` compares each of the nine costs with the search's best and takes it
+only when it is strictly less, so on a tie the first candidate in row-major
+order wins. When the 16x16 best falls it sends an update with the new bound to
+the queue. At the end of each row it compares the 16x16 best with the
+threshold. After the row in which the best first drops to or below the
+threshold, or after the last row, the search is finished. Costs of rows that
+were issued after that row are discarded, as are costs whose generation bit
+does not match the slot. Results therefore never depend on how far the
+pipeline had run ahead.
+
+Results
+~~~~~~~
+
+``me_result`` keeps the engine's block slots in arrival order. When every
+search of the oldest block is finished, it sends three beats per search in
+command order. It builds each vector from the search's centre and the winning
+offset, sets ``last`` on the block's last search, and leaves the block number
+at 0 for the collector to fill. The block slot is freed after the last beat,
+and each search slot as soon as the release rule of the search state allows.
+
 Fill and pixel writes
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -278,3 +621,481 @@ address ``{set[3:0], way, b[2:1]}``. When beat 7 of a tile is written it pulses
 valid and no longer pending. ``me_cur_buf`` takes ``asg_pix_*`` and writes the
 block into the slot that ``me_search_state`` names in ``pix_block``, and pulses
 ``pix_done`` when the block's fourth write is made.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+A fill beat writes two banks, and the array reads all eight in every step, so
+nearly every fill write meets an array read. In revision A the fill always
+wins. The array's read of that cycle is given up and the sequencer repeats the
+whole step one cycle later. ``fill_ready`` is low only in reset, and a beat
+that enters the fill register is written at the next edge. The fill register
+loads through a clock gate so that it can hold a beat (revision B needs this).
+
+Current-block buffers
+~~~~~~~~~~~~~~~~~~~~~
+
+Buffer 0 holds rows 4k and 4k+1 and buffer 1 rows 4k+2 and 4k+3 of each of the
+16 block slots, at address ``{slot, k}``. Pixel beat 2k therefore belongs in
+buffer 0 and beat 2k+1 in buffer 1. An even beat waits in a 256-bit holding
+register and is written together with the next odd beat, so a block takes four
+write cycles. A write goes into a cycle in which the array does not read the
+buffers, which is an idle cycle or the cycle that a fill takes from the banks.
+If there is none, the array waits one cycle.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``core_clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - engines, spine, configuration registers
+   * - ``ring_clk``
+     - 10 ns (100 MHz), asynchronous to ``core_clk``
+     - 10 ns
+     - ring node
+
+In ``func`` mode ``scan_en`` and ``scan_mode`` are 0. In ``shift`` mode the
+tester drives both clocks at 100 MHz, ``scan_en`` and ``scan_mode`` are held at
+1 by case analysis, and only the scan chains are timed. Uncertainty is 35 ps
+for setup and 8 ps for hold on every clock in both modes, with a 5% on-chip
+variation derate. The two clocks have no timed path between them. Every
+crossing goes through ``me_sync`` or is data held stable under a synchronized
+handshake.
+
+Reset scheme
+~~~~~~~~~~~~
+
+Both resets are fully synchronous. In ``me_reset_sync`` the assertion and the
+release of the port reset both pass through two flip-flops, and every register
+uses the result as a synchronous reset, because the ASAP7 scan flops have no
+asynchronous reset. Two more flip-flops derive the logic reset and the port
+reset from the synchronizer output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted
+     - Released
+     - Used by
+   * - port reset
+     - with the synchronizer output
+     - one cycle after the logic reset
+     - every flip-flop that drives a ready or valid output port
+   * - logic reset
+     - one cycle after the synchronizer output
+     - one cycle after the synchronizer output
+     - all other registers of the domain
+   * - engine reset
+     - as the logic reset
+     - as the logic reset
+     - one register per engine, placed at its column, driving its
+       ``core_rst_n``
+
+Port flip-flops are thus cleared one cycle before the logic behind them and
+released one cycle after it. Outputs change only on clock edges, so a
+neighbour never sees a ready or valid change inside its setup window, and no
+port can accept a transfer while the logic behind it is in reset. The engines
+get their own registered copies so that the reset reaches each engine in one
+cycle and all engines leave reset together with the top's logic. In
+``scan_mode`` the synchronizer is bypassed and the reset input drives all three
+resets, so the tester controls reset directly.
+
+Ring crossing
+~~~~~~~~~~~~~
+
+``me_ring_node`` and ``me_config`` exchange accesses by a four-phase
+request/acknowledge handshake. The ring side holds the register number, write
+flag and write data in registers while its request is high. The core side holds
+the read data and the "no such register" flag while its acknowledge is high.
+Request and acknowledge each cross through ``me_sync``. The core's logic reset
+also crosses into the ring domain through ``me_sync``, and while it is asserted
+the ring node answers without starting an access.
+
+After a core reset, ``me_config`` takes a request only after it has seen the
+request low, so an access that began before the reset is not made after it.
+After a ring reset, the ring node waits for the acknowledge to be low before it
+raises a new request.
+
+Floorplan
+---------
+
+The top is about 750 x 380 um, with the engines in two rows of four on either
+side of a horizontal spine. Top-row engines are placed R0 and bottom-row
+engines MX, so that all engine pins face the spine.
+
+.. list-table:: Top outline, south to north
+   :header-rows: 1
+
+   * - Band
+     - Height (um)
+     - Contents
+   * - south margin
+     - 10
+     - ring, scan, ``core_clk`` and ``core_rst_n`` ports in the middle
+   * - bottom engine row
+     - 155
+     - ``u_engine4`` to ``u_engine7``
+   * - spine
+     - 50
+     - command and pixel input stage and dispatcher in the west, refill
+       arbiter, fill route, ring node and configuration in the middle, collector
+       and result output stage in the east
+   * - top engine row
+     - 155
+     - ``u_engine0`` to ``u_engine3``
+   * - north strip
+     - 10
+     - fabric port stage, centred on the middle channel
+
+Engines are numbered west to east, ``u_engine0`` to ``u_engine3`` in the top row
+and ``u_engine4`` to ``u_engine7`` in the bottom row. The width is 4 x 175 um of
+engines plus three 10 um channels plus 10 um at each side, which is 750 um, and
+the height adds up to 380 um, close to 2:1. Both follow from the engine outline
+and change with it once the first synthesis has fixed the engine height.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port group's budget gives a share of the cycle to the outside. The inside
+keeps the rest, less 35 ps uncertainty, and divided by 1.05 for the derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Outside
+     - Inside
+     - Consequence
+   * - ``fab_*``
+     - north
+     - 765 ps
+     - (1,176 - 765 - 35) / 1.05 = 358 ps
+     - pure flip-flops at the north edge, no logic before or after
+   * - ``cmd_*``, ``pix_*``
+     - west
+     - 470 ps
+     - (1,176 - 470 - 35) / 1.05 = 639 ps
+     - one input register stage, ready from a register
+   * - ``res_*``
+     - east
+     - 530 ps
+     - (1,176 - 530 - 35) / 1.05 = 582 ps
+     - output register at the east edge
+   * - ``ring_*``
+     - south
+     - 4.5 ns (45%)
+     - (10,000 - 4,500 - 35) / 1.05 = 5.2 ns
+     - no constraint on placement
+   * - ``scan_*`` in ``shift``
+     - south
+     - 4.5 ns (45%)
+     - 5.2 ns
+     - engine chains run straight to the south ports
+
+358 ps covers a clock-to-output delay and an output buffer, or an input buffer
+and a setup time, and nothing more. That is why the fabric ports are pure
+flip-flops in the north strip, and why ``fab_req_ready`` may drive only one gate.
+
+Budgets count from the mean clock arrival at the port registers, not from the
+clock port. The clock trunk from the south edge to the north strip is about
+370 um long, but its delay cancels, because the outside is timed against the
+same mean. What must hold instead is that the port registers of a group stay
+within the clock skew window around that mean, which the clock tree must meet.
+
+Fill path
+~~~~~~~~~
+
+A fill beat that transfers at the port at edge n is in the port stage after n,
+in the spine stage after n+1 and in the engine's fill register after n+2, and
+it is written into the banks at edge n+3. That leaves two edges of margin
+against the bound of five cycles.
+
+.. list-table:: Fill path stages
+   :header-rows: 1
+
+   * - Hop
+     - Route
+     - Length
+   * - port stage to spine stage
+     - down the middle of the top row on M7
+     - 10 + 155 + 25 = 190 um
+   * - spine stage to fill register
+     - along the spine on M4 and M6, then into the engine to the foot of the
+       bank row
+     - 278 + 25 + 71 = 374 um to the outer engines
+
+We estimate a repeated wire at about 50 ps per 100 um at the slow corner,
+from the kit's wire resistance and capacitance. The long hop then takes about
+200 ps of wire, and with the register's own delay and setup it stays well
+under the 1,087 ps that a cycle leaves after uncertainty and derate. The fill
+register is placed at the foot of the bank row, so the last step from it into
+the banks is short.
+
+The fabric buses carry about 330 wires (256 fill, 64 request, handshakes),
+which need 330 x 0.064 = 21 um of M7 tracks. That is wider than the 10 um
+channel, so the buses cross the top-row engines ``u_engine1`` and ``u_engine2``
+on M7, which the engines leave free because they route only up to M6.
+
+Spine tracks
+~~~~~~~~~~~~
+
+Results and tile requests are merged along the spine by AND-OR chains with a
+register at each engine column. The spine then carries one result bus and one
+request bus instead of one per engine. The worst cut lies between engine
+columns 2 and 3 (counted 0 to 3 from the west). There the command, pixel and
+fill buses for column 3 run beside the result chain of the six engines further
+west.
+
+.. list-table:: Wires across the cut between columns 2 and 3
+   :header-rows: 1
+
+   * - Signals
+     - Wires
+   * - commands and pixels to column 3
+     - 64 + 256 = 320
+   * - fill data, tag and beat number
+     - 256 + 7 + 3 = 266
+   * - request chain from column 3 with its tag
+     - 64 + 7 = 71
+   * - result chain from columns 0 to 2
+     - 128
+   * - handshakes and status of the two column-3 engines (about 20 each)
+     - 40
+   * - result handshakes of the six engines west of the cut
+     - 12
+   * - total
+     - 837
+
+A 50 um spine offers 50 / 0.048 = 1,041 M4 tracks and 50 / 0.064 = 781 M6
+tracks, 1,822 in all. The cut takes 46% of them before power and local routing.
+Without the merging the same cut would carry 768 result and 128 request wires,
+1,472 in all, or 81% of the tracks.
+
+Engine outline
+~~~~~~~~~~~~~~
+
+Engine utilization is standard-cell area, tap cells included and fill and
+decap cells excluded, over core area less macro area. The target is 55%.
+
+.. list-table:: Macro area per engine (from the macros' LEF)
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um\ :sup:`2`)
+   * - ``fakeram_256x128`` (data banks)
+     - 16.72 x 84
+     - 8
+     - 11,235.8
+   * - ``fakeram7_64x256`` (current-block buffers)
+     - 33.25 x 46.8
+     - 2
+     - 3,112.2
+   * - ``fakeram_32x46`` (tags)
+     - 6.08 x 11.2
+     - 2
+     - 136.2
+   * - total
+     -
+     - 12
+     - 14,484.2
+
+The eight banks stand in a row along the engine's far edge as four facing pairs
+(MY then R0). The two banks of a pair share a pin channel of 10 um, and
+neighbouring pairs stand back to back. The row is 8 x 16.72 + 4 x 10 =
+173.8 um wide, which sets the engine width at 175 um with 0.6 um to spare at
+each side. Bank pins leave on M4 and run to the array on M5 over the banks,
+since the macros block only M1 to M4. The alignment shifter and the array sit
+under the four channel feet.
+
+The two current-block buffers stand below the bank row, under the back-to-back
+pairs 1-2 and 5-6, whose 33.4 um matches the buffers' 33.25 um. Their pins face
+a channel foot, and all four feet stay free for the array. The macro stack is
+84 + 46.8 = 130.8 um tall. The tags, queue, search state and generator fill the
+rows between the array and the spine edge, and ``me_bank_arb`` with the fill
+register sits at the foot of the bank row.
+
+With the width fixed at 175 um, the height follows from the synthesized cell
+area *A* (taps included, in square micrometres) at 55%::
+
+  H = (14,484 + A / 0.55) / 175 = 82.8 + A / 96.25   (um)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard-cell area *A*, taps included
+     - to be taken from the first synthesis
+   * - engine height *H*
+     - from *A* by the formula above, at least 130.8 um plus the rows at the
+       spine edge
+   * - largest *A* for the planned 175 x 155 um
+     - (175 x 155 - 14,484) x 0.55 = 6,952 um\ :sup:`2`
+
+The engine's signal pins all sit on its spine edge, and its port budgets are
+taken from the placed top's timing into the engine's own configuration.
+
+Power
+-----
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Level
+     - Layers
+   * - engine
+     - M1 and M2 rails along the rows, M5 and M6 straps, macro grids joining
+       the SRAMs' M4 supply pins to M5, and no supply above M6
+   * - top
+     - the same rails and straps in the spine and strips, M7, M8 and M9 straps
+       over the whole outline, bump sites on M9
+
+The static drop limit of 3% per rail is split into 1% inside the engine and 2%
+at the top, because the two drops add. At 0.7 V that is 7 mV and 14 mV.
+
+.. list-table:: Power estimate
+   :header-rows: 1
+
+   * - Item
+     - Basis
+     - Power
+   * - engine macros
+     - 8 x 1.4 + 2 x 0.9 + 2 x 0.2 mW, taken at SS
+     - 13.4 mW
+   * - engine logic
+     - 26,000 cells at 1 uW each (estimate)
+     - 26 mW
+   * - engine
+     -
+     - 39.4 mW
+   * - top logic
+     - 14,000 cells at 1 uW each (estimate)
+     - 14 mW
+   * - cluster
+     - 8 x 39.4 + 14 mW
+     - 329 mW, 470 mA at 0.7 V
+
+The 1 uW per cell is our assumption for 850 MHz with clock gating, and it will
+be replaced by the workload's activity once the netlist exists. Over an engine
+the current density is 39.4 mW / 0.7 V / (175 x 155 um) = 2.1 uA/um\ :sup:`2`,
+and we size the top's grid for that density everywhere.
+
+The top feeds every engine through M7 straps that land on the engine's M6
+straps at each crossing. We plan the engine's M6 straps 0.288 um wide every
+4.32 um for each net, and the top's M7 straps every 20 um. An M6 strap then
+carries the current of its 4.32 um band at most 10 um, which gives 2.1 uA/um\ :sup:`2` x 4.32 um x 1.32 ohm/um x 20\ :sup:`2` / 8
+= 0.6 mV. The M5 straps and the rails add well under 0.1 mV, so the engine's
+7 mV is left mostly to the macro grids and via stacks.
+
+At the top, M8 and M9 carry no signals, so we give a quarter of each layer to
+each net. Taking M7's 0.4 ohm per square for both layers (the kit gives no
+figure above M7, so this is an estimate), the crossed straps act as a sheet of
+0.4 / 0.25 = 1.6 ohm per square. For bump sites at pitch *p*, each about 10 um
+across, the largest drop lies midway between four sites. Taking each site's
+cell as a disc of equal area, with J the current density and R the sheet
+resistance::
+
+  dV = J R p^2 / (2 pi) x (ln(p / 5 um) - 1.07)
+
+The square cell's corners add about 8% to this. At p = 75 um that is
+5.3 mV, and at 100 um it is 11 mV, which would leave too little of the 14 mV
+for M7 and the via stacks down to the engines. We therefore place the VDD and
+VSS bump sites at 75 um pitch each, interleaved, which puts ten columns and
+five rows of each net over the 750 x 380 um outline and leaves 8.7 mV for M7
+and the vias.
+
+Test
+----
+
+Every engine has two scan chains on ``core_clk``, and they run straight to top
+ports. The top has two core chains and one ring chain. No chain mixes clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flip-flops
+   * - ``scan_in[2e]``, ``scan_in[2e+1]`` to the same bits of ``scan_out``
+     - ``core_clk``
+     - engine *e*, split in two by location
+   * - 16, 17
+     - ``core_clk``
+     - top core registers
+   * - 18
+     - ``ring_clk``
+     - ring node and the ring half of the crossing
+
+Scan flip-flops replace plain flip-flops after the floorplan, and the chains
+are stitched by location after a first global placement. Each clock gate
+(``me_clock_gate``) has ``scan_en`` on its SE pin and passes the clock during
+shift. ``scan_en`` gets its own buffer tree in each engine and at the top.
+
+Special cases
+-------------
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+A core reset alone clears every engine, the spine, the configuration registers
+and the counters, along with the order FIFO and the outstanding-request FIFO.
+Searches and owed fills are lost. Fills carry no ID, so the fabric stop's read
+channel of this cluster must be reset with ``core_rst_n``. The command and pixel
+sources must restart at a block boundary, and the result sink drops a partial
+search. The ring node keeps running and answers accesses with the "core in
+reset" status until the synchronized core reset has gone.
+
+A ring reset alone clears the ring node and the ring half of the crossing. An
+access in flight is lost, and a write may or may not have taken effect. The
+core keeps running with its configuration.
+
+Cache invalidation
+~~~~~~~~~~~~~~~~~~
+
+An invalidate command drains the cluster as described for the dispatcher.
+Since every engine is idle when ``cfg_invalidate`` pulses, no way is pinned or
+pending, and clearing the valid bits is all that is needed. Tags and LRU bits
+stay as they are and are overwritten by later allocations.
+
+Revision B
+~~~~~~~~~~
+
+Revision B changes only ``me_bank_arb``. A fill beat that meets an array read
+on one of its banks is held in the fill register for up to four cycles with
+``fill_ready`` low, and the array's reads go ahead. If the conflict is still
+there after four cycles the fill is written and the read repeated, as in
+revision A. The change adds a 2-bit defer counter, a defer flag and about 80
+gates beside the banks. The top already honours ``fill_ready`` at every stage
+and in the port skid, so it does not change. The floorplan, macros, clock tree
+and power grid stay as they are, and the change may add or move at most 300
+cells per engine.
+
+A deferral holds the whole in-order fill path, so beats behind a deferred beat
+are delayed with it, including beats for other engines. We read the fill bound
+of five cycles as applying to every beat whose path meets no deferral between
+its acceptance at the port and its write. Revision A never defers, so there
+every beat meets the bound. The testbench checks the bound on those beats in
+both revisions and reports the worst fill latency, the fill channel's beat rate
+and the fill-stall cycles.
+
+References
+----------
+
+- *Application and Optimization of Hardware Priority Queues in Timer Systems*,
+  section 3.2 (centralized Boolean encoding of the compare-and-shift), for the
+  search queue.
+- *Design of a Spaceborne High-Speed Switching Algorithm Based on Improved
+  Round Robin*, section 2.2 (the priority-based bandwidth scheduler), for the
+  refill arbiter's carried credit.

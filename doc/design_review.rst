@@ -1,0 +1,173 @@
+Seacliff-ME design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. Findings R1 to R8 come from the first review and
+S1 to S5 from a second review of the corrected plan. Every row is a fault that
+was shown with a failing case, except the last, which was checked and needed no
+change. The fixes are part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A search meets its threshold after row 3 while row 4 is already issued
+       and the search is back in the queue. The block drains, a new search takes
+       the slot, and row 4's late costs count for the newcomer. The stale queue
+       entry also makes 16 live searches need 17 entries, one insert is lost,
+       and the collector waits for that block forever.
+     - high
+     - A finished search is dropped at its next dequeue. A slot is released
+       only when its search is out of the queue, not parked and has no row in
+       flight. Rows carry the slot's generation bit. An id is queued at most
+       once, and an update of the entry being dequeued goes only to the search
+       state.
+     - * queue bench in ``tb/unit`` (insert or update with dequeue back to
+         back, unique ids asserted)
+       * ``test=early_term`` with all 16 slots busy
+   * - R2
+     - Eight separate pixel writes per block, each stalling the array, make a
+       one-reference search 1,032 cycles long, so the cluster gives 6.59 million
+       searches per second.
+     - high
+     - Even beats wait in a holding register and are written with the next odd
+       beat, in idle or fill cycles where possible, so a block costs at most
+       four write cycles. Overheads are budgeted at 6 cycles per search.
+     - ``test=workload``, hit phase with one-reference blocks,
+       ``search_rate_mps`` of 6.6 or more
+   * - R3
+     - In revision B a beat for a searching engine defers four cycles. Beats
+       queued behind it, even for an idle engine, are written 7 to 12 cycles
+       after acceptance, past the bound of five, and the fill channel drops to
+       about one beat per five cycles.
+     - high
+     - The bound is counted for every beat whose path meets no deferral between
+       acceptance and write. Revision A never defers. An engine input that ends
+       a deferral when a beat waits behind it was not taken, because it changes
+       the frozen engine interface and would cancel nearly every deferral
+       within a tile.
+     - * bound assertion in every bench run of both revisions
+       * ``test=workload``, which reports worst fill latency, fill beat rate
+         and fill-stall cycles
+       * bank arbiter bench in ``tb/unit``
+   * - R4
+     - Ways 0 and 1 of set 9 share a tag word. A miss reads the word, a fill
+       then marks way 1 valid, and the allocation writes the old word back, so
+       the tile stays pending and the engine hangs. After power-on or a core
+       reset, valid and pending bits held in SRAM are unknown, so hits and
+       requests are X or wait for fills that were lost.
+     - high
+     - Only tags stay in SRAM. Valid bits are 128 flip-flops cleared by reset,
+       pending comes from the four miss slots, and allocations to one word are
+       serialized with a one-entry bypass.
+     - * engine pipeline model (``make model``) with back-to-back allocations
+         to one word
+       * ``test=cache_corners``
+       * the four-state reset simulation
+   * - R5
+     - 32 tiles (256 beats) are owed when ``core_rst_n`` asserts, and the reset
+       clears the outstanding-request FIFO. After release the first new
+       request receives an old tile, and every later result uses wrong pixels.
+       With no request waiting, the old beats block the channel.
+     - high
+     - The SoC resets the fabric stop's read channel of the cluster with
+       ``core_rst_n``, and the bench's fabric model does the same. No port takes
+       a transfer while the logic behind it is in reset.
+     - ``test=reset_core`` and ``test=reset_ring``, each reset alone in
+       mid-traffic with fills owed and an access in the first cycle after
+       release
+   * - R6
+     - Search A (bound 900) heads the queue and needs a missing tile, while
+       every other search has a bound of 1,400 or more and resident tiles.
+       Re-inserted unchanged, A comes back at every dequeue, and the array
+       idles until the tile arrives, up to about 250 cycles.
+     - medium
+     - A search with a missing tile parks on a miss slot and its row issues
+       from there once the fills are in. Tiles of new searches are requested
+       when the search arrives.
+     - * ``test=cache_corners`` (a miss at the head with resident work behind
+         it)
+       * ``array_util_pct`` of the streaming phase in ``test=workload``
+   * - R7
+     - With the current-block buffers at the ends of the bank row, the row
+       needs 8 x 16.72 + 2 x 33.25 = 200.3 um of macros in a 175 um engine,
+       before any pin channel, and buffers below the row ends would cover the
+       outer channel feet where the array takes its bank bits.
+     - high
+     - Both buffers stand below the bank row, under the back-to-back pairs 1-2
+       and 5-6, and the four channel feet stay free. The stack is 130.8 um of
+       the 155 um height. Bank pins reach the array on M5 over the banks.
+     - * engine placement run in ``runs/`` with its picture and congestion map
+       * the floorplan check script
+   * - R8
+     - Between engine columns 2 and 3 a spine with one bus per engine carries
+       768 result, 256 pixel, 256 fill, 128 request and 64 command wires. That
+       is 1,472 of about 1,822 M4 and M6 tracks (81%) before power and local
+       routing.
+     - medium
+     - Results and requests are merged by AND-OR chains with a register at
+       each engine column, which brings the cut to about 830 wires.
+     - top global route with no overflow, recorded in ``runs/`` with its
+       congestion map
+   * - S1
+     - Five searches need five different tiles of one four-way set. Each
+       allocation evicts a tile that another search has fetched but not yet
+       read, so the same tiles are fetched over and over and no row issues.
+     - high
+     - A lookup pins all of the row's ways until the row retires, and a
+       parked row issues straight from its miss slot. A search that finds no
+       victim or no free miss slot goes on the wait list until a slot frees or
+       a row retires.
+     - * ``test=cache_corners``
+       * engine pipeline model (``make model``)
+   * - S2
+     - Software rewrites a reference picture, but the engines still hold tiles
+       of the old picture under the same tags, so later searches read stale
+       pixels.
+     - high
+     - The invalidate command (kind 1) drains the cluster and clears every
+       valid bit in every engine.
+     - ``test=invalidate``
+   * - S3
+     - With ``fab_req_ready`` registered before use, the valid flop stays high
+       in the cycle after a transfer and the fabric takes the same request
+       twice. Eight extra beats then arrive, and every later fill goes to the
+       wrong tile.
+     - high
+     - ``fab_req_ready`` drives a single gate at the D input of the valid flop,
+       and the request data loads only while valid is low.
+     - * ``test=fabric_ready``
+       * fabric port timing of the first placed top in ``runs/``
+   * - S4
+     - Ready and valid outputs gated by an asynchronously asserted reset can
+       fall at any moment, inside the setup window of the neighbour's flops,
+       which may then go metastable or see half a transfer.
+     - medium
+     - Both resets are fully synchronous. Port flops are cleared one cycle
+       before the logic behind them and released one cycle after it.
+     - ``test=reset_core`` and ``test=reset_ring``, with the check that outputs
+       change only at clock edges
+   * - S5
+     - A core reset arrives after three of a block's eight pixel beats. After
+       release the pixel source goes on with beat 3, which is paired with the
+       commands of the new block 0, so every later block gets the wrong
+       pixels.
+     - high
+     - The integration notes require the command and pixel sources to restart
+       at a block boundary and the result sink to drop partial searches on a
+       core reset.
+     - ``test=reset_core``
+   * - Checked
+     - One budget measured the fabric outputs' 376 ps from the clock port on
+       the south edge, 370 um away, and found them 100 ps short.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the port
+       registers, so the trunk's delay cancels. What binds is that the port
+       registers stay within the clock skew window around that mean.
+     - port timing of the first placed top in ``runs/``

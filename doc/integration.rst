@@ -1,0 +1,210 @@
+Seacliff-ME integration notes
+=============================
+
+Seacliff-ME is delivered as one hard block, ``seacliff_me``, that contains eight
+hardened ``me_engine`` partitions and the spine logic between them. The SoC
+carries two such clusters on one register ring. This page lists what the SoC
+has to provide around each cluster. The beat formats, registers and reset
+behaviour are in the Seacliff-ME interface document, and the derivations behind
+the figures below are in the Seacliff-ME specification.
+
+Outline and pins
+----------------
+
+The block is a rectangle of about 750 x 380 um. The final outline follows from
+the first synthesis and is given by the LEF view. The cluster uses M1 to M7 for
+signals and M8 and M9 for its power grid, so the SoC should route no signals
+over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - north
+     - ``fab_req_*``, ``fab_fill_*``, centred on the block
+   * - west
+     - ``cmd_*``, ``pix_*``
+   * - east
+     - ``res_*``
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``ring_*``, ``scan_en``, ``scan_mode``,
+       ``scan_in``, ``scan_out``, in the middle of the edge
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional use
+     - Scan shift
+   * - ``core_clk``
+     - 850 MHz (1.176 ns)
+     - 100 MHz
+   * - ``ring_clk``
+     - 100 MHz, asynchronous to ``core_clk``
+     - 100 MHz
+
+The cluster's timing allows 35 ps of setup uncertainty and 8 ps of hold
+uncertainty on both clocks. The two clocks need no phase relation. In
+functional use ``scan_en`` and ``scan_mode`` must be held at 0, and the SoC's
+clock tree must balance the cluster's ``core_clk`` insertion delay, which the
+Liberty view gives, against the flops that talk to the cluster's ports.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted and
+released asynchronously. Each must be held for at least four cycles of its
+own clock. The cluster synchronizes both, and either may be given alone.
+
+When ``core_rst_n`` is asserted alone, every search and every owed fill is lost,
+so three things must happen in the SoC at the same time:
+
+- The fabric stop's read channel for this cluster is reset with ``core_rst_n``.
+  Fills carry no transaction ID, and a beat owed from before the reset would
+  otherwise be taken as the answer to a new request.
+- The command and pixel sources restart at a block boundary. After release the
+  first command and the first pixel beat must both begin a new block, which the
+  cluster numbers 0.
+- The result sink drops a search whose three beats had not all left before the
+  reset.
+
+A ring reset alone loses only the ring access in flight. The ring master should
+repeat it, keeping in mind that a write may already have taken effect.
+
+Port timing
+-----------
+
+Budgets give the share of the 1.176 ns cycle that belongs to the SoC, counted
+from the mean clock arrival at the cluster's port registers. Minimum delays
+are 0. Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output
+as loaded with 10 fF, so the SoC must drive no weaker and load no heavier, or
+add a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside share
+     - Applies to
+   * - ``fab_*``
+     - 765 ps (65%)
+     - inputs and outputs
+   * - ``cmd_*``, ``pix_*``
+     - 470 ps
+     - inputs and ``cmd_ready``, ``pix_ready``
+   * - ``res_*``
+     - 530 ps
+     - outputs and ``res_ready``
+   * - ``ring_*``
+     - 45% of the ``ring_clk`` period
+     - inputs and outputs
+   * - ``scan_*`` in scan shift
+     - 45% of the 10 ns period
+     - inputs and outputs
+
+The fabric ports get the large share because the fabric stop sits across the
+video subsystem and its hop has no retiming stage. Inside the cluster those
+ports are bare flip-flops.
+
+Fabric
+------
+
+The cluster sends at most one tile request every two cycles. The fabric must
+return eight fill beats per request, in request order, and may send them back
+to back. ``fab_fill_ready`` comes from a register, so the cluster can still take
+two beats after it falls. In revision A it is low only in reset.
+
+Every fill beat is written into its engine within five cycles of its transfer
+at the port. In revision B an engine may hold a fill beat for up to four cycles
+while its array reads the same bank, and this holds up the beats behind it,
+including beats for other engines. The bound of five cycles then applies to
+every beat whose path meets no such hold between its transfer and its write.
+A fill channel model or a system budget should therefore expect that
+revision B, under search load, takes roughly one beat every five cycles (an
+estimate until the workload figures are in).
+
+Register ring
+-------------
+
+Each cluster is one node on the daisy-chained ring and adds one ``ring_clk``
+cycle of delay. ``ring_node_id`` is a strap that must be tied to a different
+value in each of the two clusters, and the ring master addresses a cluster by
+that value in the packet header.
+
+Software
+--------
+
+After a reference picture has been rewritten, software must send an invalidate
+command before the first search command that uses the new picture. Otherwise
+the engines may keep serving tiles of the old picture, because a tile is
+tagged only by its reference index and position. The invalidate waits until
+all earlier searches have finished and every owed fill has arrived, so it costs
+a short drain of the cluster.
+
+Scan
+----
+
+The cluster has 19 chains on ``scan_in`` and ``scan_out``. Chains 0 to 15 belong
+to the engines (engine *e* has chains 2e and 2e+1), 16 and 17 to the top's core
+logic, and 18 to the ring node. In scan shift the tester drives both clocks at
+100 MHz and holds ``scan_en`` and ``scan_mode`` at 1.
+
+Power
+-----
+
+The cluster runs from one 0.7 V supply and is fed through bump sites on M9 at a
+pitch of 75 um for each of VDD and VSS. Its static drop is held to 3% from the
+bump sites to the cells, so the SoC's own supply network above those sites
+comes on top of that. The power estimate is about 330 mW for the cluster. It
+rests on an assumed 1 uW per logic cell and will be replaced by a figure from
+the workload's activity.
+
+Revisions
+---------
+
+Two revisions are delivered with the same outline, pins and power grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Fill that meets an array read on its bank
+   * - A
+     - The fill is written at once and the array repeats its read one cycle
+       later.
+   * - B
+     - The fill waits up to four cycles with the engine's fill ready low, then
+       is written.
+
+Revision B changes only the bank arbitration inside each engine. It adds
+under a hundred cells per engine and leaves the ports and their behaviour as in
+revision A, apart from the fill timing described under Fabric. Both are signed
+off separately, and the SoC can take either one.
+
+Hand-off views
+--------------
+
+``make views`` builds the following for each revision from the signed-off
+databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the cluster layout with the engines merged in
+   * - LEF
+     - outline, pins and blockages of the cluster, and the engine abstract
+   * - Liberty
+     - timing of the cluster's ports at the slow and fast corners
+   * - netlist
+     - the routed Verilog netlists of the top and the engine
+   * - SPEF
+     - parasitics of the top and the engine, for flat timing in the SoC
+   * - SDC
+     - the cluster's constraints for both modes, ``func`` and ``shift``
