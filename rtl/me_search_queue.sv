@@ -170,11 +170,11 @@ module me_search_queue (
   assign head_bound = slot_entry[0].bound;
 
   // Operand rules
-  insert_absent_id: assert property (@(posedge core_clk) disable iff (!core_rst_n) !ins_valid || !present[op_id])
+  insert_absent_id: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !ins_valid || !present[op_id])
     else $error("insert of id %0d, which is in the queue", op_id);
-  insert_or_update: assert property (@(posedge core_clk) disable iff (!core_rst_n) !(ins_valid && upd_valid))
+  insert_or_update: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !(ins_valid && upd_valid))
     else $error("insert and update at one edge");
-  dequeue_nonempty: assert property (@(posedge core_clk) disable iff (!core_rst_n) !deq || head_valid)
+  dequeue_nonempty: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !deq || head_valid)
     else $error("dequeue of an empty queue");
 
   // Queue integrity
@@ -197,11 +197,11 @@ module me_search_queue (
     end
   end
 
-  unique_ids: assert property (@(posedge core_clk) disable iff (!core_rst_n) !repeated_id)
+  unique_ids: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !repeated_id)
     else $error("an id is held in two slots");
-  sorted_slots: assert property (@(posedge core_clk) disable iff (!core_rst_n) !out_of_order)
+  sorted_slots: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !out_of_order)
     else $error("slots out of order");
-  present_matches: assert property (@(posedge core_clk) disable iff (!core_rst_n) present == listed_ids)
+  present_matches: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) present == listed_ids)
     else $error("present %h against slots %h", present, listed_ids);
 
 endmodule
