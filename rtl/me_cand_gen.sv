@@ -25,6 +25,7 @@ module me_cand_gen (
   // search state
   input  logic [15:0]       search_new,
   input  logic [15:0]       search_finished,
+  input  logic [15:0]       search_window,
   output logic [15:0]       search_busy,
   output logic [3:0]        bound_search,
   input  logic [15:0]       bound,
@@ -144,9 +145,12 @@ module me_cand_gen (
   logic fall_tracked;
   logic [15:0] fall_bit;
 
+  logic [15:0] insert_open;
+
+  assign insert_open = insert_set & search_window;
   assign pick_update = |update_set;
-  assign pick_insert = !pick_update && |insert_set;
-  assign pick_id = pick_update ? lowest(update_set) : lowest(insert_set);
+  assign pick_insert = !pick_update && |insert_open;
+  assign pick_id = pick_update ? lowest(update_set) : lowest(insert_open);
   assign pick_bit = 16'd1 << pick_id;
   assign bound_search = pick_id;
 

@@ -1,7 +1,7 @@
 // Motion-estimation engine
 
 module me_engine #(
-  parameter int ARRAY_UNITS = 64
+  parameter int ARRAY_UNITS = me_pkg::ARRAY_UNITS
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,
@@ -93,6 +93,7 @@ module me_engine #(
   logic [3:0] result_sent_search;
   logic [15:0] search_busy;
   logic [15:0] search_finished;
+  logic [15:0] search_window;
   logic search_any;
 
   // The kind field and the reserved bits of a command are not kept.
@@ -149,6 +150,7 @@ module me_engine #(
     .result_sent_search    (result_sent_search),
     .search_busy           (search_busy),
     .search_finished       (search_finished),
+    .search_window         (search_window),
     .search_any            (search_any),
     .free_searches         (stat_free_searches),
     .free_blocks           (stat_free_blocks)
@@ -254,6 +256,7 @@ module me_engine #(
     .queue_present      (queue_present),
     .search_new         (search_new),
     .search_finished    (search_finished),
+    .search_window      (search_window),
     .search_busy        (search_busy),
     .bound_search       (bound_search),
     .bound              (bound),

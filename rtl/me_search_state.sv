@@ -71,6 +71,7 @@ module me_search_state (
   // slot status
   input  logic [15:0]       search_busy,
   output logic [15:0]       search_finished,
+  output logic [15:0]       search_window,
   output logic              search_any,
   output logic [4:0]        free_searches,
   output logic [4:0]        free_blocks
@@ -396,9 +397,46 @@ module me_search_state (
     end
   end
 
+  // Search window
+  // Only searches of the two oldest blocks still searching may join the
+  // queue. The queue orders by bound alone, which would spread the work over
+  // every block held and often finish the oldest block last, while results
+  // leave in block order and hold their slots until then.
+  localparam int WINDOW_BLOCKS = 2;
+
+  logic [4:0] window_pointer;
+  logic [3:0] window_block;
+  logic window_block_done;
+
+  assign window_block = window_pointer[3:0];
+
+  always_comb begin
+    window_block_done = block_complete[window_block];
+    for (int j = 0; j < 4; j++) begin
+      if (2'(j) <= block_last[window_block]) begin
+        window_block_done = window_block_done && finished[block_searches[window_block][j]];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      window_pointer <= '0;
+    end else if (window_pointer != alloc_pointer && window_block_done) begin
+      window_pointer <= window_pointer + 5'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 16; s++) begin
+      search_window[s] <= 4'(block[s] - window_block) < 4'(WINDOW_BLOCKS);
+    end
+  end
+
   // Checks
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
+      assert (5'(window_pointer - result_pointer) <= blocks_used);
       if (accept && !expect_first) begin
         assert (open_position != 2'd0);
       end

@@ -1,7 +1,5 @@
 // Seacliff-ME cluster top: eight search engines and the spine that feeds them
-module seacliff_me #(
-  parameter int ARRAY_UNITS = 64
-) (
+module seacliff_me (
   input  logic         core_clk,
   input  logic         core_rst_n,
 
@@ -217,7 +215,7 @@ module seacliff_me #(
   logic        core_running;
 
   me_config #(
-    .ARRAY_UNITS (ARRAY_UNITS)
+    .ARRAY_UNITS (me_pkg::ARRAY_UNITS)
   ) u_config (
     .clk               (core_clk),
     .rst_logic_n       (core_rst_logic_n),
@@ -263,9 +261,7 @@ module seacliff_me #(
 
   // Engines: 0 to 3 form the top row and 4 to 7 the bottom row, west to east.
   // Their scan chains go straight to the ports.
-  me_engine #(
-    .ARRAY_UNITS (ARRAY_UNITS)
-  ) u_engine0 (
+  me_engine u_engine0 (
     .core_clk           (core_clk),
     .core_rst_n         (engine_rst_n_q[0]),
     .asg_cmd_valid      (asg_cmd_valid[0]),
@@ -297,9 +293,7 @@ module seacliff_me #(
     .scan_out           (scan_out[1:0])
   );
 
-  me_engine #(
-    .ARRAY_UNITS (ARRAY_UNITS)
-  ) u_engine1 (
+  me_engine u_engine1 (
     .core_clk           (core_clk),
     .core_rst_n         (engine_rst_n_q[1]),
     .asg_cmd_valid      (asg_cmd_valid[1]),
@@ -331,9 +325,7 @@ module seacliff_me #(
     .scan_out           (scan_out[3:2])
   );
 
-  me_engine #(
-    .ARRAY_UNITS (ARRAY_UNITS)
-  ) u_engine2 (
+  me_engine u_engine2 (
     .core_clk           (core_clk),
     .core_rst_n         (engine_rst_n_q[2]),
     .asg_cmd_valid      (asg_cmd_valid[2]),
@@ -365,9 +357,7 @@ module seacliff_me #(
     .scan_out           (scan_out[5:4])
   );
 
-  me_engine #(
-    .ARRAY_UNITS (ARRAY_UNITS)
-  ) u_engine3 (
+  me_engine u_engine3 (
     .core_clk           (core_clk),
     .core_rst_n         (engine_rst_n_q[3]),
     .asg_cmd_valid      (asg_cmd_valid[3]),
@@ -399,9 +389,7 @@ module seacliff_me #(
     .scan_out           (scan_out[7:6])
   );
 
-  me_engine #(
-    .ARRAY_UNITS (ARRAY_UNITS)
-  ) u_engine4 (
+  me_engine u_engine4 (
     .core_clk           (core_clk),
     .core_rst_n         (engine_rst_n_q[4]),
     .asg_cmd_valid      (asg_cmd_valid[4]),
@@ -433,9 +421,7 @@ module seacliff_me #(
     .scan_out           (scan_out[9:8])
   );
 
-  me_engine #(
-    .ARRAY_UNITS (ARRAY_UNITS)
-  ) u_engine5 (
+  me_engine u_engine5 (
     .core_clk           (core_clk),
     .core_rst_n         (engine_rst_n_q[5]),
     .asg_cmd_valid      (asg_cmd_valid[5]),
@@ -467,9 +453,7 @@ module seacliff_me #(
     .scan_out           (scan_out[11:10])
   );
 
-  me_engine #(
-    .ARRAY_UNITS (ARRAY_UNITS)
-  ) u_engine6 (
+  me_engine u_engine6 (
     .core_clk           (core_clk),
     .core_rst_n         (engine_rst_n_q[6]),
     .asg_cmd_valid      (asg_cmd_valid[6]),
@@ -501,9 +485,7 @@ module seacliff_me #(
     .scan_out           (scan_out[13:12])
   );
 
-  me_engine #(
-    .ARRAY_UNITS (ARRAY_UNITS)
-  ) u_engine7 (
+  me_engine u_engine7 (
     .core_clk           (core_clk),
     .core_rst_n         (engine_rst_n_q[7]),
     .asg_cmd_valid      (asg_cmd_valid[7]),
