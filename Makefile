@@ -1,0 +1,128 @@
+# Seacliff-ME build
+
+DESIGN ?= me_engine
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+RTL := $(filter-out rtl/seacliff_me.sv,$(wildcard rtl/me_*.sv))
+SDC := constraints/$(DESIGN).sdc
+MACROS := fakeram_256x128 fakeram7_64x256 fakeram_32x46
+
+export DESIGN THREADS PLATFORM_DIR
+export BUILD_DIR := $(BUILD)
+
+.PHONY: all synth floorplan place cts route images check-floorplan test-check-floorplan early model test clean-$(DESIGN) FORCE
+FORCE:
+
+all: place images check-floorplan
+
+# Each stage reruns when the content of its inputs changes. A stage's sum
+# file is rewritten only then, so its date alone moves the stage.
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl
+
+# Synthesis
+$(BUILD)/synth.sum: FORCE
+	$(call content_sum,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION) $(MACROS))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	@mkdir -p $(LOGS)
+	RTL="$(RTL)" SDC=$(SDC) MACROS="$(MACROS)" RESET=core_rst_n STAGE_DIR=$(BUILD) \
+	  LIB_DIR=$(PLATFORM_DIR)/lib/NLDM SIGNOFF_SDC_HELPER=/opt/signoff/sdc.tcl \
+	  $(SYNTHESIS) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@cat $(BUILD)/reports/synth_results.rpt
+
+synth: $(BUILD)/synth.v
+
+# Floorplan, power grid and scan flops
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v FORCE
+	$(call content_sum,$(BUILD)/synth.v $(SDC) $(FLOW_LIB) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl,$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
+	@mkdir -p $(LOGS)
+	$(LAYOUT) flow/$(DESIGN)/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
+	@grep -E '^(outline|floorplan )' $(LOGS)/floorplan.log
+
+floorplan: $(BUILD)/floorplan.odb
+
+# Placement with scan chains
+$(BUILD)/place.sum: $(BUILD)/floorplan.odb FORCE
+	$(call content_sum,$(BUILD)/floorplan.odb $(SDC) $(FLOW_LIB) flow/$(DESIGN)/place.tcl,$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD)/placed.odb: $(BUILD)/place.sum
+	@mkdir -p $(LOGS)
+	$(LAYOUT) flow/$(DESIGN)/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
+	@grep -E '^(scan|placed |overflow)' $(LOGS)/place.log
+
+place: $(BUILD)/placed.odb
+
+# Clock tree with setup and hold repair
+$(BUILD)/cts.sum: $(BUILD)/placed.odb FORCE
+	$(call content_sum,$(BUILD)/placed.odb $(SDC) $(FLOW_LIB) flow/$(DESIGN)/cts.tcl,$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	@mkdir -p $(LOGS)
+	$(LAYOUT) flow/$(DESIGN)/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	@grep -E '^cts ' $(LOGS)/cts.log
+
+cts: $(BUILD)/cts.odb
+
+# Routing
+$(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
+	$(call content_sum,$(BUILD)/cts.odb $(SDC) $(FLOW_LIB) flow/$(DESIGN)/route.tcl,$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD)/routed.odb: $(BUILD)/route.sum
+	@mkdir -p $(LOGS)
+	$(LAYOUT) flow/$(DESIGN)/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+	@grep -E '^routed ' $(LOGS)/route.log
+
+route: $(BUILD)/routed.odb
+
+# Pictures of the placed layout, drawn by OpenROAD from the DEF
+$(BUILD)/images.sum: $(BUILD)/placed.odb FORCE
+	$(call content_sum,$(BUILD)/placed.def flow/lib/images.tcl flow/$(DESIGN)/setup.tcl,)
+
+$(BUILD)/images/placed.png: $(BUILD)/images.sum
+	@mkdir -p $(@D) $(LOGS)
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/images.tcl > $(LOGS)/images.log 2>&1 || { tail -20 $(LOGS)/images.log; exit 1; }
+
+images: $(BUILD)/images/placed.png
+
+# Floorplan and scan targets, on the placed design
+check-floorplan: $(BUILD)/placed.odb
+	openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must refuse a layout with a misplaced bank, for the right reasons
+test-check-floorplan: $(BUILD)/placed.odb
+	@mkdir -p $(LOGS)
+	@if CHECK_EDIT=tests/cases/floorplan_misplaced_bank.tcl openroad -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(LOGS)/check_misplaced_bank.log 2>&1; then \
+	  echo "check_floorplan passed a misplaced bank"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(LOGS)/check_misplaced_bank.log
+	@for item in bank_orientation pin_channels keep_outs; do \
+	  grep -q "^FAIL  $$item " $(LOGS)/check_misplaced_bank.log || { echo "check_floorplan missed $$item"; exit 1; }; \
+	done
+	@echo "check_floorplan refused the misplaced bank"
+
+# Constraints and taps of the placed design
+early: $(BUILD)/placed.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
+
+model:
+	@echo "make model: no reference model runs yet"; exit 1
+
+test:
+	@echo "make test: no testbench runs yet"; exit 1
+
+clean-$(DESIGN):
+	rm -rf $(BUILD)

@@ -1,0 +1,321 @@
+# Scan insertion by odb: flop swap, stitching by location, enable tree
+
+# The kit's scan flops (SDFH) have only QN, like the plain flops that the
+# netlist uses (DFFHQN), so a swap keeps every functional polarity. Along a
+# chain each flop inverts, so a chain of odd length returns its input inverted.
+proc scan_twin_name {master_name} {
+  if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $master_name -> drive flavor]} {
+    return SDFHx${drive}_ASAP7_75t_$flavor
+  }
+  return ""
+}
+
+proc is_scan_flop {inst} {
+  string match {SDFH*} [[$inst getMaster] getName]
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Replaces every plain flop by its scan twin under the same name, with SE on
+# the enable port. SI stays open until the chains are stitched.
+proc swap_scan_flops {enable_port} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_net [port_net $enable_port]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set twin [scan_twin_name [[$inst getMaster] getName]]
+    if {$twin eq ""} {
+      continue
+    }
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set status [$inst getPlacementStatus]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+
+    set scan [odb::dbInst_create $block [$db findMaster $twin] $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan findITerm $pin] connect $net
+      }
+    }
+    [$scan findITerm SE] connect $enable_net
+    if {$status ne "NONE"} {
+      $scan setLocation {*}$location
+      $scan setPlacementStatus $status
+    }
+    incr swapped
+  }
+  global_connect
+  return $swapped
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Serpentine over bands of the given height (dbu), upward or downward
+proc serpentine {flops band upward} {
+  set bands [dict create]
+  foreach flop $flops {
+    lassign [inst_center $flop] x y
+    dict lappend bands [expr {$y / $band}] [list $x $flop]
+  }
+  set order {}
+  set direction [expr {$upward ? "-increasing" : "-decreasing"}]
+  set reverse 0
+  foreach key [lsort -integer $direction [dict keys $bands]] {
+    set sorted [lsort -integer -index 0 [dict get $bands $key]]
+    if {$reverse} {
+      set sorted [lreverse $sorted]
+    }
+    lappend order {*}[lmap entry $sorted { lindex $entry 1 }]
+    set reverse [expr {!$reverse}]
+  }
+  return $order
+}
+
+# Flops whose D a net reaches through buffers and inverters alone
+proc flops_fed_by {net} {
+  set found {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[is_scan_flop $inst] && [[$load getMTerm] getName] eq "D"} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[flops_fed_by [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Moves the flop that a synchronizer's first stage feeds right behind it, on
+# the same chain, so that the first stage drives no other scan path and never
+# ends a chain. Takes and returns the flop order of every chain.
+proc keep_synchronizers_together {orders first_stage_patterns} {
+  set pairs {}
+  foreach order $orders {
+    foreach flop $order {
+      set name [$flop getName]
+      if {![matches_any $name $first_stage_patterns]} {
+        continue
+      }
+      set next_stages [flops_fed_by [[$flop findITerm QN] getNet]]
+      if {[llength $next_stages] != 1} {
+        error "synchronizer stage $name feeds [llength $next_stages] flops, not one"
+      }
+      lappend pairs $flop [lindex $next_stages 0]
+    }
+  }
+  foreach {first second} $pairs {
+    set orders [lmap order $orders { lsearch -all -inline -not -exact $order $second }]
+    set chain [lsearch -exact [lmap order $orders { expr {$first in $order} }] 1]
+    set order [lindex $orders $chain]
+    set order [linsert $order [expr {[lsearch -exact $order $first] + 1}] $second]
+    lset orders $chain $order
+  }
+  return $orders
+}
+
+# Drives a scan output port from the chain's last net. The netlist drives the
+# port from a tie cell, possibly through a port buffer, which is reused.
+proc drive_scan_output {port net last_flop buffer_master} {
+  set block [ord::get_db_block]
+  set out_net [port_net $port]
+  set driver ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne "" && [string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+    set tie_net [[[$driver getInst] findITerm A] getNet]
+    [[$driver getInst] findITerm A] connect $net
+  } else {
+    set tie_net NULL
+    if {$driver ne ""} {
+      set tie_net $out_net
+      $driver disconnect
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${port}_driver]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation {*}[inst_center $last_flop]
+    $buffer setPlacementStatus PLACED
+  }
+  remove_unused_ties $tie_net
+}
+
+proc remove_unused_ties {net} {
+  if {$net eq "NULL"} {
+    return
+  }
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# Stitches the placed scan flops into chains. The die is split into vertical
+# strips, one a chain; each chain climbs one half of its strip and comes down
+# the other, so both of its ends lie near the ports on the south edge.
+proc stitch_scan_chains {count in_prefix out_prefix band_um first_stage_patterns buffer_master record} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set band [expr {round($band_um * $dbu)}]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+      lappend flops [list [lindex [inst_center $inst] 0] $inst]
+    }
+  }
+  set flops [lmap entry [lsort -integer -index 0 $flops] { lindex $entry 1 }]
+  set total [llength $flops]
+
+  set orders {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    set strip [lrange $flops $first $last]
+    set half [expr {[llength $strip] / 2}]
+    lappend orders [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 1] \
+                           [serpentine [lrange $strip $half end] $band 0]]
+  }
+  set orders [keep_synchronizers_together $orders $first_stage_patterns]
+
+  set channel [open $record w]
+  puts $channel "# chain flops inverted"
+  set chain 0
+  foreach order $orders {
+    set net [port_net "$in_prefix\[$chain\]"]
+    foreach flop $order {
+      [$flop findITerm SI] connect $net
+      set qn [$flop findITerm QN]
+      set net [$qn getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$flop getName]_scan]
+        $qn connect $net
+      }
+    }
+    drive_scan_output "$out_prefix\[$chain\]" $net [lindex $order end] $buffer_master
+
+    set length [llength $order]
+    puts $channel "$chain $length [expr {$length % 2}]"
+    foreach flop $order {
+      puts $channel "  [$flop getName]"
+    }
+    incr chain
+  }
+  close $channel
+  return $total
+}
+
+# Buffers a high-fanout net as a tree: its sinks are split by location until
+# each group is small enough, and every group gets a buffer at its centroid.
+proc buffer_tree {net_name buffer_master fanout} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set level 0
+  set buffers 0
+  while {[llength $sinks] > $fanout} {
+    set next {}
+    set index 0
+    foreach group [split_by_location $sinks $fanout] {
+      set name ${net_name}_tree_${level}_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set group_net [odb::dbNet_create $block $name]
+      set x 0
+      set y 0
+      foreach sink $group {
+        lassign [iterm_location $sink] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+        $sink disconnect
+        $sink connect $group_net
+      }
+      [$buffer findITerm Y] connect $group_net
+      [$buffer findITerm A] connect $net
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      lappend next [$buffer findITerm A]
+      incr index
+      incr buffers
+    }
+    set sinks $next
+    incr level
+  }
+  global_connect
+  return $buffers
+}
+
+proc iterm_location {iterm} {
+  inst_center [$iterm getInst]
+}
+
+proc split_by_location {sinks fanout} {
+  if {[llength $sinks] <= $fanout} {
+    return [list $sinks]
+  }
+  set points [lmap sink $sinks { list {*}[iterm_location $sink] $sink }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 2 }]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+         [split_by_location [lrange $sorted $half end] $fanout]
+}

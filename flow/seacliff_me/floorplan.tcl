@@ -1,0 +1,191 @@
+# seacliff_me floorplan: two engine rows around the spine
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_libraries
+read_verilog $build/synth.v
+link_design $design
+read_constraints
+
+# Sizes
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+lassign [master_size $engine_master] engine_width engine_height
+lassign [site_size $site] site_width row_height
+
+# Engine origins lie on a grid common to the sites and the M5 tracks, so that
+# the engines' M5 pins land on the top's own tracks.
+set site_dbu [expr {round($site_width * $dbu)}]
+set m5_pitch_dbu [[$tech findLayer M5] getPitch]
+set grid_dbu $site_dbu
+while {$grid_dbu % $m5_pitch_dbu} {
+  incr grid_dbu $site_dbu
+}
+set grid [expr {double($grid_dbu) / $dbu}]
+
+# Columns, west to east. Each step is rounded down, so that no channel is
+# wider than the specification's.
+set columns {}
+set x [snap_up $side_margin $grid]
+for {set column 0} {$column < 4} {incr column} {
+  lappend columns $x
+  set x [expr {floor(($x + $engine_width + $engine_channel) / $grid + 1e-6) * $grid}]
+}
+set die_width [snap_up [expr {[lindex $columns end] + $engine_width + $side_margin}] $grid]
+
+# Bands, south to north: south strip, bottom engine row, spine, top engine
+# row, north strip
+set bottom_row_y [snap_up $south_strip $row_height]
+set spine_y [expr {$bottom_row_y + $engine_height}]
+set top_row_y [snap_up [expr {$spine_y + $spine_height}] $row_height]
+set north_strip_y [expr {$top_row_y + $engine_height}]
+set die_height [snap_up [expr {$north_strip_y + $north_strip}] $row_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+
+puts [format "outline %.3f x %.3f um, engines %.3f x %.3f um, channel %.3f um, spine %.3f um" \
+  $die_width $die_height $engine_width $engine_height \
+  [expr {[lindex $columns 1] - [lindex $columns 0] - $engine_width}] [expr {$top_row_y - $spine_y}]]
+
+# Engines 0 to 3 form the top row and 4 to 7 the bottom row, west to east.
+# The bottom row is mirrored so that every engine's pin edge faces the spine.
+set engines [macros_of $engine_master]
+if {[llength $engines] != 8} {
+  error "expected 8 instances of $engine_master, found [llength $engines]"
+}
+foreach engine $engines index {0 1 2 3 4 5 6 7} {
+  set x [lindex $columns [expr {$index % 4}]]
+  if {$index < 4} {
+    place_macro_at $engine $x $top_row_y R0
+  } else {
+    place_macro_at $engine $x $bottom_row_y MX
+  }
+}
+
+# Taps. Rows under the engines and their halo are cut, and the channels keep
+# short rows with a tap at each end.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $engine_halo -halo_width_y $engine_halo
+
+source [file join [file dirname [info script]] pdn.tcl]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set swapped [swap_scan_flops scan_en]
+puts "scan flops: $swapped"
+
+# Ports whose names match any of the patterns
+proc pin_names {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Pins that fit in one micron of edge on the given layers
+proc pins_per_um {layers} {
+  global pin_pitch_tracks
+  set tech [ord::get_db_tech]
+  set capacity 0.0
+  foreach layer $layers {
+    set pitch [expr {double([[$tech findLayer $layer] getPitch]) / [$tech getDbUnitsPerMicron]}]
+    set capacity [expr {$capacity + 1.0 / ($pin_pitch_tracks * $pitch)}]
+  }
+  return $capacity
+}
+
+# Fabric port stage: the cells on the fabric port nets, and the registers one
+# gate away, are fenced into the north strip over the middle channel. The
+# fence is as wide as their area at the placement density needs, and at least
+# as wide as their pins.
+proc port_neighbours {bterm} {
+  set found {}
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend found $inst
+    if {[[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal] == [$iterm isInputSignal] || [$other getNet] eq "NULL"} {
+        continue
+      }
+      foreach next [[$other getNet] getITerms] {
+        if {[$next isInputSignal] == [$iterm isInputSignal] && [[[$next getInst] getMaster] isSequential]} {
+          lappend found [$next getInst]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set fabric_pins [pin_names {fab_*}]
+set fabric_cells {}
+foreach name $fabric_pins {
+  lappend fabric_cells {*}[port_neighbours [$block findBTerm $name]]
+}
+set fabric_cells [lsort -unique $fabric_cells]
+set fabric_area 0.0
+foreach inst $fabric_cells {
+  set master [$inst getMaster]
+  set fabric_area [expr {$fabric_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set fence_bottom [expr {$north_strip_y + $engine_halo}]
+set fence_width [expr {max($fabric_area / $place_density / ($die_height - $fence_bottom),
+  [llength $fabric_pins] / [pins_per_um $ver_pin_layers])}]
+set fence_width [snap_up $fence_width $grid]
+set fence_left [expr {floor(($die_width - $fence_width) / 2 / $grid) * $grid}]
+set fence_right [expr {$fence_left + $fence_width}]
+
+set region [odb::dbRegion_create $block fabric_ports]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($fence_left * $dbu)}] [expr {round($fence_bottom * $dbu)}] \
+  [expr {round($fence_right * $dbu)}] [expr {round($die_height * $dbu)}]
+set group [odb::dbGroup_create $region fabric_ports]
+foreach inst $fabric_cells {
+  $group addInst $inst
+}
+puts [format "fabric port stage: %d cells, %.1f um2, fence %.3f to %.3f um" \
+  [llength $fabric_cells] $fabric_area $fence_left $fence_right]
+
+# Pins. The fabric ports spread over the fence, commands and pixels over the
+# west end of the spine, results over its east end, and clocks, resets, ring
+# and scan over the middle of the south edge.
+set west_pins [pin_names {cmd_* pix_*}]
+set east_pins [pin_names {res_*}]
+set south_pins [pin_names {core_clk core_rst_n ring_* scan_*}]
+
+# Each window is twice the least span that holds its pins, which leaves the
+# pin placer room to follow the cells.
+set spine_middle [expr {($spine_y + $top_row_y) / 2}]
+set west_span [expr {min($top_row_y - $spine_y, 2.0 * [llength $west_pins] / [pins_per_um $hor_pin_layers])}]
+set east_span [expr {min($top_row_y - $spine_y, 2.0 * [llength $east_pins] / [pins_per_um $hor_pin_layers])}]
+set south_span [expr {2.0 * [llength $south_pins] / [pins_per_um $ver_pin_layers]}]
+set middle [expr {$die_width / 2}]
+
+set_io_pin_constraint -pin_names $fabric_pins -region top:$fence_left-$fence_right
+set_io_pin_constraint -pin_names $west_pins \
+  -region left:[expr {$spine_middle - $west_span / 2}]-[expr {$spine_middle + $west_span / 2}]
+set_io_pin_constraint -pin_names $east_pins \
+  -region right:[expr {$spine_middle - $east_span / 2}]-[expr {$spine_middle + $east_span / 2}]
+set_io_pin_constraint -pin_names $south_pins \
+  -region bottom:[expr {$middle - $south_span / 2}]-[expr {$middle + $south_span / 2}]
+place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers \
+  -min_distance $pin_pitch_tracks -min_distance_in_tracks
+
+save_stage floorplan
+report_stage floorplan

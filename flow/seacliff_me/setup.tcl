@@ -1,0 +1,75 @@
+# seacliff_me: settings shared by every stage
+
+set design seacliff_me
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set sdc_file constraints/seacliff_me.sdc
+
+set flow_lib [file join [file dirname [info script]] .. lib]
+source $flow_lib/stage.tcl
+source $flow_lib/macros.tcl
+source $flow_lib/scan.tcl
+
+set_thread_count $::env(THREADS)
+
+# Libraries, slow corner. The engine's abstract comes from its own build.
+set engine_master me_engine
+set engine_views [file join [file dirname $build] me_engine views]
+set engine_lef [file join $engine_views me_engine.lef]
+set engine_liberty [file join $engine_views me_engine_SS.lib]
+
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach flavor {R L SL} {
+  lappend lef_files $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+lappend lef_files $engine_lef
+
+set liberty_files {}
+foreach flavor {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib.gz]
+  }
+  lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_*.lib]
+}
+lappend liberty_files $engine_liberty
+
+# Weak cells crowd pin access, and flops without a scan twin of the same
+# polarity stay out, as in synthesis.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+
+# Outline
+set engine_channel 10.0
+set side_margin 10.0
+set spine_height 50.0
+set south_strip 10.0
+set north_strip 10.0
+set engine_halo 1.0
+set macro_pin_layer M5
+set site asap7sc7p5t
+
+# Taps and rails
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins and routing
+set hor_pin_layers {M4 M6}
+set ver_pin_layers {M5 M7}
+set pin_pitch_tracks 2
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid above the engines
+set upper_strap_pitch 20.0
+set bump_pitch 75.0
+set bump_size 10.0
+
+# Placement
+set place_density 0.60
+
+# Scan
+set ring_scan_chain 18
+set core_scan_chains {16 17}
+set scan_band 5.4
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+set synchronizer_first_stages {*.stage1* *.r1$*}
