@@ -91,3 +91,21 @@ proc report_stage {name} {
   puts $channel $summary
   close $channel
 }
+
+# A stage that leaves an endpoint or port untimed, an instance off its legal
+# site, or a supply shape off the grid stops the flow here.
+proc require_sound_stage {name} {
+  set report [report_file $name.setup_check.rpt]
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay > $report
+  set channel [open $report]
+  set gaps [string trim [read $channel]]
+  close $channel
+  if {$gaps ne ""} {
+    error "$name: constraints leave gaps, see $report"
+  }
+  check_placement -verbose
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+  puts "$name: every endpoint timed, placement legal, supplies joined"
+}

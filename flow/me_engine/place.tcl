@@ -28,6 +28,7 @@ check_placement -verbose
 estimate_parasitics -placement
 save_stage placed
 report_stage placed
+require_sound_stage placed
 
 # Trial global route, for the congestion figures only; nothing is saved
 global_route -allow_congestion -verbose -congestion_report_file [report_file placed_congestion.rpt]
