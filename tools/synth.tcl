@@ -14,9 +14,7 @@ foreach flavor {RVT LVT SLVT} {
   }
   lappend liberty {*}[glob $libs/asap7sc7p5t_SEQ_${flavor}_SS_nldm_*.lib]
 }
-foreach macro $::env(MACROS) {
-  lappend liberty $libs/$macro.lib
-}
+lappend liberty {*}$::env(MACRO_LIBS)
 read_liberty {*}$liberty
 
 # Weak cells crowd pin access. Flops are limited to those with a scan twin
