@@ -8,9 +8,14 @@ include tools/tools.mk
 
 BUILD := build/$(DESIGN)
 LOGS := $(BUILD)/logs
-RTL := $(filter-out rtl/seacliff_me.sv,$(wildcard rtl/me_*.sv))
 SDC := constraints/$(DESIGN).sdc
 MACROS := fakeram_256x128 fakeram7_64x256 fakeram_32x46
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+RESET = core_rst_n
+
+# RTL files of a level, in the order of its design file
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+RTL = $(call design_files,$(DESIGN))
 
 export DESIGN THREADS PLATFORM_DIR
 export BUILD_DIR := $(BUILD)
@@ -29,14 +34,15 @@ define content_sum
 endef
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl
+LAYOUT_INPUTS =
 
 # Synthesis
 $(BUILD)/synth.sum: FORCE
-	$(call content_sum,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION) $(MACROS))
+	$(call content_sum,$(RTL) $(SDC) $(MACRO_LIBS) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION) $(MACROS))
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	@mkdir -p $(LOGS)
-	RTL="$(RTL)" SDC=$(SDC) MACROS="$(MACROS)" RESET=core_rst_n STAGE_DIR=$(BUILD) \
+	RTL="$(RTL)" SDC=$(SDC) MACRO_LIBS="$(MACRO_LIBS)" RESET="$(RESET)" STAGE_DIR=$(BUILD) \
 	  LIB_DIR=$(PLATFORM_DIR)/lib/NLDM SIGNOFF_SDC_HELPER=/opt/signoff/sdc.tcl \
 	  $(SYNTHESIS) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 	@cat $(BUILD)/reports/synth_results.rpt
@@ -45,7 +51,7 @@ synth: $(BUILD)/synth.v
 
 # Floorplan, power grid and scan flops
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v FORCE
-	$(call content_sum,$(BUILD)/synth.v $(SDC) $(FLOW_LIB) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl,$(LAYOUT_VERSION) $(THREADS))
+	$(call content_sum,$(BUILD)/synth.v $(SDC) $(FLOW_LIB) $(LAYOUT_INPUTS) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl,$(LAYOUT_VERSION) $(THREADS))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 	@mkdir -p $(LOGS)
@@ -56,7 +62,7 @@ floorplan: $(BUILD)/floorplan.odb
 
 # Placement with scan chains
 $(BUILD)/place.sum: $(BUILD)/floorplan.odb FORCE
-	$(call content_sum,$(BUILD)/floorplan.odb $(SDC) $(FLOW_LIB) flow/$(DESIGN)/place.tcl,$(LAYOUT_VERSION) $(THREADS))
+	$(call content_sum,$(BUILD)/floorplan.odb $(SDC) $(FLOW_LIB) $(LAYOUT_INPUTS) flow/$(DESIGN)/place.tcl,$(LAYOUT_VERSION) $(THREADS))
 
 $(BUILD)/placed.odb: $(BUILD)/place.sum
 	@mkdir -p $(LOGS)
@@ -67,7 +73,7 @@ place: $(BUILD)/placed.odb
 
 # Clock tree with setup and hold repair
 $(BUILD)/cts.sum: $(BUILD)/placed.odb FORCE
-	$(call content_sum,$(BUILD)/placed.odb $(SDC) $(FLOW_LIB) flow/$(DESIGN)/cts.tcl,$(LAYOUT_VERSION) $(THREADS))
+	$(call content_sum,$(BUILD)/placed.odb $(SDC) $(FLOW_LIB) $(LAYOUT_INPUTS) flow/$(DESIGN)/cts.tcl,$(LAYOUT_VERSION) $(THREADS))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	@mkdir -p $(LOGS)
@@ -78,7 +84,7 @@ cts: $(BUILD)/cts.odb
 
 # Routing
 $(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
-	$(call content_sum,$(BUILD)/cts.odb $(SDC) $(FLOW_LIB) flow/$(DESIGN)/route.tcl,$(LAYOUT_VERSION) $(THREADS))
+	$(call content_sum,$(BUILD)/cts.odb $(SDC) $(FLOW_LIB) $(LAYOUT_INPUTS) flow/$(DESIGN)/route.tcl,$(LAYOUT_VERSION) $(THREADS))
 
 $(BUILD)/routed.odb: $(BUILD)/route.sum
 	@mkdir -p $(LOGS)
@@ -89,7 +95,7 @@ route: $(BUILD)/routed.odb
 
 # Pictures of the placed layout, drawn by OpenROAD from the DEF
 $(BUILD)/images.sum: $(BUILD)/placed.odb FORCE
-	$(call content_sum,$(BUILD)/placed.def flow/lib/images.tcl flow/$(DESIGN)/setup.tcl,)
+	$(call content_sum,$(BUILD)/placed.def flow/lib/images.tcl flow/$(DESIGN)/setup.tcl $(LAYOUT_INPUTS),)
 
 $(BUILD)/images/placed.png: $(BUILD)/images.sum
 	@mkdir -p $(@D) $(LOGS)
@@ -126,3 +132,6 @@ test:
 
 clean-$(DESIGN):
 	rm -rf $(BUILD)
+
+# Later stages, views and own checks
+-include mk/*.mk

@@ -200,23 +200,16 @@ proc remove_unused_ties {net} {
   }
 }
 
-# Stitches the placed scan flops into chains. The die is split into vertical
-# strips, one a chain; each chain climbs one half of its strip and comes down
-# the other, so both of its ends lie near the ports on the south edge.
-proc stitch_scan_chains {count in_prefix out_prefix band_um first_stage_patterns buffer_master record} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set band [expr {round($band_um * $dbu)}]
+# Scan flops in the order of their x position
+proc scan_flops_by_x {flops} {
+  lmap entry [lsort -integer -index 0 [lmap flop $flops { list [lindex [inst_center $flop] 0] $flop }]] { lindex $entry 1 }
+}
 
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
-      lappend flops [list [lindex [inst_center $inst] 0] $inst]
-    }
-  }
-  set flops [lmap entry [lsort -integer -index 0 $flops] { lindex $entry 1 }]
+# Splits flops, sorted by x, into one vertical strip a chain. Each chain
+# climbs one half of its strip and comes down the other, so both of its ends
+# lie near the ports on the south edge.
+proc chain_orders {flops count band} {
   set total [llength $flops]
-
   set orders {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
@@ -226,33 +219,111 @@ proc stitch_scan_chains {count in_prefix out_prefix band_um first_stage_patterns
     lappend orders [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 1] \
                            [serpentine [lrange $strip $half end] $band 0]]
   }
+  return $orders
+}
+
+# Connects one chain from its scan input port to its scan output port, and
+# adds it to the chain record
+proc wire_scan_chain {chain order in_port out_port buffer_master channel} {
+  set block [ord::get_db_block]
+  set net [port_net $in_port]
+  foreach flop $order {
+    [$flop findITerm SI] connect $net
+    set qn [$flop findITerm QN]
+    set net [$qn getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$flop getName]_scan]
+      $qn connect $net
+    }
+  }
+  drive_scan_output $out_port $net [lindex $order end] $buffer_master
+
+  set length [llength $order]
+  puts $channel "$chain $length [expr {$length % 2}]"
+  foreach flop $order {
+    puts $channel "  [$flop getName]"
+  }
+}
+
+# Stitches every placed scan flop into chains over strips of the die
+proc stitch_scan_chains {count in_prefix out_prefix band_um first_stage_patterns buffer_master record} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set band [expr {round($band_um * $dbu)}]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+      lappend flops $inst
+    }
+  }
+  set flops [scan_flops_by_x $flops]
+  set orders [chain_orders $flops $count $band]
   set orders [keep_synchronizers_together $orders $first_stage_patterns]
 
   set channel [open $record w]
   puts $channel "# chain flops inverted"
   set chain 0
   foreach order $orders {
-    set net [port_net "$in_prefix\[$chain\]"]
-    foreach flop $order {
-      [$flop findITerm SI] connect $net
-      set qn [$flop findITerm QN]
-      set net [$qn getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block [$flop getName]_scan]
-        $qn connect $net
-      }
-    }
-    drive_scan_output "$out_prefix\[$chain\]" $net [lindex $order end] $buffer_master
-
-    set length [llength $order]
-    puts $channel "$chain $length [expr {$length % 2}]"
-    foreach flop $order {
-      puts $channel "  [$flop getName]"
-    }
+    wire_scan_chain $chain $order "$in_prefix\[$chain\]" "$out_prefix\[$chain\]" $buffer_master $channel
     incr chain
   }
   close $channel
-  return $total
+  return [llength $flops]
+}
+
+# Clock port behind a register, traced back through buffers, inverters and
+# clock gates
+proc clock_root_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set source [$driver findITerm CLK]
+    if {$source eq "NULL"} {
+      set source [$driver findITerm A]
+    }
+    if {$source eq "NULL"} {
+      break
+    }
+    set net [$source getNet]
+  }
+  return ""
+}
+
+# Stitches the scan flops of one clock into its own chains, numbered from
+# first_chain, in the pattern above. A chain never mixes clocks, so each
+# clock of a level gets a call of its own, and all share one record.
+proc stitch_clock_chains {clock_port count first_chain in_prefix out_prefix band_um first_stage_patterns buffer_master channel} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set band [expr {round($band_um * $dbu)}]
+
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_scan_flop $inst] && [clock_root_port $inst] eq $clock_port} {
+      lappend flops $inst
+    }
+  }
+  set orders [chain_orders [scan_flops_by_x $flops] $count $band]
+  set orders [keep_synchronizers_together $orders $first_stage_patterns]
+
+  set chain $first_chain
+  foreach order $orders {
+    wire_scan_chain $chain $order "$in_prefix\[$chain\]" "$out_prefix\[$chain\]" $buffer_master $channel
+    incr chain
+  }
+  return [llength $flops]
 }
 
 # Buffers a high-fanout net as a tree: its sinks are split by location until

@@ -42,9 +42,11 @@ set top_row_y [snap_up [expr {$spine_y + $spine_height}] $row_height]
 set north_strip_y [expr {$top_row_y + $engine_height}]
 set die_height [snap_up [expr {$north_strip_y + $north_strip}] $row_height]
 
+# The rows stop short of the die edge, since the grid's straps and their
+# vias to the edge rails would reach past it.
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
 
 puts [format "outline %.3f x %.3f um, engines %.3f x %.3f um, channel %.3f um, spine %.3f um" \
@@ -145,7 +147,8 @@ foreach inst $fabric_cells {
   set fabric_area [expr {$fabric_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set fence_bottom [expr {$north_strip_y + $engine_halo}]
-set fence_width [expr {max($fabric_area / $place_density / ($die_height - $fence_bottom),
+set fence_top [expr {$die_height - $core_margin}]
+set fence_width [expr {max($fabric_area / $place_density / ($fence_top - $fence_bottom),
   [llength $fabric_pins] / [pins_per_um $ver_pin_layers])}]
 set fence_width [snap_up $fence_width $grid]
 set fence_left [expr {floor(($die_width - $fence_width) / 2 / $grid) * $grid}]
@@ -154,7 +157,7 @@ set fence_right [expr {$fence_left + $fence_width}]
 set region [odb::dbRegion_create $block fabric_ports]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($fence_left * $dbu)}] [expr {round($fence_bottom * $dbu)}] \
-  [expr {round($fence_right * $dbu)}] [expr {round($die_height * $dbu)}]
+  [expr {round($fence_right * $dbu)}] [expr {round($fence_top * $dbu)}]
 set group [odb::dbGroup_create $region fabric_ports]
 foreach inst $fabric_cells {
   $group addInst $inst

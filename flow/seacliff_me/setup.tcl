@@ -44,6 +44,7 @@ set spine_height 50.0
 set south_strip 10.0
 set north_strip 10.0
 set engine_halo 1.0
+set core_margin 1.08
 set macro_pin_layer M5
 set site asap7sc7p5t
 

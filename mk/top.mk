@@ -1,0 +1,15 @@
+# Top level, with the engine as a hardened macro
+
+ifeq ($(DESIGN),seacliff_me)
+
+# The engine's RTL stays out, so that synthesis binds u_engine0 to 7 to the
+# engine's timing model and keeps them as black boxes.
+RTL = rtl/me_pkg.sv $(filter-out $(call design_files,me_engine),$(call design_files,seacliff_me))
+RESET = core_rst_n ring_rst_n
+MACROS := me_engine
+MACRO_LIBS = $(ENGINE_VIEWS)/me_engine_SS.lib
+
+# Every layout stage follows the engine's abstract and model
+LAYOUT_INPUTS = $(ENGINE_VIEWS)/me_engine.lef $(ENGINE_VIEWS)/me_engine_SS.lib
+
+endif
