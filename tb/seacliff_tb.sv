@@ -1,0 +1,1337 @@
+// Seacliff-ME cluster testbench
+module seacliff_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import me_ref_pkg::*;
+  import seacliff_tb_pkg::*;
+
+  // Clocks: ring_clk starts at an odd offset so that the two clocks never line up
+  real period_ns = 1.176;
+  logic core_clk = 0;
+  logic ring_clk = 0;
+  longint core_cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.217;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  always @(posedge core_clk)
+    core_cycle++;
+
+  // Design
+  logic core_rst_n = 0;
+  logic ring_rst_n = 0;
+  logic [3:0] ring_node_id = 4'h9;
+  logic scan_en = 0;
+  logic scan_mode = 0;
+  logic [18:0] scan_in = '0;
+  wire [18:0] scan_out;
+
+  wire cmd_valid;
+  wire cmd_ready;
+  wire [63:0] cmd_data;
+  wire pix_valid;
+  wire pix_ready;
+  wire [255:0] pix_data;
+  wire fab_req_valid;
+  wire fab_req_ready;
+  wire [63:0] fab_req_data;
+  wire fab_fill_valid;
+  wire fab_fill_ready;
+  wire [255:0] fab_fill_data;
+  wire res_valid;
+  wire res_ready;
+  wire [127:0] res_data;
+  wire [7:0] ring_in_data;
+  wire ring_in_frame;
+  wire [7:0] ring_out_data;
+  wire ring_out_frame;
+
+  seacliff_me dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_data       (cmd_data),
+    .pix_valid      (pix_valid),
+    .pix_ready      (pix_ready),
+    .pix_data       (pix_data),
+    .fab_req_valid  (fab_req_valid),
+    .fab_req_ready  (fab_req_ready),
+    .fab_req_data   (fab_req_data),
+    .fab_fill_valid (fab_fill_valid),
+    .fab_fill_ready (fab_fill_ready),
+    .fab_fill_data  (fab_fill_data),
+    .res_valid      (res_valid),
+    .res_ready      (res_ready),
+    .res_data       (res_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .ring_node_id   (ring_node_id),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Agents
+  me_tb_source #(.WIDTH(64)) u_cmd (
+    .clock (core_clk),
+    .valid (cmd_valid),
+    .ready (cmd_ready),
+    .data  (cmd_data)
+  );
+
+  me_tb_source #(.WIDTH(256)) u_pix (
+    .clock (core_clk),
+    .valid (pix_valid),
+    .ready (pix_ready),
+    .data  (pix_data)
+  );
+
+  me_tb_fabric u_fabric (
+    .clock         (core_clk),
+    .core_rst_n    (core_rst_n),
+    .request_valid (fab_req_valid),
+    .request_ready (fab_req_ready),
+    .request_data  (fab_req_data),
+    .fill_valid    (fab_fill_valid),
+    .fill_ready    (fab_fill_ready),
+    .fill_data     (fab_fill_data)
+  );
+
+  me_tb_result_sink u_sink (
+    .clock (core_clk),
+    .valid (res_valid),
+    .ready (res_ready),
+    .data  (res_data)
+  );
+
+  me_tb_ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame)
+  );
+
+  me_tb_port_checker u_checker (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .cmd_ready      (cmd_ready),
+    .pix_ready      (pix_ready),
+    .fab_req_valid  (fab_req_valid),
+    .fab_req_data   (fab_req_data),
+    .fab_fill_ready (fab_fill_ready),
+    .res_valid      (res_valid),
+    .res_ready      (res_ready),
+    .res_data       (res_data),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame)
+  );
+
+  // Bench state
+  string test_name = "workload";
+  int unsigned seed = 1;
+  me_tb_random random;
+  me_tb_random ring_random;
+  longint watchdog_cycles = 200000;
+  int block_number = 0;
+  int ref_version [4] = '{0, 0, 0, 0};
+  int searches_sent = 0;
+  int array_units = 64;
+  bit revision_a = 1;
+  longint busy_rows = 0;
+
+  // Common steps
+
+  task automatic finish_bench();
+    if (u_sink.outstanding() != 0)
+      fail($sformatf("%0d result beats never came", u_sink.outstanding()));
+    $display("FIGURE cycles %0d", core_cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (core_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name,
+                     watchdog_cycles));
+      finish_bench();
+    end
+    if (errors > error_limit) begin
+      $display("stopping after %0d errors", errors);
+      finish_bench();
+    end
+  end
+
+  // The test steps at rising edges and the agents at falling ones, so that no
+  // step depends on the order of processes within a time step
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic ring_wait(int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  task automatic ring_wait_done();
+    while (!u_ring.request_done)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic ring_access_node(bit write, logic [3:0] node, logic [7:0] register,
+                                  logic [31:0] value, output logic [7:0] status,
+                                  output logic [31:0] read_data);
+    u_ring.post(RING_ACCESS, write, node, register, value, 16);
+    ring_wait_done();
+    status = u_ring.answer_status;
+    read_data = u_ring.answer_data;
+  endtask
+
+  task automatic ring_access(bit write, logic [7:0] register, logic [31:0] value,
+                             output logic [7:0] status, output logic [31:0] read_data);
+    ring_access_node(write, ring_node_id, register, value, status, read_data);
+  endtask
+
+  task automatic ring_write(logic [7:0] register, logic [31:0] value);
+    logic [7:0] status;
+    logic [31:0] read_data;
+    ring_access(1, register, value, status, read_data);
+    if (status !== STATUS_DONE)
+      fail($sformatf("ring write of register %h gave status %h", register, status));
+  endtask
+
+  task automatic ring_read(logic [7:0] register, output logic [31:0] value);
+    logic [7:0] status;
+    ring_access(0, register, 32'd0, status, value);
+    if (status !== STATUS_DONE)
+      fail($sformatf("ring read of register %h gave status %h", register, status));
+  endtask
+
+  task automatic ring_expect(logic [7:0] register, logic [31:0] expected, string what);
+    logic [31:0] value;
+    ring_read(register, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, register, value, expected));
+  endtask
+
+  // Just after a core reset the node may still see the core in reset
+  task automatic ring_read_after_core_reset(logic [7:0] register, output logic [31:0] value);
+    logic [7:0] status;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      ring_access(0, register, 32'd0, status, value);
+      if (status !== STATUS_CORE_RESET)
+        break;
+    end
+    if (status !== STATUS_DONE)
+      fail($sformatf("ring read of register %h after core reset gave status %h", register,
+                     status));
+  endtask
+
+  // Both resets from time 0, then the ID
+  task automatic start_up();
+    logic [31:0] id;
+
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    u_ring.node_id = ring_node_id;
+    core_wait(12);
+    u_sink.armed = 1;
+    u_fabric.armed = 1;
+    #(period_ns * 0.37);
+    core_rst_n = 1;
+    ring_wait(6);
+    u_ring.armed = 1;
+    #3.1;
+    ring_rst_n = 1;
+    ring_wait(6);
+
+    ring_read_after_core_reset(REG_ID, id);
+    if (id == ID_REVISION_A)
+      revision_a = 1;
+    else if (id == ID_REVISION_B)
+      revision_a = 0;
+    else
+      fail($sformatf("ID reads %h", id));
+  endtask
+
+  task automatic read_array_units();
+    logic [31:0] units;
+    ring_read(REG_ARRAY_UNITS, units);
+    if (units != 64 && units != 32)
+      fail($sformatf("ARRAY_UNITS reads %0d", units));
+    else
+      array_units = int'(units);
+  endtask
+
+  // Model results and pixel beats of a block whose commands are queued
+  task automatic expect_block(block_t pixels, search_t searches [4], int count);
+    search_result_t result;
+    int ref_index;
+    for (int s = 0; s < count; s++) begin
+      ref_index = int'(searches[s].ref_index);
+      result = me_ref_model::search(pixels, ref_index, ref_version[ref_index],
+                                    origin_x(searches[s]), origin_y(searches[s]),
+                                    int'($signed(searches[s].centre_x)),
+                                    int'($signed(searches[s].centre_y)),
+                                    int'(searches[s].threshold));
+      for (int k = 0; k < 3; k++)
+        u_sink.expect_beat(me_ref_model::result_beat(block_number, ref_index, k,
+                                                     s == count - 1, result));
+      busy_rows += longint'(result.rows);
+    end
+    for (int b = 0; b < 8; b++)
+      u_pix.push(pixel_beat(pixels, b));
+    block_number = (block_number + 1) % 65536;
+    searches_sent += count;
+  endtask
+
+  task automatic send_block(block_t pixels, search_t searches [4], int count);
+    for (int s = 0; s < count; s++)
+      u_cmd.push(search_command(searches[s], s == count - 1));
+    expect_block(pixels, searches, count);
+  endtask
+
+  task automatic send_other(int kind, logic [61:0] fields);
+    u_cmd.push({2'(kind), fields});
+  endtask
+
+  // Random draws go one to a statement: simulators may evaluate the arguments
+  // of a call in any order, and the stimulus must not depend on it
+  function automatic search_t search_near(int ref_index, int block_x, int block_y, int x, int y,
+                                          int x_low, int x_high, int y_low, int y_high,
+                                          int threshold);
+    int dx;
+    int dy;
+    dx = random.range(x_low, x_high);
+    dy = random.range(y_low, y_high);
+    return search_at(ref_index, block_x, block_y, x + dx, y + dy, threshold);
+  endfunction
+
+  // Copy of the reference near candidate (0, 0) of a search
+  function automatic block_t matched_near(search_t search, int dx_low, int dx_high, int dy_low,
+                                          int dy_high, int noise_high);
+    int dx;
+    int dy;
+    int noise;
+    dx = random.range(dx_low, dx_high);
+    dy = random.range(dy_low, dy_high);
+    noise = random.range(0, noise_high);
+    return random.matched_pixels(int'(search.ref_index), ref_version[search.ref_index],
+                                 origin_x(search) + dx, origin_y(search) + dy, noise);
+  endfunction
+
+  // Threshold for early termination. Mode 1 ends the search exactly after a
+  // row from `first_row` to `last_row` at which the 16x16 best falls, where
+  // there is one; mode 2 sets the threshold just below the best of such a row,
+  // so that the search goes on to the next row that improves it. Mode 0 gives
+  // threshold 0 and mode 3 all ones, which ends the search after its first row.
+  function automatic int pick_threshold(block_t pixels, search_t search, int mode,
+                                        int first_row, int last_row);
+    search_result_t result;
+    int rows [$];
+    int row;
+    int count;
+    int index;
+    int ref_index;
+    int unsigned pick;
+    pick = random.next();
+    ref_index = int'(search.ref_index);
+    if (mode == 0)
+      return 0;
+    if (mode == 3)
+      return THRESHOLD_ONE_ROW;
+    result = me_ref_model::search(pixels, ref_index, ref_version[ref_index], origin_x(search),
+                                  origin_y(search), 0, 0, 0);
+    for (int r = first_row; r <= last_row; r++)
+      if (r == 0 || result.row_best[r] < result.row_best[r - 1])
+        if (mode == 1 || r < last_row && result.row_best[last_row] < result.row_best[r])
+          rows.push_back(r);
+    count = rows.size();
+    index = int'(pick % 32'(count == 0 ? last_row - first_row + 1 : count));
+    if (count == 0)
+      row = first_row + index;
+    else
+      row = rows[index];
+    if (count == 0 || mode == 1 || result.row_best[row] == 0)
+      return int'(result.row_best[row]);
+    return int'(result.row_best[row]) - 1;
+  endfunction
+
+  function automatic int pick_mode(int early_percent);
+    bit early;
+    int draw;
+    early = random.percent(early_percent);
+    draw = random.range(0, 99);
+    if (!early)
+      return 0;
+    return draw < 70 ? 1 : draw < 85 ? 2 : 3;
+  endfunction
+
+  // Block of `count` searches around reference point (x, y), each reference
+  // once. `early_percent` of the searches get a threshold that can end them
+  // by row `last_row`, and `match_percent` of the blocks copy the reference.
+  task automatic send_random_block(int count, int block_x, int block_y, int x, int y, int spread,
+                                   int early_percent, int last_row, int match_percent);
+    search_t searches [4];
+    block_t pixels;
+    block_t noise_pixels;
+    block_t copy_pixels;
+    bit match;
+    int refs [4];
+    int swap;
+    int pick;
+
+    for (int i = 0; i < 4; i++)
+      refs[i] = i;
+    for (int i = 3; i > 0; i--) begin
+      pick = random.range(0, i);
+      swap = refs[i];
+      refs[i] = refs[pick];
+      refs[pick] = swap;
+    end
+
+    for (int s = 0; s < count; s++)
+      searches[s] = search_near(refs[s], block_x, block_y, x, y, -spread, spread, -spread, spread,
+                                0);
+    match = random.percent(match_percent);
+    noise_pixels = random.pixels();
+    copy_pixels = matched_near(searches[0], -8, 7, -8, 7, 6);
+    pixels = match ? copy_pixels : noise_pixels;
+
+    for (int s = 0; s < count; s++)
+      searches[s].threshold = 16'(pick_threshold(pixels, searches[s], pick_mode(early_percent),
+                                                 0, last_row));
+    send_block(pixels, searches, count);
+  endtask
+
+  task automatic wait_drain(int limit, string what);
+    longint start;
+    start = core_cycle;
+    while (u_sink.outstanding() != 0 || !u_cmd.idle() || !u_pix.idle()) begin
+      core_wait(1);
+      if (core_cycle - start > longint'(limit)) begin
+        fail($sformatf("%s: %0d result beats still missing after %0d cycles", what,
+                       u_sink.outstanding(), limit));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Waits until no search of reference `ref_index` is in flight, so that its picture can change
+  task automatic rewrite_reference(int ref_index);
+    wait_drain(40000, "before rewriting a reference");
+    ref_version[ref_index]++;
+    u_fabric.version[ref_index] = ref_version[ref_index];
+  endtask
+
+  task automatic invalidate();
+    send_other(KIND_INVALIDATE, 62'd0);
+  endtask
+
+  task automatic reserved_command();
+    logic [61:0] fields;
+    fields[61:32] = 30'(random.next());
+    fields[31:0] = random.next();
+    send_other(random.range(2, 3), fields);
+  endtask
+
+  // Asserts core_rst_n away from a clock edge, loses every queued beat, and
+  // holds the reset for `hold` cycles. The next traffic can be queued before
+  // release, so that every port is offered a transfer in the first cycle.
+  task automatic core_reset_assert();
+    @(negedge core_clk);
+    #(period_ns * 0.19);
+    core_rst_n = 0;
+    core_wait(4);
+    u_cmd.flush();
+    u_pix.flush();
+    u_sink.flush();
+    block_number = 0;
+  endtask
+
+  task automatic core_reset_release();
+    @(negedge core_clk);
+    #(period_ns * 0.23);
+    core_rst_n = 1;
+  endtask
+
+  // Counter reads with the core cycles at which the ring access started and ended
+  task automatic timed_read(logic [7:0] register, output logic [31:0] value,
+                            output longint started, output longint ended);
+    started = core_cycle;
+    ring_read(register, value);
+    ended = core_cycle;
+  endtask
+
+  // Fill latency and stall counters against the specification's bound of five cycles
+  task automatic check_fill_counters(output logic [31:0] stall, output logic [31:0] latency);
+    ring_read(REG_FILL_STALL, stall);
+    ring_read(REG_FILL_LATENCY, latency);
+    if (latency[31:16] != 16'd0)
+      fail($sformatf("FILL_LATENCY %h has bits above 15 set", latency));
+    if (latency[15:8] > 8'd5)
+      fail($sformatf("a fill beat with no held beat ahead took %0d cycles to its bank",
+                     latency[15:8]));
+    if (latency[15:8] == 8'd0)
+      fail("FILL_LATENCY bits 15:8 read 0 although fills were written");
+    if (latency[7:0] < latency[15:8])
+      fail($sformatf("FILL_LATENCY worst over all beats %0d is below that of unheld beats %0d",
+                     latency[7:0], latency[15:8]));
+    if (revision_a) begin
+      if (latency[7:0] != latency[15:8])
+        fail($sformatf("revision A held a fill beat: FILL_LATENCY %h", latency));
+      if (stall != 32'd0)
+        fail($sformatf("revision A reports %0d fill stall cycles", stall));
+    end
+  endtask
+
+  // Tests
+
+  // Sustained workload. In the hit phase every engine holds the 2x2 tiles of
+  // each reference, and RUN_LENGTH = 1 deals the blocks round the engines so
+  // that each gets four searches (blocks of 1 and 3, 3 and 1, 2 and 2, or 4).
+  // Results leave in block order and in bursts, so the rate is taken from
+  // ARRAY_BUSY between samples at which STATUS shows all eight engines busy,
+  // after the phase's ARRAY_BUSY total has been checked against the model.
+  task automatic test_workload();
+    search_t searches [4];
+    int counts [14] = '{1, 1, 3, 3, 2, 2, 4, 4, 3, 3, 1, 1, 2, 2};
+    int first_search;
+    int requests_before;
+    int beats_before;
+    int cycles_per_search;
+    int cycles_per_row;
+    int samples;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] cycles_now;
+    logic [31:0] busy_now;
+    logic [31:0] cycles_start;
+    logic [31:0] busy_start;
+    logic [31:0] cycles_end;
+    logic [31:0] busy_end;
+    logic [31:0] value;
+    logic [31:0] stall;
+    logic [31:0] latency;
+    real rate;
+    real utilization;
+
+    watchdog_cycles = 40000;
+    start_up();
+    read_array_units();
+    cycles_per_search = 256 * 256 / array_units;
+    cycles_per_row = cycles_per_search / 16;
+    u_sink.stall_percent = 10;
+    u_fabric.latency_min = 20;
+    u_fabric.latency_max = 60;
+
+    // Warm-up: the first row of each search touches all four tiles
+    ring_write(REG_RUN_LENGTH, 1);
+    for (int b = 0; b < 8; b++) begin
+      for (int r = 0; r < 4; r++)
+        searches[r] = search_at(r, 40, 20, 16*40 + 8, 16*20 + 16, THRESHOLD_ONE_ROW);
+      send_block(random.pixels(), searches, 4);
+    end
+    wait_drain(6000, "warm-up");
+
+    // Hit phase
+    requests_before = u_fabric.requests;
+    ring_write(REG_COUNTER_CLEAR, 0);
+    busy_rows = 0;
+    first_search = searches_sent;
+    for (int b = 0; b < 14; b++) begin
+      for (int s = 0; s < counts[b]; s++)
+        searches[s] = search_near((b + s) % 4, 40, 20, 16*40 + 8, 16*20 + 8, 0, 1, 0, 1, 0);
+      send_block(random.pixels(), searches, counts[b]);
+    end
+
+    samples = 0;
+    while (u_sink.outstanding() > 0 && samples < 40) begin
+      ring_read(REG_STATUS, status_before);
+      ring_read(REG_CYCLES, cycles_now);
+      ring_read(REG_ARRAY_BUSY, busy_now);
+      ring_read(REG_STATUS, status_after);
+      if (status_before[7:0] == 8'hFF && status_after[7:0] == 8'hFF) begin
+        if (samples == 0) begin
+          cycles_start = cycles_now;
+          busy_start = busy_now;
+        end
+        cycles_end = cycles_now;
+        busy_end = busy_now;
+        samples++;
+      end
+    end
+    wait_drain(12000, "hit phase");
+
+    if (samples < 2)
+      fail($sformatf("hit phase: %0d samples with all eight engines busy", samples));
+    if (u_fabric.requests != requests_before)
+      fail($sformatf("hit phase: %0d tile requests over tiles that every engine holds",
+                     u_fabric.requests - requests_before));
+    ring_read(REG_ARRAY_BUSY, value);
+    if (longint'(value) != busy_rows * longint'(cycles_per_row))
+      fail($sformatf("hit phase: ARRAY_BUSY %0d, model rows give %0d", value,
+                     busy_rows * longint'(cycles_per_row)));
+    ring_read(REG_SEARCHES, value);
+    if (int'(value) != searches_sent - first_search)
+      fail($sformatf("hit phase: SEARCHES %0d, %0d searches sent", value,
+                     searches_sent - first_search));
+
+    if (samples >= 2) begin
+      rate = 850.0 * real'(busy_end - busy_start) / real'(cycles_per_search)
+             / real'(cycles_end - cycles_start);
+      $display("hit phase: %0d searches, window of %0d cycles with %0d array cycles",
+               searches_sent - first_search, cycles_end - cycles_start, busy_end - busy_start);
+      $display("FIGURE search_rate_mps %0.3f", rate);
+    end
+
+    // Streaming phase: raster order over a picture area that no engine holds
+    ring_write(REG_RUN_LENGTH, 4);
+    u_fabric.ready_percent = 90;
+    u_fabric.gap_percent = 5;
+    u_sink.stall_percent = 20;
+    ring_write(REG_COUNTER_CLEAR, 0);
+    beats_before = u_fabric.fill_beats;
+    busy_rows = 0;
+    first_search = searches_sent;
+    for (int by = 4; by < 6; by++)
+      for (int bx = 1; bx <= 16; bx++)
+        send_random_block(random.range(1, 2), bx, by, 16*bx, 16*by, 6, 80, 5, 50);
+    wait_drain(20000, "streaming phase");
+
+    ring_read(REG_CYCLES, cycles_end);
+    ring_read(REG_ARRAY_BUSY, busy_end);
+    check_fill_counters(stall, latency);
+    ring_read(REG_FILL_BEATS, value);
+    if (int'(value) != u_fabric.fill_beats - beats_before)
+      fail($sformatf("streaming: FILL_BEATS %0d, the fabric gave %0d beats", value,
+                     u_fabric.fill_beats - beats_before));
+    ring_read(REG_SEARCHES, value);
+    if (int'(value) != searches_sent - first_search)
+      fail($sformatf("streaming: SEARCHES %0d, %0d searches sent", value,
+                     searches_sent - first_search));
+    if (longint'(busy_end) < busy_rows * longint'(cycles_per_row))
+      fail($sformatf("streaming: ARRAY_BUSY %0d is below the %0d cycles of the rows that count",
+                     busy_end, busy_rows * longint'(cycles_per_row)));
+    if (longint'(busy_end) > 8 * longint'(cycles_end))
+      fail($sformatf("streaming: ARRAY_BUSY %0d exceeds eight times CYCLES %0d", busy_end,
+                     cycles_end));
+
+    utilization = 100.0 * real'(busy_end) / (8.0 * real'(cycles_end));
+    $display("streaming: %0d searches in %0d cycles, %0d fill beats (%0.1f per 1,024 cycles)",
+             searches_sent - first_search, cycles_end, u_fabric.fill_beats - beats_before,
+             1024.0 * real'(u_fabric.fill_beats - beats_before) / real'(cycles_end));
+    $display("FIGURE array_util_pct %0.2f", utilization);
+    $display("FIGURE fill_stall_cycles %0d", stall);
+    $display("FIGURE fill_latency_max %0d", latency[7:0]);
+  endtask
+
+  // Core reset alone, twice: once with fills owed and ring accesses during the
+  // reset, once short while fill beats stream in
+  task automatic test_reset_core();
+    logic [7:0] status;
+    logic [31:0] value;
+    longint started;
+
+    watchdog_cycles = 14000;
+    start_up();
+    ring_write(REG_WEIGHTS_LO, 32'h04030201);
+    ring_write(REG_RUN_LENGTH, 1);
+    u_fabric.latency_min = 60;
+    u_fabric.latency_max = 160;
+    u_sink.stall_percent = 30;
+    u_cmd.gap_percent = 10;
+    u_pix.gap_percent = 10;
+
+    // Results come out of the first blocks while later ones still miss
+    for (int i = 0; i < 5; i++)
+      send_random_block(random.range(1, 4), 2 + i, 6, 16*(2 + i) + 8, 16*6 + 8, 2, 100, 3, 50);
+    while (u_sink.searches < 1 && core_cycle < 6000)
+      core_wait(1);
+    for (int i = 0; i < 3; i++)
+      send_random_block(random.range(1, 4), 2 + i, 20, 16*(2 + i) + 8, 16*20 + 8, 2, 100, 3, 50);
+    while (u_fabric.owed_tiles() < 1 && core_cycle < 6000)
+      core_wait(1);
+    if (u_sink.searches < 1 || u_fabric.owed_tiles() < 1) begin
+      fail("reset_core: traffic never reached a point with results out and fills owed");
+      finish_bench();
+    end
+    $display("core reset with %0d tiles owed and %0d result beats due", u_fabric.owed_tiles(),
+             u_sink.outstanding());
+    core_reset_assert();
+
+    // Traffic for after the release waits on the ports through the reset
+    u_fabric.ready_percent = 100;
+    u_sink.force_ready = 1;
+    for (int i = 0; i < 5; i++)
+      send_random_block(random.range(1, 2), 2 + i, 9, 16*(2 + i) + 8, 16*9 + 8, 2, 100, 3, 50);
+
+    ring_wait(6);
+    ring_access(0, REG_ID, 32'd0, status, value);
+    if (status !== STATUS_CORE_RESET)
+      fail($sformatf("ring read during core reset gave status %h", status));
+    ring_access(1, REG_RUN_LENGTH, 32'd7, status, value);
+    if (status !== STATUS_CORE_RESET)
+      fail($sformatf("ring write during core reset gave status %h", status));
+    core_reset_release();
+
+    core_wait(8);
+    u_sink.force_ready = 0;
+    u_fabric.ready_percent = 80;
+    ring_read_after_core_reset(REG_WEIGHTS_LO, value);
+    if (value !== 32'h01010101)
+      fail($sformatf("WEIGHTS_LO reads %h after core reset", value));
+    ring_expect(REG_RUN_LENGTH, 32'd4, "RUN_LENGTH after core reset");
+    ring_write(REG_RUN_LENGTH, 1);
+    wait_drain(5000, "after the first core reset");
+
+    // Short reset while fills stream in
+    u_fabric.latency_min = 4;
+    u_fabric.latency_max = 30;
+    for (int i = 0; i < 5; i++)
+      send_random_block(random.range(1, 4), 20 + i, 12, 16*(20 + i) + 8, 16*12 + 8, 2, 100, 3,
+                        50);
+    started = core_cycle;
+    while (!(fab_fill_valid && u_sink.outstanding() > 0) && core_cycle - started < 3000)
+      core_wait(1);
+    if (!fab_fill_valid)
+      fail("reset_core: no fill beat was on the port for the second reset");
+    core_reset_assert();
+    u_fabric.ready_percent = 100;
+    u_sink.force_ready = 1;
+    for (int i = 0; i < 3; i++)
+      send_random_block(random.range(1, 2), 2 + i, 14, 16*(2 + i) + 8, 16*14 + 8, 2, 100, 3, 50);
+    core_reset_release();
+    core_wait(8);
+    u_sink.force_ready = 0;
+    u_fabric.ready_percent = 80;
+    wait_drain(5000, "after the second core reset");
+  endtask
+
+  // Ring reset alone while core traffic and ring accesses go on
+  task automatic test_reset_ring();
+    logic [31:0] value;
+    logic [31:0] cycles_before;
+    logic [31:0] id;
+
+    watchdog_cycles = 10000;
+    start_up();
+    id = revision_a ? ID_REVISION_A : ID_REVISION_B;
+    ring_write(REG_WEIGHTS_LO, 32'h02030405);
+    ring_write(REG_RUN_LENGTH, 3);
+    u_fabric.latency_min = 20;
+    u_fabric.latency_max = 80;
+    u_sink.stall_percent = 20;
+
+    for (int i = 0; i < 10; i++)
+      send_random_block(random.range(1, 4), 2 + i, 7, 16*(2 + i) + 8, 16*7 + 8, 4, 100, 3, 50);
+    ring_read(REG_CYCLES, cycles_before);
+
+    // Reset in the middle of a write packet
+    u_ring.post(RING_ACCESS, 1, ring_node_id, REG_WEIGHTS_HI, 32'h0A0B0C0D, 16);
+    while (u_ring.transmit.size() != 9)
+      @(posedge ring_clk);
+    #2.3;
+    ring_rst_n = 0;
+    ring_wait_done();
+    if (u_ring.answer_status !== STATUS_ABORTED)
+      fail($sformatf("a ring packet cut by ring reset came back with status %h",
+                     u_ring.answer_status));
+
+    // The next packet waits through the reset. Release just before a falling
+    // edge, so that it meets the node at the first rising edge after release.
+    u_ring.post(RING_ACCESS_AFTER_RESET, 0, ring_node_id, REG_ID, id, 16);
+    ring_wait(6);
+    @(posedge ring_clk);
+    #4.0;
+    ring_rst_n = 1;
+    ring_wait_done();
+
+    ring_expect(REG_WEIGHTS_LO, 32'h02030405, "WEIGHTS_LO after ring reset");
+    ring_expect(REG_RUN_LENGTH, 32'd3, "RUN_LENGTH after ring reset");
+    ring_read(REG_WEIGHTS_HI, value);
+    if (value !== 32'h01010101 && value !== 32'h0A0B0C0D)
+      fail($sformatf("WEIGHTS_HI reads %h after a write lost to ring reset", value));
+    ring_read(REG_CYCLES, value);
+    if (value <= cycles_before)
+      fail($sformatf("CYCLES went from %0d to %0d over a ring reset", cycles_before, value));
+
+    // Reset while an answer is on its way back
+    u_ring.post(RING_ACCESS, 0, ring_node_id, REG_CYCLES, 32'd0, 16);
+    while (u_ring.incoming.length != 5)
+      @(posedge ring_clk);
+    #1.7;
+    ring_rst_n = 0;
+    ring_wait_done();
+    ring_wait(5);
+    #2.9;
+    ring_rst_n = 1;
+    ring_wait(6);
+    ring_expect(REG_ID, id, "ID after the second ring reset");
+    ring_expect(REG_WEIGHTS_LO, 32'h02030405, "WEIGHTS_LO after the second ring reset");
+
+    wait_drain(8000, "core traffic over ring resets");
+  endtask
+
+  // Early termination with every search slot of the engines taken. With the
+  // default RUN_LENGTH of 4 each engine gets four blocks of four searches at
+  // once, and the last blocks wait for room, so that slots are reused while
+  // rows of the searches that ended are still in flight.
+  task automatic test_early_term();
+    search_t searches [4];
+    block_t pixels;
+    int count;
+    int modes [8] = '{1, 1, 1, 1, 1, 2, 2, 3};
+
+    watchdog_cycles = 16000;
+    start_up();
+    u_fabric.latency_min = 10;
+    u_fabric.latency_max = 40;
+    u_sink.stall_percent = 20;
+
+    for (int b = 0; b < 40; b++) begin
+      count = b % 9 == 8 ? 3 : 4;
+      for (int s = 0; s < count; s++)
+        searches[s] = search_near((b + s) % 4, 28 + b % 8, 10, 16*30 + 8, 16*10 + 8, 0, 1, 0, 1,
+                                  0);
+      pixels = matched_near(searches[0], -8, 7, -8, -5, 3);
+      for (int s = 0; s < count; s++)
+        searches[s].threshold = 16'(pick_threshold(pixels, searches[s], modes[random.range(0, 7)],
+                                                   0, 2));
+      send_block(pixels, searches, count);
+    end
+
+    // An exact copy ends a search with threshold 0 on the row of the match
+    searches[0] = search_at(1, 30, 12, 16*30 + 8, 16*12 + 8, 0);
+    pixels = random.matched_pixels(1, ref_version[1], 16*30 + 8 - 3, 16*12 + 8 - 7, 0);
+    send_block(pixels, searches, 1);
+    wait_drain(12000, "early termination");
+  endtask
+
+  // Cache corner cases. RUN_LENGTH = 15 keeps the first stages in one engine.
+  task automatic test_cache_corners();
+    search_t searches [4];
+    block_t pixels;
+    logic [21:0] tiles [$];
+    logic [15:0] head_bound;
+    logic [31:0] status;
+    int tx;
+    int ty;
+    logic [31:0] busy_before;
+    logic [31:0] busy_after;
+    longint started;
+    longint ended;
+    longint elapsed;
+    longint computed;
+    int count;
+
+    watchdog_cycles = 14000;
+    start_up();
+    ring_write(REG_RUN_LENGTH, 15);
+    u_fabric.latency_min = 10;
+    u_fabric.latency_max = 40;
+    u_sink.stall_percent = 10;
+
+    // Miss at the head of the queue. The area is a zone of 4x4 cells of
+    // reference 0, where a candidate one row off a match still costs far less
+    // than a random one. Block W loads tile rows ty and ty+1 of every
+    // reference. Block A matches on its second candidate row, so after its
+    // first row (tile row ty+1 only) its bound is below those of block B and
+    // it comes back to the head, to find tile row ty+2 missing. That fill is
+    // held, and the array must go on with block B meanwhile.
+    tx = 60;
+    ty = 28;
+    while (me_ref_model::zone_kind(0, ref_version[0], 16*tx, 16*ty) != ZONE_CELLS) begin
+      tx += 4;
+      if (tx > 200) begin
+        tx = 60;
+        ty += 4;
+      end
+    end
+    for (int r = 0; r < 4; r++)
+      searches[r] = search_at(r, tx, ty, 16*tx + 8, 16*ty + 16, THRESHOLD_ONE_ROW);
+    send_block(random.pixels(), searches, 4);
+    wait_drain(3000, "loading the tiles for the miss at the head");
+
+    u_fabric.hold_next = 1;
+    searches[0] = search_at(0, tx + 1, ty, 16*tx + 8, 16*ty + 24, 0);
+    pixels = random.matched_pixels(0, ref_version[0], 16*tx + 5, 16*ty + 17, 1);
+    searches[0].threshold = 16'(pick_threshold(pixels, searches[0], 1, 1, 1));
+    head_bound = me_ref_model::search(pixels, 0, ref_version[0], origin_x(searches[0]),
+                                      origin_y(searches[0]), 0, 0, 0).row_best[0];
+    send_block(pixels, searches, 1);
+    pixels = random.pixels();
+    for (int r = 1; r < 4; r++) begin
+      searches[r - 1] = search_at(r, tx + 2, ty, 16*tx + 8, 16*ty + 16, 0);
+      searches[r - 1].threshold = 16'(pick_threshold(pixels, searches[r - 1], 1, 3, 4));
+      if (me_ref_model::search(pixels, r, ref_version[r], origin_x(searches[r - 1]),
+                               origin_y(searches[r - 1]), 0, 0, 0).row_best[0] <= head_bound)
+        fail("bench: the search meant for the queue head does not have the lowest bound");
+    end
+    send_block(pixels, searches, 3);
+
+    started = core_cycle;
+    while (!u_fabric.hold_taken && core_cycle - started < 2000)
+      core_wait(4);
+    if (!u_fabric.hold_taken)
+      fail("no tile was requested for the search that matched on its second row");
+    else if (u_fabric.held_tile[21:20] != 2'd0 || u_fabric.held_tile[9:0] != 10'(ty + 2))
+      fail($sformatf("the held request was for tile %h, not tile row %0d of reference 0",
+                     u_fabric.held_tile, ty + 2));
+    timed_read(REG_ARRAY_BUSY, busy_before, started, ended);
+    elapsed = ended;
+    core_wait(150);
+    timed_read(REG_ARRAY_BUSY, busy_after, started, ended);
+    elapsed = ended - elapsed;
+    computed = longint'(busy_after) - longint'(busy_before);
+    if (2 * computed < elapsed)
+      fail($sformatf("the array computed %0d of %0d cycles while a miss at the queue head waited",
+                     computed, elapsed));
+
+    // Once block B is done the engine idles for want of the tile, and STATUS says so
+    started = core_cycle;
+    status = '0;
+    while (status[15:8] == 8'd0 && core_cycle - started < 2000)
+      ring_read(REG_STATUS, status);
+    if (status[15:8] == 8'd0 || (status[15:8] & ~status[7:0]) != 8'd0)
+      fail($sformatf("STATUS %h while a search waited for its only missing tile", status));
+    u_fabric.hold_release = 1;
+    wait_drain(4000, "miss at the queue head");
+
+    // Allocations to both ways of one tag word, back to back, then hits on them
+    for (int r = 0; r < 4; r++)
+      searches[r] = search_at(r, 80, 40, 16*80 + 8, 16*40 + 8, THRESHOLD_ONE_ROW);
+    send_block(random.pixels(), searches, 4);
+    pixels = random.matched_pixels(1, ref_version[1], 16*80 + 5, 16*40 + 1, 2);
+    searches[0] = search_at(1, 81, 40, 16*80 + 8, 16*40 + 8, 0);
+    searches[1] = search_at(0, 81, 40, 16*80 + 8, 16*40 + 8, 0);
+    for (int s = 0; s < 2; s++)
+      searches[s].threshold = 16'(pick_threshold(pixels, searches[s], 1, 0, 1));
+    send_block(pixels, searches, 2);
+    pixels = random.matched_pixels(2, ref_version[2], 16*80 + 12, 16*40 + 1, 2);
+    searches[0] = search_at(3, 82, 40, 16*80 + 8, 16*40 + 8, 0);
+    searches[1] = search_at(2, 82, 40, 16*80 + 8, 16*40 + 8, 0);
+    for (int s = 0; s < 2; s++)
+      searches[s].threshold = 16'(pick_threshold(pixels, searches[s], 1, 0, 1));
+    send_block(pixels, searches, 2);
+    wait_drain(4000, "allocations to one tag word");
+
+    // Five searches of one engine on the same four cache sets: four references
+    // of a block and a search of the next block 128 pixels to the right
+    pixels = random.pixels();
+    for (int r = 0; r < 4; r++) begin
+      searches[r] = search_at(r, 100, 50, 16*100 + 8, 16*50 + 8, 0);
+      searches[r].threshold = 16'(pick_threshold(pixels, searches[r], 1, 0, 2));
+    end
+    send_block(pixels, searches, 4);
+    searches[0] = search_at(0, 101, 50, 16*100 + 8 + 128, 16*50 + 8, 0);
+    searches[0].threshold = 16'(pick_threshold(pixels, searches[0], 1, 0, 2));
+    send_block(pixels, searches, 1);
+    wait_drain(6000, "five searches on one cache set");
+
+    // Two engines miss on one tile: identical blocks, so both searches end on
+    // the same row, and every tile that row range reads is requested twice
+    ring_write(REG_RUN_LENGTH, 1);
+    u_fabric.clear_log();
+    pixels = random.pixels();
+    searches[0] = search_at(1, 120, 60, 16*120 + 8, 16*60 + 8, 0);
+    searches[0].threshold = 16'(pick_threshold(pixels, searches[0], 1, 0, 2));
+    send_block(pixels, searches, 1);
+    count = int'(me_ref_model::search(pixels, 1, ref_version[1], origin_x(searches[0]),
+                                      origin_y(searches[0]), 8, 8,
+                                      int'(searches[0].threshold)).rows);
+    needed_tiles(searches[0], count, tiles);
+    searches[0] = search_at(1, 121, 60, 16*120 + 8, 16*60 + 8, int'(searches[0].threshold));
+    send_block(pixels, searches, 1);
+    wait_drain(3000, "two engines on one tile");
+    foreach (tiles[i]) begin
+      count = u_fabric.count_requests(int'(tiles[i][21:20]), int'($signed(tiles[i][19:10])),
+                                      int'($signed(tiles[i][9:0])));
+      if (count != 2)
+        fail($sformatf("tile (%0d, %0d) of reference %0d was requested %0d times by two engines",
+                       $signed(tiles[i][19:10]), $signed(tiles[i][9:0]), tiles[i][21:20], count));
+    end
+  endtask
+
+  // Picture rewrites and invalidates. Every engine holds the tiles of
+  // reference 2 when its picture changes; the second invalidate comes with
+  // fills owed, and invalidates and reserved kinds also come between the
+  // commands of a block, where they are dropped.
+  task automatic test_invalidate();
+    search_t searches [4];
+    search_t ordered [4];
+    block_t pixels;
+    int x;
+    int y;
+
+    watchdog_cycles = 12000;
+    start_up();
+    ring_write(REG_RUN_LENGTH, 1);
+    u_fabric.latency_min = 10;
+    u_fabric.latency_max = 40;
+    u_sink.stall_percent = 15;
+    x = 16*50 + 8;
+    y = 16*20 + 8;
+
+    for (int round = 0; round < 4; round++) begin
+      for (int b = 0; b < 8; b++) begin
+        searches[0] = search_at(2, 50, 20, x + b % 3, y, THRESHOLD_ONE_ROW);
+        searches[1] = search_at(0, 50, 20, x + 100 + b, y + 64, THRESHOLD_ONE_ROW);
+        pixels = random.pixels();
+        if (b == 3) begin
+          ordered[0] = searches[1];
+          ordered[1] = searches[0];
+          ordered[1].threshold = 16'(pick_threshold(pixels, ordered[1], 1, 0, 2));
+          u_cmd.push(search_command(ordered[0], 0));
+          reserved_command();
+          invalidate();
+          u_cmd.push(search_command(ordered[1], 1));
+          expect_block(pixels, ordered, 2);
+        end else
+          send_block(pixels, searches, 2);
+        if (b % 4 == 2)
+          reserved_command();
+      end
+      if (round == 3)
+        break;
+
+      rewrite_reference(2);
+      if (round == 1) begin
+        u_fabric.latency_min = 80;
+        u_fabric.latency_max = 200;
+        for (int b = 0; b < 6; b++) begin
+          searches[0] = search_at(0, 90 + b, 40, 16*(90 + 2*b), 16*40, THRESHOLD_ONE_ROW);
+          searches[1] = search_at(1, 90 + b, 40, 16*(90 + 2*b), 16*40 + 8, THRESHOLD_ONE_ROW);
+          send_block(random.pixels(), searches, 2);
+        end
+      end
+      invalidate();
+      reserved_command();
+      u_fabric.latency_min = 10;
+      u_fabric.latency_max = 40;
+    end
+    wait_drain(6000, "searches after the last invalidate");
+  endtask
+
+  // Request channel under long runs of fab_req_ready high and random stretches
+  task automatic test_fabric_ready();
+    search_t searches [4];
+    logic [21:0] tiles [$];
+    logic [31:0] value;
+    int count;
+    int found;
+    int requests_before;
+    int beats_before;
+    bit done = 0;
+
+    watchdog_cycles = 12000;
+    start_up();
+    ring_write(REG_RUN_LENGTH, 1);
+    u_fabric.latency_min = 6;
+    u_fabric.latency_max = 30;
+    u_sink.stall_percent = 10;
+
+    fork
+      while (!done) begin
+        u_fabric.ready_percent = 100;
+        core_wait(400);
+        u_fabric.ready_percent = 35;
+        core_wait(250);
+        u_fabric.ready_percent = 100;
+        core_wait(500);
+        u_fabric.ready_percent = 8;
+        core_wait(150);
+      end
+    join_none
+
+    // One block at a time: every tile its first row reads is requested once,
+    // and nothing outside its search windows
+    for (int b = 0; b < 3; b++) begin
+      u_fabric.clear_log();
+      count = random.range(1, 4);
+      for (int s = 0; s < count; s++)
+        searches[s] = search_near(s, 10 + 4*b, 10, 16*(10 + 4*b), 16*10, 0, 9, 0, 9, THRESHOLD_ONE_ROW);
+      send_block(random.pixels(), searches, count);
+      wait_drain(2000, "single block");
+      foreach (u_fabric.log_tiles[i]) begin
+        found = 0;
+        for (int s = 0; s < count; s++)
+          found += int'(tile_in_window(searches[s], u_fabric.log_tiles[i]));
+        if (found == 0)
+          fail($sformatf("tile request %h lies outside the windows of the block",
+                         u_fabric.log_tiles[i]));
+        if (u_fabric.count_requests(int'(u_fabric.log_tiles[i][21:20]),
+                                    int'($signed(u_fabric.log_tiles[i][19:10])),
+                                    int'($signed(u_fabric.log_tiles[i][9:0]))) != 1)
+          fail($sformatf("tile %h was requested more than once by one engine",
+                         u_fabric.log_tiles[i]));
+      end
+      tiles.delete();
+      for (int s = 0; s < count; s++)
+        needed_tiles(searches[s], 1, tiles);
+      foreach (tiles[i])
+        if (u_fabric.count_requests(int'(tiles[i][21:20]), int'($signed(tiles[i][19:10])),
+                                    int'($signed(tiles[i][9:0]))) == 0)
+          fail($sformatf("tile %h was searched but never requested", tiles[i]));
+    end
+
+    // Bulk traffic: every request gets its eight beats and the cluster counts them
+    ring_write(REG_COUNTER_CLEAR, 0);
+    requests_before = u_fabric.requests;
+    beats_before = u_fabric.fill_beats;
+    for (int b = 0; b < 10; b++)
+      send_random_block(random.range(1, 4), 5 + b, 30 + b % 2, 16*(5 + b) + 8,
+                        16*(30 + b % 2) + 8, 2, 100, 3, 40);
+    wait_drain(8000, "bulk traffic");
+    done = 1;
+    if (u_fabric.owed_tiles() != 0)
+      fail($sformatf("%0d tiles still owed with no search left", u_fabric.owed_tiles()));
+    if (u_fabric.fill_beats - beats_before != 8 * (u_fabric.requests - requests_before))
+      fail($sformatf("%0d fill beats for %0d requests", u_fabric.fill_beats - beats_before,
+                     u_fabric.requests - requests_before));
+    ring_read(REG_FILL_BEATS, value);
+    if (int'(value) != u_fabric.fill_beats - beats_before)
+      fail($sformatf("FILL_BEATS %0d, the fabric gave %0d beats", value,
+                     u_fabric.fill_beats - beats_before));
+  endtask
+
+  // Configuration registers, while core traffic runs
+  task automatic ring_config_test();
+    logic [31:0] weights;
+    logic [31:0] length;
+
+    ring_expect(REG_WEIGHTS_LO, 32'h01010101, "WEIGHTS_LO at reset");
+    ring_expect(REG_WEIGHTS_HI, 32'h01010101, "WEIGHTS_HI at reset");
+    ring_expect(REG_RUN_LENGTH, 32'd4, "RUN_LENGTH at reset");
+
+    weights = ring_random.next();
+    ring_write(REG_WEIGHTS_LO, weights);
+    ring_expect(REG_WEIGHTS_LO, weights, "WEIGHTS_LO written");
+    weights = ring_random.next();
+    ring_write(REG_WEIGHTS_HI, weights);
+    ring_expect(REG_WEIGHTS_HI, weights, "WEIGHTS_HI written");
+    length = ring_random.next();
+    if (ring_random.percent(30))
+      length[3:0] = 4'd0;
+    ring_write(REG_RUN_LENGTH, length);
+    ring_expect(REG_RUN_LENGTH, length[3:0] == 4'd0 ? 32'd1 : {28'd0, length[3:0]},
+                "RUN_LENGTH written");
+
+    // Weights of 0 to 2 with engine 0 at 0, which may be served only when no
+    // other engine has a request
+    for (int i = 0; i < 4; i++)
+      weights[8*i +: 8] = 8'(ring_random.range(0, 2));
+    weights[7:0] = 8'd0;
+    ring_write(REG_WEIGHTS_LO, weights);
+    ring_expect(REG_WEIGHTS_LO, weights, "WEIGHTS_LO written");
+    for (int i = 0; i < 4; i++)
+      weights[8*i +: 8] = 8'(ring_random.range(0, 2));
+    ring_write(REG_WEIGHTS_HI, weights);
+    ring_expect(REG_WEIGHTS_HI, weights, "WEIGHTS_HI written");
+
+    // Short runs keep the traffic spread over the engines
+    length = ring_random.next();
+    length[3:0] = 4'(ring_random.range(0, 2));
+    ring_write(REG_RUN_LENGTH, length);
+    ring_expect(REG_RUN_LENGTH, length[3:0] == 4'd0 ? 32'd1 : {28'd0, length[3:0]},
+                "RUN_LENGTH written");
+  endtask
+
+  // Register decode, packets for other nodes and cut packets, while core traffic runs
+  task automatic ring_decode_test();
+    logic [7:0] status;
+    logic [31:0] value;
+    logic [7:0] register;
+    logic [7:0] unused [$];
+
+    // Registers that do not exist
+    for (int r = 5; r < 256; r++)
+      if (r != 8 && !(r >= 16 && r <= 21) && r != 31)
+        unused.push_back(8'(r));
+    register = unused[ring_random.range(0, unused.size() - 1)];
+    ring_access(0, register, 32'd0, status, value);
+    if (status !== STATUS_NO_REGISTER || value !== 32'd0)
+      fail($sformatf("read of missing register %h gave status %h data %h", register, status,
+                     value));
+    register = unused[ring_random.range(0, unused.size() - 1)];
+    ring_access(1, register, ring_random.next(), status, value);
+    if (status !== STATUS_NO_REGISTER)
+      fail($sformatf("write of missing register %h gave status %h", register, status));
+    ring_access(1, REG_ID, 32'h12345678, status, value);
+    ring_expect(REG_ID, revision_a ? ID_REVISION_A : ID_REVISION_B, "ID after a write");
+
+    // Packets for another node pass unchanged; the access itself checks that
+    ring_access_node(1, ring_node_id + 4'd5, REG_RUN_LENGTH, 32'd9, status, value);
+    ring_access_node(0, ring_node_id + 4'd1, REG_ID, 32'd0, status, value);
+
+    // Cut packets: byte 5 received makes the access, one byte less does not
+    u_ring.post(RING_SHORT_PACKET, 1, ring_node_id, REG_RUN_LENGTH, 32'd1, 6);
+    ring_wait_done();
+    ring_expect(REG_RUN_LENGTH, 32'd1, "RUN_LENGTH after a 6-byte write");
+    u_ring.post(RING_SHORT_PACKET, 1, ring_node_id, REG_RUN_LENGTH, 32'd6, 5);
+    ring_wait_done();
+    ring_expect(REG_RUN_LENGTH, 32'd1, "RUN_LENGTH after a 5-byte write");
+  endtask
+
+  // Counters at rest, then cleared
+  task automatic counter_clear_test();
+    logic [31:0] value;
+    longint clear_started;
+    longint clear_ended;
+    longint read_started;
+    longint read_ended;
+
+    ring_expect(REG_STATUS, 32'd0, "STATUS at rest");
+    ring_read(REG_CYCLES, value);
+    if (value == 0)
+      fail("CYCLES reads 0 with the core running");
+    clear_started = core_cycle;
+    ring_write(REG_COUNTER_CLEAR, random.next());
+    clear_ended = core_cycle;
+    timed_read(REG_CYCLES, value, read_started, read_ended);
+    if (longint'(value) < read_started - clear_ended
+        || longint'(value) > read_ended - clear_started)
+      fail($sformatf("CYCLES reads %0d, between %0d and %0d expected after a clear", value,
+                     read_started - clear_ended, read_ended - clear_started));
+    ring_expect(REG_SEARCHES, 32'd0, "SEARCHES after a clear");
+    ring_expect(REG_FILL_BEATS, 32'd0, "FILL_BEATS after a clear");
+    ring_expect(REG_ARRAY_BUSY, 32'd0, "ARRAY_BUSY after a clear");
+  endtask
+
+  // Random mixes of all traffic, with the ring register test running alongside
+  task automatic test_random();
+    logic [31:0] value;
+    logic [31:0] stall;
+    logic [31:0] latency;
+    int first_search;
+    int beats_before;
+    int choice;
+    int bx;
+    int by;
+    int spread;
+    int picture;
+    int corner;
+    bit jump;
+    int jump_x;
+    int jump_y;
+    bit ring_done;
+
+    watchdog_cycles = 14000;
+    ring_node_id = 4'(random.range(0, 15));
+    start_up();
+
+    u_cmd.gap_percent = random.range(0, 40);
+    u_pix.gap_percent = random.range(0, 40);
+    u_sink.stall_percent = random.range(0, 60);
+    u_fabric.ready_percent = random.range(30, 100);
+    u_fabric.gap_percent = random.range(0, 30);
+    u_fabric.latency_min = random.range(1, 40);
+    u_fabric.latency_max = u_fabric.latency_min + random.range(0, 120);
+    $display("random: node %0d, gaps %0d/%0d, stalls %0d, fabric ready %0d gap %0d latency %0d-%0d",
+             ring_node_id, u_cmd.gap_percent, u_pix.gap_percent, u_sink.stall_percent,
+             u_fabric.ready_percent, u_fabric.gap_percent, u_fabric.latency_min,
+             u_fabric.latency_max);
+
+    ring_write(REG_COUNTER_CLEAR, 0);
+    first_search = searches_sent;
+    beats_before = u_fabric.fill_beats;
+    ring_done = 0;
+    fork
+      begin
+        if (seed % 2 == 1)
+          ring_config_test();
+        else
+          ring_decode_test();
+        ring_done = 1;
+      end
+    join_none
+
+    // Corners of the coordinate range: negative tiles, and tiles past block 255
+    corner = seed % 2 == 1 ? 0 : 255;
+    send_random_block(random.range(1, 4), corner, corner, 16*corner + (corner == 0 ? -118 : 118),
+                      16*corner + (corner == 0 ? -118 : 118), 2, 100, 4, 40);
+
+    bx = random.range(0, 200);
+    by = random.range(0, 200);
+    for (int b = 0; b < 8; b++) begin
+      choice = random.range(0, 99);
+      picture = random.range(0, 3);
+      jump = random.percent(30);
+      jump_x = random.range(0, 255);
+      jump_y = random.range(0, 255);
+      if (choice < 6) begin
+        rewrite_reference(picture);
+        invalidate();
+      end else if (choice < 12)
+        reserved_command();
+      if (jump) begin
+        bx = jump_x;
+        by = jump_y;
+      end else
+        bx = (bx + 1) % 256;
+      spread = random.percent(15) ? 120 : 8;
+      send_random_block(random.range(1, 4), bx, by, 16*bx, 16*by, spread, 100, 4, 40);
+    end
+    wait_drain(10000, "random traffic");
+    while (!ring_done)
+      ring_wait(1);
+
+    check_fill_counters(stall, latency);
+    ring_read(REG_SEARCHES, value);
+    if (int'(value) != searches_sent - first_search)
+      fail($sformatf("SEARCHES %0d, %0d searches sent", value, searches_sent - first_search));
+    ring_read(REG_FILL_BEATS, value);
+    if (int'(value) != u_fabric.fill_beats - beats_before)
+      fail($sformatf("FILL_BEATS %0d, the fabric gave %0d beats", value,
+                     u_fabric.fill_beats - beats_before));
+    if (seed % 4 == 2)
+      counter_clear_test();
+  endtask
+
+  initial begin
+    $timeformat(-9, 3, " ns", 10);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(seed * 32'h10001 + 32'd77);
+    ring_random = new(seed * 32'h10001 + 32'd78);
+    u_cmd.seed(seed + 11);
+    u_pix.seed(seed + 12);
+    u_fabric.seed(seed + 13);
+    u_sink.seed(seed + 14);
+    u_ring.seed(seed + 15);
+    $display("test %s seed %0d core period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":      test_workload();
+      "reset_core":    test_reset_core();
+      "reset_ring":    test_reset_ring();
+      "early_term":    test_early_term();
+      "cache_corners": test_cache_corners();
+      "invalidate":    test_invalidate();
+      "fabric_ready":  test_fabric_ready();
+      "random":        test_random();
+      default:         fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
