@@ -82,6 +82,31 @@ module me_dispatch (
     end
   end
 
+  // A command of another kind inside a block is dropped at the input, so the
+  // buffer only ever holds whole blocks between other commands.
+  logic       input_in_block_q;
+  logic [1:0] input_searches_q;
+  logic       input_is_search;
+  logic       command_keep;
+
+  assign input_is_search = command_in_q[63:62] == KIND_SEARCH;
+  assign command_keep = command_in_valid_q && (input_is_search || !input_in_block_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_logic_n) begin
+      input_in_block_q <= 1'b0;
+      input_searches_q <= '0;
+    end else if (command_in_valid_q && input_is_search) begin
+      if (command_in_q[LAST_BIT] || input_searches_q == 2'd3) begin
+        input_in_block_q <= 1'b0;
+        input_searches_q <= '0;
+      end else begin
+        input_in_block_q <= 1'b1;
+        input_searches_q <= input_searches_q + 2'd1;
+      end
+    end
+  end
+
   // Command buffer
   logic [63:0] command_q [4];
   logic [1:0]  command_write_q;
@@ -92,15 +117,15 @@ module me_dispatch (
 
   always_comb begin
     command_count_next = command_count_q;
-    if (command_in_valid_q && !command_pop) begin
+    if (command_keep && !command_pop) begin
       command_count_next = command_count_q + 3'd1;
-    end else if (command_pop && !command_in_valid_q) begin
+    end else if (command_pop && !command_keep) begin
       command_count_next = command_count_q - 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (command_in_valid_q) begin
+    if (command_keep) begin
       command_q[command_write_q] <= command_in_q;
     end
   end
@@ -111,7 +136,7 @@ module me_dispatch (
       command_read_q <= '0;
       command_count_q <= '0;
     end else begin
-      if (command_in_valid_q) begin
+      if (command_keep) begin
         command_write_q <= command_write_q + 2'd1;
       end
       if (command_pop) begin
@@ -172,9 +197,9 @@ module me_dispatch (
   end
 
   // Block at the head of the command buffer
-  logic [1:0] head_kind [5];
-  logic       head_last [5];
-  logic       head_present [5];
+  logic [1:0] head_kind [4];
+  logic       head_last [4];
+  logic       head_present [4];
   logic       block_complete;
   logic [1:0] block_last;
 
@@ -184,13 +209,10 @@ module me_dispatch (
       head_last[i] = command_q[command_read_q + 2'(i)][LAST_BIT];
       head_present[i] = command_count_q > 3'(i);
     end
-    head_kind[4] = KIND_SEARCH;
-    head_last[4] = 1'b0;
-    head_present[4] = 1'b0;
   end
 
-  // A block ends at its last command, at the fourth command, or before a
-  // command of another kind, so that a malformed stream cannot stall us.
+  // A block ends at its last command or at the fourth, so that a stream
+  // without a last flag cannot stall us.
   always_comb begin
     logic open;
     block_complete = 1'b0;
@@ -198,7 +220,7 @@ module me_dispatch (
     open = 1'b1;
     for (int i = 0; i < 4; i++) begin
       if (open && head_present[i] && head_kind[i] == KIND_SEARCH) begin
-        if (head_last[i] || i == 3 || (head_present[i+1] && head_kind[i+1] != KIND_SEARCH)) begin
+        if (head_last[i] || i == 3) begin
           block_complete = 1'b1;
           block_last = 2'(i);
           open = 1'b0;
