@@ -33,7 +33,7 @@ set_reset_inputs $::env(RESET)
 
 read_sdc -read_dir [file dirname $::env(SIGNOFF_SDC_HELPER)] $::env(SDC)
 
-synthesize
+synthesize -stages $out/stages
 
 file mkdir $out/reports
 write_netlist $out/synth.v

@@ -1,0 +1,11 @@
+# Tool commands of the project's own checks, included by checks.mk
+
+# $(call SIMULATE,FILE_LIST,TOP) compiles and runs a bench in four states
+SIMULATE = poppy sim --seed 1 --threads $(THREADS) -f $(1) --top $(2)
+
+# Netlists run on the kit's cell models without their timing
+SIMULATE_NETLIST = -nospecify
+
+# Flat timing of the whole cluster takes seconds here against a quarter of an
+# hour in sta, which runs the same script
+TIMING = laypnr -no_splash -threads $(THREADS) -exit
