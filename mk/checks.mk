@@ -1,0 +1,170 @@
+# Project checks that the sign-off command does not make
+
+include tools/checks.mk
+
+DESIGN ?= me_engine
+THREADS ?= 4
+PYTHON ?= python3
+OPENROAD ?= openroad -no_splash -exit
+CHECK_DIR ?= build/checks
+CASE_DIR := $(CHECK_DIR)/cases
+SUBMAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: check-reset-x check-reset-x-netlist check-reset-x-layout check-utilization check-slvt check-ir-split check-scan-shift \
+  check-flat-timing test-own-checks test-reset-x test-utilization test-slvt test-ir-split test-scan-shift \
+  test-flat-timing test-flat-timing-slack
+
+# Latest layout of a level: final, routed, after the clock tree or placed
+latest_def = $(firstword $(wildcard $(foreach stage,final routed cts placed,build/$(1)/$(stage).def)))
+
+# $(call verdict,NAME,LOG,STATUS) prints the check's verdict line from its log,
+# and fails unless the run ended cleanly on a PASS
+verdict = grep -h -E '^$(1) (PASS|FAIL)' $(2) || echo "$(1) FAIL: no verdict (see $(2))"; \
+  test $(3) -eq 0 && grep -q '^$(1) PASS' $(2)
+
+# $(call netlist_of,DEF,NETLIST,EDIT) writes a layout as Verilog. The top's
+# DEF needs the engine's abstract to be read.
+ENGINE_LEF = build/me_engine/views/me_engine.lef
+netlist_of = CHECK_DEF="$(1)" CHECK_LEFS="$(wildcard $(ENGINE_LEF))" CHECK_NETLIST=$(2) CHECK_EDIT=$(3) \
+  $(OPENROAD) scripts/layout_copy.tcl > $(2:.v=.log) 2>&1
+
+# Four-state reset simulation of the cluster, on RTL or on netlists
+RESET_X_DIR = $(CHECK_DIR)/reset_x
+RESET_X_NETLISTS ?=
+
+check-reset-x:
+	@mkdir -p $(RESET_X_DIR)
+	@$(PYTHON) scripts/sim_files.py --out $(RESET_X_DIR)/files.f $(if $(RESET_X_NETLISTS),--netlist $(RESET_X_NETLISTS)) \
+	  --bench tests/reset_x/reset_x_tb.sv || { echo "reset_x FAIL: no file list"; exit 1; }
+	@$(call SIMULATE,$(RESET_X_DIR)/files.f,reset_x_tb) $(if $(RESET_X_NETLISTS),$(SIMULATE_NETLIST)) \
+	  > $(RESET_X_DIR)/sim.log 2>&1; status=$$?; $(call verdict,reset_x,$(RESET_X_DIR)/sim.log,$$status)
+
+check-reset-x-netlist:
+	@$(SUBMAKE) check-reset-x RESET_X_DIR=$(CHECK_DIR)/reset_x_netlist \
+	  RESET_X_NETLISTS="build/seacliff_me/synth.v build/me_engine/synth.v"
+
+# The same on both levels' latest layouts, where the scan chains drive scan_out
+check-reset-x-layout:
+	@mkdir -p $(CHECK_DIR)/reset_x_layout
+	@$(call netlist_of,$(call latest_def,me_engine),$(CHECK_DIR)/reset_x_layout/me_engine.v,) \
+	  || { echo "reset_x FAIL: no netlist of me_engine (see $(CHECK_DIR)/reset_x_layout/me_engine.log)"; exit 1; }
+	@$(call netlist_of,$(call latest_def,seacliff_me),$(CHECK_DIR)/reset_x_layout/seacliff_me.v,) \
+	  || { echo "reset_x FAIL: no netlist of seacliff_me (see $(CHECK_DIR)/reset_x_layout/seacliff_me.log)"; exit 1; }
+	@$(SUBMAKE) check-reset-x RESET_X_DIR=$(CHECK_DIR)/reset_x_layout \
+	  RESET_X_NETLISTS="$(CHECK_DIR)/reset_x_layout/seacliff_me.v $(CHECK_DIR)/reset_x_layout/me_engine.v"
+
+# Engine utilization of the latest layout
+UTILIZATION_DEF ?= $(call latest_def,me_engine)
+
+check-utilization:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DEF="$(UTILIZATION_DEF)" $(OPENROAD) scripts/check_utilization.tcl > $(CHECK_DIR)/utilization.log 2>&1; \
+	  status=$$?; $(call verdict,utilization,$(CHECK_DIR)/utilization.log,$$status)
+
+# SLVT share of each level, from its latest layout or else its synthesized netlist
+slvt_source = $(or $(call latest_def,$(1)),build/$(1)/synth.v)
+
+check-slvt:
+	@$(PYTHON) scripts/check_slvt.py me_engine=$(call slvt_source,me_engine) seacliff_me=$(call slvt_source,seacliff_me)
+
+# Static IR drop of both levels against their shares
+check-ir-split:
+	@$(PYTHON) scripts/check_ir_split.py build/signoff/me_engine/report.json build/signoff/seacliff_me/report.json
+
+# Scan shift through every chain of $(DESIGN), on the netlist of its latest
+# layout. The top runs with the engine's netlist.
+SCAN_DIR = $(CHECK_DIR)/scan_shift/$(DESIGN)
+scan_netlists = $(SCAN_DIR)/$(DESIGN).v $(if $(filter seacliff_me,$(DESIGN)),$(SCAN_DIR)/me_engine.v)
+
+check-scan-shift:
+	@mkdir -p $(SCAN_DIR)
+	@$(PYTHON) scripts/scan_chains.py --level $(DESIGN) --record build/$(DESIGN)/scan_chains.txt \
+	  --engine-record build/me_engine/scan_chains.txt --out $(SCAN_DIR)/scan_chains_pkg.sv
+	@$(call netlist_of,$(call latest_def,me_engine),$(SCAN_DIR)/me_engine.v,$(SCAN_EDIT)) \
+	  || { echo "scan_shift FAIL: no netlist of me_engine (see $(SCAN_DIR)/me_engine.log)"; exit 1; }
+	@$(if $(filter seacliff_me,$(DESIGN)),$(call netlist_of,$(call latest_def,seacliff_me),$(SCAN_DIR)/seacliff_me.v,) \
+	  || { echo "scan_shift FAIL: no netlist of seacliff_me (see $(SCAN_DIR)/seacliff_me.log)"; exit 1; },true)
+	@$(PYTHON) scripts/sim_files.py --out $(SCAN_DIR)/files.f --netlist $(scan_netlists) \
+	  --bench $(SCAN_DIR)/scan_chains_pkg.sv tests/scan_shift/scan_shift_tb.sv
+	@$(call SIMULATE,$(SCAN_DIR)/files.f,scan_shift_tb) $(SIMULATE_NETLIST) > $(SCAN_DIR)/sim.log 2>&1; \
+	  status=$$?; $(call verdict,scan_shift,$(SCAN_DIR)/sim.log,$$status)
+
+# Flat timing of the final cluster in both modes, on netlists written from
+# the final layouts
+FLAT_DIR = $(CHECK_DIR)/flat_timing
+FLAT_TOP_SPEF ?= build/seacliff_me/final.spef
+FLAT_ENGINE_SPEF ?= build/me_engine/final.spef
+FLAT_MODES ?= func shift
+FLAT_SDC ?= constraints/seacliff_me.sdc
+
+check-flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@for level in me_engine seacliff_me; do \
+	  $(call netlist_of,build/$$level/final.def,$(FLAT_DIR)/$$level.v,) \
+	  || { echo "flat_timing FAIL: no final netlist of $$level (see $(FLAT_DIR)/$$level.log)"; exit 1; }; \
+	done
+	@failed=0; for mode in $(FLAT_MODES); do \
+	  SIGNOFF_MODE=$$mode FLAT_SDC=$(FLAT_SDC) FLAT_TOP_NETLIST=$(FLAT_DIR)/seacliff_me.v FLAT_ENGINE_NETLIST=$(FLAT_DIR)/me_engine.v \
+	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) FLAT_REPORT=$(FLAT_DIR)/$$mode.rpt \
+	    $(TIMING) scripts/check_flat_timing.tcl > $(FLAT_DIR)/$$mode.log 2>&1; \
+	  status=$$?; $(call verdict,flat_timing,$(FLAT_DIR)/$$mode.log,$$status) || failed=1; \
+	done; exit $$failed
+
+# Bad inputs. Each must end in its check's own FAIL verdict, for the reason
+# that the case was made for, and not in a crash.
+# $(call refused,CASE,NAME,LOG,STATUS,REASON)
+refused = if [ $(4) -eq 0 ]; then echo "$(1): the check passed a bad input"; exit 1; fi; \
+  grep -h -m1 '^$(2) FAIL' $(3) | grep -E '$(5)' | sed 's/^/$(1) refused: /' | grep . \
+  || { echo "$(1): the check failed for another reason or without a verdict (see $(3))"; exit 1; }
+
+OWN_CHECK_CASES = reset-x utilization slvt ir-split scan-shift flat-timing flat-timing-slack
+
+test-own-checks:
+	@failed=0; for case in $(OWN_CHECK_CASES); do \
+	  $(SUBMAKE) test-$$case || failed=1; \
+	done; exit $$failed
+
+test-reset-x:
+	@rm -rf $(CASE_DIR)/reset_x && mkdir -p $(CASE_DIR)/reset_x
+	@cp -r rtl $(CASE_DIR)/reset_x/rtl
+	@patch -s -p1 -d $(CASE_DIR)/reset_x < tests/cases/reset_x_cmd_ready_no_reset.patch
+	@$(PYTHON) scripts/sim_files.py --out $(CASE_DIR)/reset_x/files.f --root $(CASE_DIR)/reset_x \
+	  --bench tests/reset_x/reset_x_tb.sv
+	@$(call SIMULATE,$(CASE_DIR)/reset_x/files.f,reset_x_tb) > $(CASE_DIR)/reset_x/sim.log 2>&1; \
+	  status=$$?; $(call refused,reset_x_cmd_ready_no_reset,reset_x,$(CASE_DIR)/reset_x/sim.log,$$status,[1-9][0-9]* unknown samples)
+
+test-utilization:
+	@mkdir -p $(CASE_DIR)
+	@CHECK_DEF="$(call latest_def,me_engine)" CHECK_EDIT=tests/cases/utilization_enlarged_core.tcl \
+	  CHECK_COPY=$(CASE_DIR)/enlarged_core.def $(OPENROAD) scripts/layout_copy.tcl > $(CASE_DIR)/enlarged_core_copy.log 2>&1 \
+	  || { echo "utilization_enlarged_core: no engine layout to enlarge (see $(CASE_DIR)/enlarged_core_copy.log)"; exit 1; }
+	@CHECK_DEF=$(CASE_DIR)/enlarged_core.def $(OPENROAD) scripts/check_utilization.tcl > $(CASE_DIR)/enlarged_core.log 2>&1; \
+	  status=$$?; $(call refused,utilization_enlarged_core,utilization,$(CASE_DIR)/enlarged_core.log,$$status,FAIL: ([0-9]|[1-4][0-9]|5[01])\.)
+
+test-slvt:
+	@mkdir -p $(CASE_DIR)
+	@$(PYTHON) scripts/check_slvt.py case=tests/cases/slvt_renamed.v > $(CASE_DIR)/slvt_renamed.log 2>&1; \
+	  status=$$?; $(call refused,slvt_renamed,slvt,$(CASE_DIR)/slvt_renamed.log,$$status,case 60\.0%)
+
+test-ir-split:
+	@mkdir -p $(CASE_DIR)
+	@$(PYTHON) scripts/check_ir_split.py tests/cases/ir_split_high/me_engine.json tests/cases/ir_split_high/seacliff_me.json \
+	  > $(CASE_DIR)/ir_split_high.log 2>&1; \
+	  status=$$?; $(call refused,ir_split_high,ir_split,$(CASE_DIR)/ir_split_high.log,$$status,me_engine 1\.40% over 1%)
+
+test-scan-shift:
+	@$(SUBMAKE) check-scan-shift DESIGN=me_engine SCAN_DIR=$(CASE_DIR)/scan_cut_link \
+	  SCAN_EDIT=tests/cases/scan_cut_link.tcl > $(CASE_DIR)/scan_cut_link.log 2>&1; \
+	  status=$$?; $(call refused,scan_cut_link,scan_shift,$(CASE_DIR)/scan_cut_link.log,$$status,1 of 2 chains lost)
+
+test-flat-timing:
+	@mkdir -p $(CASE_DIR)
+	@$(SUBMAKE) check-flat-timing FLAT_MODES=func FLAT_DIR=$(CASE_DIR)/flat_missing_inputs \
+	  FLAT_ENGINE_SPEF=$(CASE_DIR)/flat_missing_inputs/absent.spef > $(CASE_DIR)/flat_missing_inputs.log 2>&1; \
+	  status=$$?; $(call refused,flat_missing_inputs,flat_timing,$(CASE_DIR)/flat_missing_inputs.log,$$status,missing|no final netlist)
+
+test-flat-timing-slack:
+	@mkdir -p $(CASE_DIR)
+	@$(SUBMAKE) check-flat-timing FLAT_MODES=func FLAT_DIR=$(CASE_DIR)/flat_tight_uncertainty \
+	  FLAT_SDC=tests/cases/flat_timing_tight_uncertainty.sdc > $(CASE_DIR)/flat_tight_uncertainty.log 2>&1; \
+	  status=$$?; $(call refused,flat_timing_tight_uncertainty,flat_timing,$(CASE_DIR)/flat_tight_uncertainty.log,$$status,setup slow -[0-9])
