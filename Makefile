@@ -125,10 +125,9 @@ early: $(BUILD)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
 
 model:
-	@echo "make model: no reference model runs yet"; exit 1
+	bash model/murphi/run.sh $(abspath build/model)
 
-test:
-	@echo "make test: no testbench runs yet"; exit 1
+test: ci
 
 clean-$(DESIGN):
 	rm -rf $(BUILD)
