@@ -336,7 +336,8 @@ answered.
      - status
    * - 12-15
      - any
-     - read data, least significant byte first (reads only)
+     - read data, least significant byte first, on reads only (0 unless the
+       status is 0x01)
 
 A node is addressed when the header's node field equals ``ring_node_id``,
 sampled with the header. Other packets pass unchanged.
@@ -353,7 +354,8 @@ sampled with the header. Other packets pass unchanged.
    * - 0x02
      - the core is in reset; nothing was read or written
    * - 0x03
-     - no such register; nothing was written, read data is 0
+     - no such register, a write to a read-only register or a read of a
+       write-only one; nothing was written
    * - 0x04
      - the core did not answer before byte 11 was passed on (six ring cycles
        after byte 5 arrived); a write may still take effect later
@@ -361,7 +363,8 @@ sampled with the header. Other packets pass unchanged.
 Registers
 ---------
 
-Registers are 32 bits and live in the core domain. Counters count core cycles
+Registers are 32 bits and live in the core domain; bits that the table does
+not name read 0. Counters count core cycles
 or events from the end of a core reset, wrap at 2^32, and clear together when
 ``COUNTER_CLEAR`` is written. A core reset sets every register to its reset
 value; a ring reset changes none.
@@ -378,11 +381,11 @@ value; a ring reset changes none.
      - ``ID``
      - read
      - 0x5EAC0001
-     - design and revision
+     - design and revision (revision B reads 0x5EAC0002)
    * - 0x01
      - ``ARRAY_UNITS``
      - read
-     - 64
+     - 32
      - absolute-difference units per engine
    * - 0x02
      - ``WEIGHTS_LO``
@@ -403,7 +406,8 @@ value; a ring reset changes none.
      - ``STATUS``
      - read
      - 0
-     - bits 7:0 engine busy, bits 15:8 engine array waiting for a tile
+     - bit *e*: engine *e* holds a search or owes a fill; bit 8+*e*: engine
+       *e*'s array is idle while a search of it waits for a tile
    * - 0x10
      - ``CYCLES``
      - read
@@ -413,7 +417,9 @@ value; a ring reset changes none.
      - ``ARRAY_BUSY``
      - read
      - 0
-     - sum over the engines of cycles in which the array computed
+     - sum over the engines of cycles in which the array computed a group of
+       rows; a repeated read cycle does not count, a row that is later
+       discarded does
    * - 0x12
      - ``FILL_STALL``
      - read
