@@ -3,9 +3,11 @@ Seacliff-ME design review
 
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Findings R1 to R8 come from the first review and
-S1 to S5 from a second review of the corrected plan. Every row is a fault that
-was shown with a failing case, except the last, which was checked and needed no
-change. The fixes are part of the specification.
+S1 to S5 from a second review of the corrected plan. D1 and D2 are faults that
+the top-level testbench found in the RTL, and D1 changed the architecture.
+Every row is a fault that was shown with a failing case, except the last,
+which was checked and needed no change. The fixes are part of the
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +33,7 @@ change. The fixes are part of the specification.
      - * queue bench in ``tb/unit`` (insert or update with dequeue back to
          back, unique ids asserted)
        * ``test=early_term`` with all 16 slots busy
+       * ``test=one_engine`` (finished searches queued behind running ones)
    * - R2
      - Eight separate pixel writes per block, each stalling the array, make a
        one-reference search 1,032 cycles long, so the cluster gives 6.59 million
@@ -38,9 +41,10 @@ change. The fixes are part of the specification.
      - high
      - Even beats wait in a holding register and are written with the next odd
        beat, in idle or fill cycles where possible, so a block costs at most
-       four write cycles. Overheads are budgeted at 6 cycles per search.
+       four write cycles. Overheads are budgeted at 6 cycles per search at
+       64 units and 12 at 32.
      - ``test=workload``, hit phase with one-reference blocks,
-       ``search_rate_mps`` of 6.6 or more
+       ``search_rate_mps`` of 3.3 or more at 32 units (6.6 at 64)
    * - R3
      - In revision B a beat for a searching engine defers four cycles. Beats
        queued behind it, even for an idle engine, are written 7 to 12 cycles
@@ -64,8 +68,9 @@ change. The fixes are part of the specification.
        requests are X or wait for fills that were lost.
      - high
      - Only tags stay in SRAM. Valid bits are 128 flip-flops cleared by reset,
-       pending comes from the four miss slots, and allocations to one word are
-       serialized with a one-entry bypass.
+       and pending comes from the four miss slots. Lookups run one at a time
+       and read only after the previous lookup's last tag write, so
+       allocations to one word never overlap and need no bypass.
      - * engine pipeline model (``make model``) with back-to-back allocations
          to one word
        * ``test=cache_corners``
@@ -125,6 +130,8 @@ change. The fixes are part of the specification.
        victim or no free miss slot goes on the wait list until a slot frees or
        a row retires.
      - * ``test=cache_corners``
+       * ``test=one_engine`` (evictions while the previous block's rows pin
+         their ways)
        * engine pipeline model (``make model``)
    * - S2
      - Software rewrites a reference picture, but the engines still hold tiles
@@ -133,7 +140,9 @@ change. The fixes are part of the specification.
      - high
      - The invalidate command (kind 1) drains the cluster and clears every
        valid bit in every engine.
-     - ``test=invalidate``
+     - * ``test=invalidate``
+       * ``test=one_engine`` (refill of the tiles filled last before an
+         invalidate)
    * - S3
      - With ``fab_req_ready`` registered before use, the valid flop stays high
        in the cycle after a transfer and the fabric takes the same request
@@ -163,6 +172,29 @@ change. The fixes are part of the specification.
        at a block boundary and the result sink to drop partial searches on a
        core reset.
      - ``test=reset_core``
+   * - D1
+     - Each engine orders its queue by bound alone and holds up to 16 blocks,
+       so rows of younger blocks run ahead and the oldest block often finishes
+       last. Results leave in block order, the finished searches hold their
+       slots until then, and the dispatcher runs out of engines with room. The
+       top-level bench stalled at 2.58 million searches per second at 64 units
+       against 6.64.
+     - high
+     - Only searches of an engine's two oldest blocks that still search may be
+       inserted into the queue. New searches are still looked up at once, so
+       their fills overlap earlier work.
+     - ``test=workload``, ``search_rate_mps`` = 3.320 = 8 x 850 / 2,048 at
+       32 units, with every array busy in the hit phase
+   * - D2
+     - A reserved command arrives between the first and second search
+       commands of block 3. The dispatcher ended the block there, so block 3
+       left with its first search flagged last, and its remaining searches
+       became a block of their own that took the next block's pixel beats.
+     - high
+     - A command of another kind inside a block is dropped at the dispatcher's
+       input, as the interface requires. A block ends at its last command or
+       at its fourth.
+     - ``test=invalidate``
    * - Checked
      - One budget measured the fabric outputs' 376 ps from the clock port on
        the south edge, 370 um away, and found them 100 ps short.

@@ -3,18 +3,20 @@ Seacliff-ME integration notes
 
 Seacliff-ME is delivered as one hard block, ``seacliff_me``, that contains eight
 hardened ``me_engine`` partitions and the spine logic between them. The SoC
-carries two such clusters on one register ring. This page lists what the SoC
-has to provide around each cluster. The beat formats, registers and reset
-behaviour are in the Seacliff-ME interface document, and the derivations behind
-the figures below are in the Seacliff-ME specification.
+carries two such clusters on one register ring. This page lists what the SoC has
+to provide around each cluster. With 32 absolute-difference units per engine, a
+cluster completes at most 3.32 million block-reference searches per second on
+cache hits. The beat formats, registers and reset behaviour are in the
+Seacliff-ME interface document, and the derivations behind the figures below are
+in the Seacliff-ME specification.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of about 750 x 380 um. The final outline follows from
-the first synthesis and is given by the LEF view. The cluster uses M1 to M7 for
-signals and M8 and M9 for its power grid, so the SoC should route no signals
-over it.
+The block is a rectangle of 753.84 x 379.08 um in the first layout. The engine
+outline may still grow, so the LEF view gives the final figure. The cluster uses
+M1 to M7 for signals and M8 and M9 for its power grid, so the SoC should route
+no signals over it.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +135,9 @@ Register ring
 Each cluster is one node on the daisy-chained ring and adds one ``ring_clk``
 cycle of delay. ``ring_node_id`` is a strap that must be tied to a different
 value in each of the two clusters, and the ring master addresses a cluster by
-that value in the packet header.
+that value in the packet header. An access answered with status 0x02 (core in
+reset) was not made. One answered with 0x04 (no answer in time) may still take
+effect.
 
 Software
 --------
@@ -143,7 +147,9 @@ command before the first search command that uses the new picture. Otherwise
 the engines may keep serving tiles of the old picture, because a tile is
 tagged only by its reference index and position. The invalidate waits until
 all earlier searches have finished and every owed fill has arrived, so it costs
-a short drain of the cluster.
+a short drain of the cluster. It must come between blocks, because the cluster
+drops any command other than a search that arrives inside a block. A block
+also ends at its fourth search command, whether or not that has ``last`` set.
 
 Scan
 ----
@@ -159,9 +165,9 @@ Power
 The cluster runs from one 0.7 V supply and is fed through bump sites on M9 at a
 pitch of 75 um for each of VDD and VSS. Its static drop is held to 3% from the
 bump sites to the cells, so the SoC's own supply network above those sites
-comes on top of that. The power estimate is about 330 mW for the cluster. It
-rests on an assumed 1 uW per logic cell and will be replaced by a figure from
-the workload's activity.
+comes on top of that. The power estimate is about 400 mW for the cluster, at
+the synthesized cell counts. It rests on an assumed 1 uW per logic cell and
+will be replaced by a figure from the workload's activity.
 
 Revisions
 ---------

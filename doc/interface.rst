@@ -142,7 +142,8 @@ Commands
 --------
 
 A block is a run of one to four search commands, the last with ``last`` set,
-together with the eight pixel beats of its current block. Commands and pixels
+together with the eight pixel beats of its current block. A fourth search
+command ends its block whether or not ``last`` is set. Commands and pixels
 arrive on separate ports and are paired by order: the n-th block of commands
 goes with the n-th eight pixel beats. Blocks are numbered in arrival order from
 0 after each core reset, modulo 65536.

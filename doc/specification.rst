@@ -26,12 +26,13 @@ away, so that missing reference tiles are requested while the array is still
 busy with older searches. The search then enters the search queue with a
 bound of all ones, or, if a tile is missing, waits on a miss slot until its
 fills have arrived. The candidate generator takes the search with the least
-bound, checks the six tiles that its next row touches, and issues the row (16
-candidates) to the array. With 64 units the array produces the nine partition
-costs of one candidate every four cycles. ``me_best`` keeps the best cost of
-each partition, and whenever the 16x16 best falls it lowers the search's bound
-in the queue. The search with the lowest cost so far is served first, because
-it is the one most likely to reach its threshold soon.
+bound, checks the tiles that its next row touches (up to six), and issues the
+row (16 candidates) to the array. With 32 units the array produces the nine
+partition costs of one candidate every eight cycles. ``me_best`` keeps the best
+cost of each partition, and whenever the 16x16 best falls it lowers the
+search's bound in the queue. Among the searches of the engine's two oldest
+blocks, the one with the lowest cost so far is served first, because it is the
+one most likely to reach its threshold soon.
 
 A search is finished after its sixteenth row, or earlier, after the row in
 which its 16x16 best first drops to or below the command's threshold. When all
@@ -50,23 +51,51 @@ As an example, take a search of reference 0 for the block at ``block_x = 10``,
 56 to 71 in y, which are tiles 9 to 11 in x and 3 to 4 in y. The six tiles fall
 into sets 19, 7, 23, 16, 4 and 20, so one lookup never meets the same set twice.
 In the row's first array cycle the candidate ``dx = -8`` reads reference rows 56
-to 59, which are rows 8 to 11 of tile row 3 and so one row from each row phase.
-Its pixels 152 to 167 come from tile 9 (parity 1, pixels 8 to 15) and tile 10
-(parity 0, pixels 0 to 7), so all eight banks are read.
+and 57, which are rows 8 and 9 of tile row 3 and so row phases 0 and 1. Its
+pixels 152 to 167 come from tile 9 (parity 1, pixels 8 to 15) and tile 10
+(parity 0, pixels 0 to 7), so the banks of phases 0 and 1 are read in both
+parities. With 64 units the cycle would read rows 56 to 59 and all eight banks.
 
 Throughput
 ----------
 
 A search is 256 candidates of 256 pixels each, which is 65,536 absolute
-differences. At 64 per cycle a candidate takes four cycles and a search 1,024.
-Eight engines at 850 MHz then complete
+differences. The array width ``ARRAY_UNITS`` sets the search rate, and the
+goal scales with it.
 
-  8 x 850 MHz / 1,024 = 6.64 million searches per second
+.. list-table:: Search rate on cache hits, eight engines at 850 MHz
+   :header-rows: 1
 
-on cache hits. The goal is 6.6 million, which allows
-8 x 850 MHz / 6.6 M = 1,030.3 cycles per search. Everything besides the
-candidates therefore has 6.3 cycles per search, and we budget at most 6 cycles
-per search, averaged over the hit phase of the sustained workload.
+   * - ``ARRAY_UNITS``
+     - Rows per cycle
+     - Cycles per candidate
+     - Cycles per search
+     - Searches per second
+     - Goal
+   * - 64
+     - 4
+     - 4
+     - 1,024
+     - 6.64 million
+     - 6.6 million
+   * - 32
+     - 2
+     - 8
+     - 2,048
+     - 3.32 million
+     - 3.3 million
+
+The 6.6 million figure belongs to 64 units. The engine is built with 32
+(``me_pkg``), the width nearest the planned 26,000 cells, since the trial
+synthesis gave 41,013 cells at 64 units and 34,831 at 32 (run record *Trial
+synthesis and array width*).
+
+At 64 units the goal allows 8 x 850 MHz / 6.6 M = 1,030.3 cycles per search,
+which leaves 6.3 cycles per search for everything besides the candidates, and
+we budget 6. At 32 units the same share is 12.6 of 2,060.6 cycles, and we
+budget 12. Both budgets are averaged over the hit phase of the sustained
+workload, which measured ``search_rate_mps`` = 3.320 at 32 units with every
+array busy.
 
 .. list-table:: Overhead per search on cache hits
    :header-rows: 1
@@ -83,44 +112,49 @@ per search, averaged over the hit phase of the sustained workload.
      - ``row_ready`` lets a row start straight after the one before it.
    * - Lookup
      - 0
-     - A lookup takes under ten cycles against 64 cycles per row, so it is
-       hidden behind the row in flight.
+     - A lookup takes about 14 cycles against 128 cycles per row (64 at
+       64 units), so it is hidden behind the row in flight.
    * - Result drain
      - 0
      - Results are read from the search state and do not use the array.
 
-Without the holding register a one-reference block would cost eight write
-cycles, giving 1,032 cycles per search and 6.59 million searches per second,
-which misses the goal. With ``ARRAY_UNITS = 32`` a search takes 2,048 cycles and
-the cluster gives 3.32 million searches per second.
+Without the holding register a one-reference block at 64 units would cost
+eight write cycles, giving 1,032 cycles per search and 6.59 million searches
+per second, which misses that width's goal.
 
 The streaming phase of the workload sees real misses, and we can estimate its
 fill demand from the window geometry. A search window is 31 pixels wide and 31
 rows tall, so it touches at most three tiles each way (nine tiles). With
 ``RUN_LENGTH = 4`` and a zero centre, the first block of a run needs nine new
-tiles per reference and the next three need three each, which is 4.5 tiles or
-36 beats per search. The cluster then needs about 8 x 36 = 288 fill beats per
-1,024 cycles, a little over a quarter of the fill channel. In revision A every
-beat costs its engine one replayed array cycle, about 3.5% of the array. In
-revision B nearly every beat to a searching engine defers four cycles, so the
-channel carries roughly one beat per five cycles (205 per 1,024 cycles), which
-is below the demand. We therefore expect revision B to be fill-limited in the
-streaming phase at about 70% of revision A's search rate. These figures are
-estimates and are replaced by the workload's ``array_util_pct`` and
-``fill_stall_cycles``.
+tiles per reference and the next three need three each, which is 4.5 tiles or 36
+beats per search. At 32 units the cluster then needs about 8 x 36 = 288 fill
+beats per 2,048 cycles, a seventh of the fill channel. A step reads four banks
+(two row phases of both parities), so in revision A a beat costs its engine at
+most one replayed array cycle, under 2% of the array. In revision B a beat
+defers four cycles during rows with an odd ``row_y`` and about one cycle
+otherwise. Even if every beat deferred four cycles, the channel would carry one
+beat per five cycles (410 per 2,048 cycles), which is above the demand, so we do
+not expect either revision to be fill-limited at 32 units. At 64 units every
+step reads all eight banks, and the same estimate put revision B at about 70% of
+revision A's rate. These figures are estimates and are replaced by the
+workload's ``array_util_pct`` and ``fill_stall_cycles``.
 
 Cluster top
 -----------
 
 The top contains the dispatcher, the refill arbiter, the fill route, the
-collector, the ring node and the configuration registers, about 14,000 cells in
-all.
+collector, the ring node and the configuration registers. Its first synthesis
+gave 17,598 cells against the estimate of 14,000, most of them in the pixel
+path registers, the fill skid, the order FIFO and the result chain.
 
 Dispatcher
 ~~~~~~~~~~
 
 ``me_dispatch`` holds the commands of the current block in a four-entry buffer
-until the command with ``last`` arrives. It then knows the number of
+until the command with ``last`` arrives, or the fourth search command if none
+has ``last`` set. A command of another kind that arrives inside a block is
+dropped at the input, so the buffer only ever holds whole blocks between other
+commands. Once the block is complete, the dispatcher knows the number of
 references and picks an engine whose ``stat_free_searches`` covers them and
 whose ``stat_free_blocks`` is not zero. Blocks go to one engine in runs of
 ``RUN_LENGTH`` so that neighbouring blocks share reference tiles in one cache.
@@ -161,7 +195,7 @@ The data loads only while the valid flop is low. ``fab_req_ready`` thus drives
 a single gate in front of the valid flop, which fits the 358 ps that the port
 leaves inside the cluster. After every transfer the valid flop is low for one
 cycle, so the cluster issues at most one request every two cycles, far more
-than the 36 tiles per 1,024 cycles estimated above.
+than the 36 tiles per 2,048 cycles estimated above.
 
 Each granted request also pushes its engine and ``req_tag`` into the
 outstanding-request FIFO, which routes the in-order fills. The FIFO has 32
@@ -190,9 +224,9 @@ east along the AND-OR result chain, which has a register at each engine column,
 into the output register at the east edge. The collector fills in the block
 number from its own block count, which matches the dispatcher's because blocks
 leave in order. It asks for the next beat once the output register is free
-again. This gives a beat every few cycles, well above the 20 million beats per
-second that 6.6 million searches need. The order FIFO is popped after the last
-beat of the block's last search.
+again. This gives a beat every few cycles, well above the 10 million beats per
+second that 3.32 million searches need (20 million at 64 units). The order FIFO
+is popped after the last beat of the block's last search.
 
 Ring node and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,13 +243,20 @@ An access normally returns within five ring cycles of byte 5. The request needs
 one cycle to leave the node, two or three core cycles (under half a ring cycle)
 to cross, one core cycle for the access, and two or three ring cycles for the
 acknowledge to come back. Byte 11 is forwarded six cycles after byte 5, so the
-node has one or two cycles to spare. An acknowledge that has not arrived by then
-gives the status "did not answer in time".
+node has one or two cycles to spare.
+
+The status byte follows the interface document. The node answers 0x02 without
+starting an access when the synchronized core reset is asserted at byte 5. It
+answers 0x01 or, when ``me_config`` flags the register, 0x03 if the acknowledge
+arrives before byte 11 goes out, and 0x04 otherwise. A late acknowledge still
+closes the handshake but no longer changes the answer, so a write that was
+answered 0x04 may still take effect.
 
 Engine ports
 ------------
 
-``me_engine`` has one parameter, ``ARRAY_UNITS`` (64 or 32). Every input is
+``me_engine`` has one parameter, ``ARRAY_UNITS``, which takes its value of 32
+from ``me_pkg``. The RTL also builds at 64. Every input is
 sampled and every output driven on ``core_clk``. ``core_rst_n`` is the top's
 registered copy of the synchronized core reset, used synchronously.
 
@@ -422,20 +463,22 @@ at the start. A block slot holds the block's searches in command order and its
 slot in the current-block buffers.
 
 A search slot is released to the dispatcher only when the search is out of the
-queue, not parked, not on the wait list, and has no row in flight. The
-generation bit flips at each release, and every row carries it, so costs of
-rows from an earlier occupant of the slot are discarded.
+queue, not parked, not on the wait list, has no row in flight, and its third
+result beat has been loaded into ``me_result``'s stage register. The generation
+bit flips at each release, and every row carries it, so costs of rows from an
+earlier occupant of the slot are discarded.
 
 Candidate generator
 ~~~~~~~~~~~~~~~~~~~
 
 ``me_cand_gen`` makes one lookup at a time, either for the head of the queue
-when the array path is ready for another row, or for a new search in the
-cycles between. A lookup reads the six tags that the search's next row needs,
-one set per cycle, and pins every way that it finds or allocates. When the row
-issues, either at once or later from a miss slot, the pins of all its ways stay
-until ``row_retire`` of that row. A tile therefore cannot be evicted between the
-lookup and the last bank read that uses it.
+when the array path is ready for another row, or for a new search in the cycles
+between. A lookup reads the sets of the six tiles that the search's next row can
+touch, one set per cycle, and pins every way that it finds or allocates among
+the tiles that the row needs. When the row issues, either at once or later from
+a miss slot, the pins of all its ways stay until ``row_retire`` of that row. A
+tile therefore cannot be evicted between the lookup and the last bank read that
+uses it.
 
 .. list-table:: Outcome of a lookup
    :header-rows: 1
@@ -474,6 +517,22 @@ A finished search is dropped when it is next dequeued or released.
 ``stat_array_wait`` is high while the array is idle and a search is parked or
 on the wait list.
 
+Search window
+~~~~~~~~~~~~~
+
+Only searches of the engine's two oldest blocks that still search may be
+inserted into the queue. New searches of later blocks are still looked up at
+once, so that their tiles are requested early, and then wait until their block
+enters the window. A parked row still issues from its miss slot. The window
+moves on when every search of its oldest block is finished.
+
+The window is there because the queue orders by bound alone. Without it an
+engine spread its rows over every block that it held and often finished its
+oldest block last, while results leave in block order and hold their slots
+until then. The top-level bench reached only 2.58 million searches per second
+at 64 units in that state. With the window, the workload's hit phase keeps
+every array busy.
+
 Tile cache
 ~~~~~~~~~~
 
@@ -489,11 +548,18 @@ pinned nor pending, and otherwise the pseudo-LRU choice among the ways that are
 neither pinned nor pending.
 
 The tag macros have no write mask, so an allocation writes the whole word, with
-the new tag in its way and the other way's tag as it was read. Allocations are
-written one per cycle. The last word written is kept in a one-entry bypass, and
-a later allocation to the same word takes the other way's tag from the bypass
-instead of from its own, older read. A lookup that reads a word in the cycle
-after it was written also takes it from the bypass.
+the new tag in its way and the partner way's tag from the lookup's own read.
+No bypass is built, because two allocations to one tag word never overlap.
+Lookups run one at a time, the six tiles of a row lie in six different sets,
+and a lookup's reads start only after the previous lookup's last allocation
+write, at least three cycles later. Every read therefore returns the current
+word.
+
+Decision 2 of the Seacliff-ME protocol models (section "Decisions for the
+specification") takes the whole word from a bypass when a decision's read is
+older than a write to that word. This serialization makes that case impossible
+here. It would return if a lookup read while the previous one still decided or
+wrote, and the bypass would then serve the tag compare as well as the merge.
 
 Row record
 ~~~~~~~~~~
@@ -541,6 +607,10 @@ address ``{set[3:0], way, row[3:2]}``. A tile's tag is ``{ref, tx[9:3], ty[9:2]}
 (17 bits). Tag word *s* of ``me_sram_32x46`` number 0 holds ways 0 and 1 of set
 *s*, and number 1 holds ways 2 and 3.
 
+Only the ways of tiles that the row needs are meaningful. The third tile
+column is not needed when ``row_x[3:0]`` < 2, nor the second tile row when
+``row_y[3:0]`` = 0, and the ways given for them are arbitrary.
+
 ``row_retire`` (a one-cycle pulse from ``me_array_path``) marks the end of the
 bank reads of the oldest row in flight, when its tiles may be unpinned.
 
@@ -553,7 +623,9 @@ consecutive reference rows. Those rows have four different row phases, and a
 16-pixel candidate spans at most two tile columns of opposite parity, so every
 step reads all eight data banks once. The two current-block buffers give the
 matching four rows of the block in the same cycle. That makes 1,024 reference
-bits and 512 current bits into the array per cycle.
+bits and 512 current bits into the array per cycle. With 32 units a step
+covers two rows, and reads four banks (two row phases of both parities) and
+one current-block buffer.
 
 ``me_sad_array`` aligns the 32 reference pixels of each row to the candidate's
 x offset, forms the 64 absolute differences, and adds them into 4x4 sub-block
@@ -588,6 +660,15 @@ Candidate costs
      - 9 x 16
      - partition costs in the order of the result beats
 
+``me_best`` reads the search's bests in the cycle of ``cost_valid``, compares
+and writes them in the next, and raises the finish in the one after. It needs
+candidates at least three cycles apart, because a read beside the previous
+candidate's write or finish would miss it. They come eight cycles apart at 32
+units and four at 64, and ``me_best`` asserts the spacing. ``array_idle`` may
+rise in the cycle of the last ``cost_valid``, before ``me_best`` has taken those
+costs. It feeds only ``stat_array_wait``, so this affects nothing but the refill
+arbiter's classes.
+
 Best costs and termination
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -608,29 +689,39 @@ Results
 search of the oldest block is finished, it sends three beats per search in
 command order. It builds each vector from the search's centre and the winning
 offset, sets ``last`` on the block's last search, and leaves the block number
-at 0 for the collector to fill. The block slot is freed after the last beat,
-and each search slot as soon as the release rule of the search state allows.
+at 0 for the collector to fill. A beat's partitions are read from the search
+state into a stage register ahead of the output register. A search counts as
+sent when its third beat is loaded into the stage, and its slot is then
+released as soon as the release rule of the search state allows. The block
+slot is freed with the last search's third beat.
 
 Fill and pixel writes
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``me_bank_arb`` takes ``fill_*`` straight from the engine's ports into its fill
 register and writes beat *b* into banks (p, 2(b mod 2)) and (p, 2(b mod 2)+1) at
-address ``{set[3:0], way, b[2:1]}``. When beat 7 of a tile is written it pulses
-``fill_done`` with ``fill_done_tag``, and ``me_tile_cache`` then marks the way
-valid and no longer pending. ``me_cur_buf`` takes ``asg_pix_*`` and writes the
-block into the slot that ``me_search_state`` names in ``pix_block``, and pulses
-``pix_done`` when the block's fourth write is made.
+address ``{set[3:0], way, b[2:1]}``. ``fill_done`` and ``fill_done_tag`` are
+high in the cycle after the edge that writes beat 7 of a tile, and
+``me_tile_cache`` marks the way valid and no longer pending at the end of that
+cycle. That is one edge later than the protocol models assume, which only
+delays the row by a cycle.
+
+``me_cur_buf`` takes ``asg_pix_*`` and writes the block into the slot that
+``me_search_state`` names in ``pix_block``. ``pix_block`` and
+``pix_block_valid`` stay stable through a block's beats. ``pix_done`` is high
+in the cycle after the block's fourth write, no beat is taken while it is high,
+and ``pix_block`` moves on at the edge where it is high.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
-A fill beat writes two banks, and the array reads all eight in every step, so
-nearly every fill write meets an array read. In revision A the fill always
-wins. The array's read of that cycle is given up and the sequencer repeats the
-whole step one cycle later. ``fill_ready`` is low only in reset, and a beat
-that enters the fill register is written at the next edge. The fill register
-loads through a clock gate so that it can hold a beat (revision B needs this).
+A fill beat writes two banks, and the array reads all eight in every step at 64
+units and four at 32 units, so most fill writes meet an array read. In revision
+A the fill always wins. The array's read of that cycle is given up and the
+sequencer repeats the whole step one cycle later. ``fill_ready`` is low only in
+reset, and a beat that enters the fill register is written at the next edge. The
+fill register loads through a clock gate so that it can hold a beat (revision B
+needs this).
 
 Current-block buffers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -725,12 +816,18 @@ request low, so an access that began before the reset is not made after it.
 After a ring reset, the ring node waits for the acknowledge to be low before it
 raises a new request.
 
+A request that still has no acknowledge when the status byte has gone out is
+withdrawn once it has aged seven ring cycles, so it is high for at most eight.
+A core reset too short for the ring node to see would otherwise leave the
+request high for ever, because ``me_config`` ignores a request that was
+already high when it left reset.
+
 Floorplan
 ---------
 
-The top is about 750 x 380 um, with the engines in two rows of four on either
-side of a horizontal spine. Top-row engines are placed R0 and bottom-row
-engines MX, so that all engine pins face the spine.
+The top is 753.84 x 379.08 um in the first layout, with the engines in two rows
+of four on either side of a horizontal spine. Top-row engines are placed R0 and
+bottom-row engines MX, so that all engine pins face the spine.
 
 .. list-table:: Top outline, south to north
    :header-rows: 1
@@ -739,28 +836,31 @@ engines MX, so that all engine pins face the spine.
      - Height (um)
      - Contents
    * - south margin
-     - 10
+     - 10.26
      - ring, scan, ``core_clk`` and ``core_rst_n`` ports in the middle
    * - bottom engine row
-     - 155
+     - 154.17
      - ``u_engine4`` to ``u_engine7``
    * - spine
-     - 50
+     - 50.22
      - command and pixel input stage and dispatcher in the west, refill
        arbiter, fill route, ring node and configuration in the middle, collector
        and result output stage in the east
    * - top engine row
-     - 155
+     - 154.17
      - ``u_engine0`` to ``u_engine3``
    * - north strip
-     - 10
-     - fabric port stage, centred on the middle channel
+     - 10.26
+     - fabric port stage in a placement fence of about 23 um, centred on the
+       middle channel
 
 Engines are numbered west to east, ``u_engine0`` to ``u_engine3`` in the top row
-and ``u_engine4`` to ``u_engine7`` in the bottom row. The width is 4 x 175 um of
-engines plus three 10 um channels plus 10 um at each side, which is 750 um, and
-the height adds up to 380 um, close to 2:1. Both follow from the engine outline
-and change with it once the first synthesis has fixed the engine height.
+and ``u_engine4`` to ``u_engine7`` in the bottom row. The width is 4 x 175.932
+um of engines plus three channels of 9.828 um plus about 10.3 um at each side,
+which is 753.84 um, and the height adds up to 379.08 um, or 1.99:1. The bands
+are rounded up to whole rows, and each column step is rounded down to a grid
+common to the sites and the M5 tracks, so no channel is wider than 10 um. Both
+sizes follow from the engine outline and change with it.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -811,6 +911,21 @@ clock port. The clock trunk from the south edge to the north strip is about
 370 um long, but its delay cancels, because the outside is timed against the
 same mean. What must hold instead is that the port registers of a group stay
 within the clock skew window around that mean, which the clock tree must meet.
+
+Engine port budgets
+~~~~~~~~~~~~~~~~~~~
+
+The engine's constraints give the top a share of the cycle at each engine
+port, for example 470 ps ahead of the ``asg_*`` inputs. In the placed top the
+pixel broadcast from the dispatcher reaches engines 3 and 7, at the east end of
+the spine, about 930 ps after the clock. Flat timing passes today only because
+the engine's own path from ``asg_pix_*`` to its first register is short. This
+point is open, and there are two remedies:
+
+- a register per engine column on the pixel broadcast, as the result and
+  request chains already have, which adds a cycle to the pixel path
+- an engine input budget that matches the placed top, which at 930 ps leaves
+  (1,176 - 930 - 35) / 1.05 = 201 ps inside the engine
 
 Fill path
 ~~~~~~~~~
@@ -913,11 +1028,11 @@ decap cells excluded, over core area less macro area. The target is 55%.
 
 The eight banks stand in a row along the engine's far edge as four facing pairs
 (MY then R0). The two banks of a pair share a pin channel of 10 um, and
-neighbouring pairs stand back to back. The row is 8 x 16.72 + 4 x 10 =
-173.8 um wide, which sets the engine width at 175 um with 0.6 um to spare at
-each side. Bank pins leave on M4 and run to the array on M5 over the banks,
-since the macros block only M1 to M4. The alignment shifter and the array sit
-under the four channel feet.
+neighbouring pairs stand back to back. The row is 8 x 16.72 + 4 x 10 = 173.76 um
+wide, which sets the core width at 173.772 um (whole sites) and, with a margin
+of 1.08 um at each side, the engine width at 175.932 um. Bank pins leave on M4
+and run to the array on M5 over the banks, since the macros block only M1 to M4.
+The alignment shifter and the array sit under the four channel feet.
 
 The two current-block buffers stand below the bank row, under the back-to-back
 pairs 1-2 and 5-6, whose 33.4 um matches the buffers' 33.25 um. Their pins face
@@ -926,26 +1041,40 @@ a channel foot, and all four feet stay free for the array. The macro stack is
 rows between the array and the spine edge, and ``me_bank_arb`` with the fill
 register sits at the foot of the bank row.
 
-With the width fixed at 175 um, the height follows from the synthesized cell
-area *A* (taps included, in square micrometres) at 55%::
+With the core width fixed, the floorplan derives the core height from the
+synthesized cell area *A* (scan flip-flops and taps included, in square
+micrometres) at 55%, rounded up to whole rows::
 
-  H = (14,484 + A / 0.55) / 175 = 82.8 + A / 96.25   (um)
+  H = (14,484 + A / 0.55) / 173.772 = 83.4 + A / 95.6   (um)
 
-.. list-table::
+.. list-table:: Engine outline in the first layout
    :header-rows: 1
 
    * - Figure
      - Value
-   * - standard-cell area *A*, taps included
-     - to be taken from the first synthesis
-   * - engine height *H*
-     - from *A* by the formula above, at least 130.8 um plus the rows at the
-       spine edge
-   * - largest *A* for the planned 175 x 155 um
-     - (175 x 155 - 14,484) x 0.55 = 6,952 um\ :sup:`2`
+   * - standard-cell area *A*
+     - 6,544 um\ :sup:`2` of cells with scan flip-flops, plus 55 um\ :sup:`2`
+       of taps
+   * - core
+     - 173.772 x 152.010 um
+   * - die
+     - 175.932 x 154.170 um
+   * - utilization at the floorplan
+     - 55.3%
+   * - utilization after placement
+     - 58.4%
+   * - utilization after routing
+     - about 61.7%
 
-The engine's signal pins all sit on its spine edge, and its port budgets are
-taken from the placed top's timing into the engine's own configuration.
+Placement, the clock tree and repair add about 12% to the cell area, so the
+routed engine sits well above the specification's 55%. The project's
+utilization check accepts 52 to 58%, which the routed engine misses. This is
+open. Its cause is that the outline is sized from the synthesized area. Sizing
+it from an area 12% larger would give a core about 161 um tall and a top
+about 397 um tall.
+
+The engine's signal pins all sit on its spine edge. Its port budgets are set
+in its own constraints (see Engine port budgets).
 
 Power
 -----
@@ -990,7 +1119,11 @@ at the top, because the two drops add. At 0.7 V that is 7 mV and 14 mV.
 The 1 uW per cell is our assumption for 850 MHz with clock gating, and it will
 be replaced by the workload's activity once the netlist exists. Over an engine
 the current density is 39.4 mW / 0.7 V / (175 x 155 um) = 2.1 uA/um\ :sup:`2`,
-and we size the top's grid for that density everywhere.
+and we size the top's grid for that density everywhere. The first synthesis
+gave 34,831 cells per engine and 17,598 at the top, which on the same basis
+makes 48.2 mW per engine, 403 mW for the cluster and 2.5 uA/um\ :sup:`2`. The
+drops below then grow by a fifth, to 0.7 mV on an engine strap and 6.4 mV
+between bump sites, which still fit their shares.
 
 The top feeds every engine through M7 straps that land on the engine's M6
 straps at each crossing. We plan the engine's M6 straps 0.288 um wide every
