@@ -65,6 +65,7 @@
       "+test=cache_corners",
       "+test=invalidate",
       "+test=fabric_ready",
+      "+test=one_engine",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

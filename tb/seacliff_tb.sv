@@ -1114,6 +1114,128 @@ module seacliff_tb;
                      u_fabric.fill_beats - beats_before));
   endtask
 
+  // Every tile of the request log was requested exactly once
+  task automatic expect_single_requests(string what);
+    foreach (u_fabric.log_tiles[i])
+      if (u_fabric.count_requests(int'(u_fabric.log_tiles[i][21:20]),
+                                  int'($signed(u_fabric.log_tiles[i][19:10])),
+                                  int'($signed(u_fabric.log_tiles[i][9:0]))) != 1)
+        fail($sformatf("%s: tile %h was requested more than once by one engine", what,
+                       u_fabric.log_tiles[i]));
+  endtask
+
+  // One engine under load. RUN_LENGTH = 15 keeps every block of this run in
+  // engine 0, which takes 15 of them in all.
+  task automatic test_one_engine();
+    search_t searches [4];
+    block_t pixels;
+    block_t bright;
+    int x;
+    int y;
+    int tx;
+    int offset;
+
+    watchdog_cycles = 24000;
+    start_up();
+    ring_write(REG_RUN_LENGTH, 15);
+    u_sink.stall_percent = 10;
+
+    // Two searches on one tile while its fill is owed. The tiles lie above the
+    // picture, so the tag's top row bits are set, and two other references
+    // take the first ways of each set.
+    u_fabric.latency_min = 100;
+    u_fabric.latency_max = 140;
+    u_fabric.clear_log();
+    x = 16*20 + 8;
+    y = -100;
+    for (int b = 0; b < 2; b++) begin
+      pixels = random.pixels();
+      searches[0] = search_at(0, 20 + b, 0, x, y, THRESHOLD_ONE_ROW);
+      searches[1] = search_at(3, 20 + b, 0, x, y, THRESHOLD_ONE_ROW);
+      searches[2] = search_at(1, 20 + b, 0, x, y, 0);
+      searches[2].threshold = 16'(pick_threshold(pixels, searches[2], 1, 0, 1));
+      if (b == 0)
+        send_block(pixels, searches, 3);
+      else begin
+        searches[0] = searches[2];
+        send_block(pixels, searches, 1);
+      end
+    end
+    wait_drain(3000, "two searches on one owed tile");
+    expect_single_requests("two searches on one owed tile");
+
+    // Deep queue. Block F misses and parks while block L runs on resident
+    // tiles. F's rows issue from the miss slots and end after one row, and its
+    // bright pixels leave it a bound above every search of L, so F stays in
+    // the queue behind L. A second block like F follows, then block C joins
+    // behind all three, and L's dequeues and updates shift up to 16 entries.
+    u_fabric.latency_min = 10;
+    u_fabric.latency_max = 30;
+    x = 16*60 + 8;
+    y = 16*40 + 8;
+    for (int r = 0; r < 4; r++)
+      searches[r] = search_at(r, 60, 40, x, y + 1, THRESHOLD_ONE_ROW);
+    send_block(random.pixels(), searches, 4);
+    wait_drain(3000, "loading the tiles of the deep queue");
+
+    u_fabric.latency_min = 150;
+    u_fabric.latency_max = 200;
+    for (int i = 0; i < 256; i++)
+      bright[i] = 8'hFF;
+    for (int r = 0; r < 4; r++)
+      searches[r] = search_at(r, 61, 40, 16*90 + 8, 16*44 + 8, THRESHOLD_ONE_ROW);
+    send_block(bright, searches, 4);
+    for (int r = 0; r < 4; r++)
+      searches[r] = search_at((r + 1) % 4, 62, 40, x, y, 0);
+    pixels = matched_near(searches[0], -8, 7, -2, 0, 3);
+    for (int r = 0; r < 4; r++)
+      searches[r].threshold = 16'(pick_threshold(pixels, searches[r], 1, 4, 7));
+    send_block(pixels, searches, 4);
+    for (int r = 0; r < 4; r++)
+      searches[r] = search_at(r, 63, 40, 16*100 + 8, 16*44 + 8, THRESHOLD_ONE_ROW);
+    send_block(bright, searches, 4);
+    for (int r = 0; r < 4; r++)
+      searches[r] = search_at(r, 64, 40, x, y, THRESHOLD_ONE_ROW);
+    send_block(random.pixels(), searches, 4);
+    wait_drain(8000, "deep queue");
+
+    // Evictions with pins held. Windows 128 pixels apart fall into the same
+    // six sets, so every pair of blocks replaces tiles while rows of the pair
+    // before still hold their ways. The second block of a pair finds the new
+    // tiles pending.
+    u_fabric.latency_min = 60;
+    u_fabric.latency_max = 90;
+    for (int k = 0; k < 3; k++) begin
+      tx = 130 + 8*k;
+      for (int b = 0; b < 2; b++) begin
+        for (int r = 0; r < 4; r++)
+          searches[r] = search_at(r, tx + 1, 71, 16*tx + 16, 16*70 + 16, THRESHOLD_ONE_ROW);
+        send_block(random.pixels(), searches, 4);
+      end
+    end
+    wait_drain(8000, "evictions with pins held");
+
+    // A tile filled last before an invalidate must be fetched again. The
+    // window is tile-aligned, so rows 0 and 1 read all four of its tiles.
+    u_fabric.clear_log();
+    x = 16*150 + 8;
+    y = 16*20 + 8;
+    for (int round = 0; round < 2; round++) begin
+      offset = random.range(-8, 7);
+      pixels = random.matched_pixels(2, ref_version[2], x + offset, y - 7, 2);
+      searches[0] = search_at(2, 150, 20, x, y, 0);
+      searches[0].threshold = 16'(pick_threshold(pixels, searches[0], 1, 1, 1));
+      send_block(pixels, searches, 1);
+      if (round == 0) begin
+        rewrite_reference(2);
+        invalidate();
+      end
+    end
+    wait_drain(4000, "refill after an invalidate");
+    if (u_fabric.count_requests(2, 150, 20) != 2 || u_fabric.count_requests(2, 151, 21) != 2)
+      fail("tiles of an invalidated picture were not requested again");
+  endtask
+
   // Configuration registers, while core traffic runs
   task automatic ring_config_test();
     logic [31:0] weights;
@@ -1328,6 +1450,7 @@ module seacliff_tb;
       "cache_corners": test_cache_corners();
       "invalidate":    test_invalidate();
       "fabric_ready":  test_fabric_ready();
+      "one_engine":    test_one_engine();
       "random":        test_random();
       default:         fail($sformatf("no test named %s", test_name));
     endcase
