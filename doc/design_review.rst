@@ -5,6 +5,9 @@ The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Findings R1 to R8 come from the first review and
 S1 to S5 from a second review of the corrected plan. D1 and D2 are faults that
 the top-level testbench found in the RTL, and D1 changed the architecture.
+W1 to W5 come from a review of that change, the 32-unit width, the serialized
+tag writes and the dispatcher rule, by a reviewer who had only the
+requirements and the plan.
 Every row is a fault that was shown with a failing case, except the last,
 which was checked and needed no change. The fixes are part of the
 specification.
@@ -194,6 +197,53 @@ specification.
      - A command of another kind inside a block is dropped at the dispatcher's
        input, as the interface requires. A block ends at its last command or
        at its fourth.
+     - ``test=invalidate``
+   * - W1
+     - All eight engines hold 16 blocks, so the order FIFO holds 128 entries.
+       The sink stalls with a block's first beat in the output register, the
+       engine frees that block's slot, and the dispatcher sends block 128: a
+       129th entry before the first one is popped.
+     - high
+     - The dispatcher chooses no engine while the order FIFO is full (already
+       so in the RTL; the plan now states it).
+     - not yet a directed bench case: it needs every engine full and the
+       sink stalled
+   * - W2
+     - The window rule read two ways ("two oldest that still search" against
+       "moves on when the oldest finishes"), and a search held outside the
+       window seemed to need an event to enter the queue.
+     - medium
+     - One rule: the oldest searching block and the one after it. Held
+       searches stay in the insert set, whose inserts are gated by the window,
+       so the window's move is the event.
+     - ``test=workload``, ``test=one_engine``
+   * - W3
+     - Four searches of the window's oldest block park on misses and fill the
+       four miss slots, the second block's search finds no slot and waits,
+       and later blocks whose tiles all hit stay outside the window: the array
+       idles for at least one tile's fill.
+     - medium
+     - Open. A work-conserving window (serve the oldest ready search outside
+       it when none inside can issue) and a miss slot reserved for the window
+       would cure it; neither is in this revision. It costs array cycles in
+       the streaming phase only.
+     - streaming ``array_util_pct`` of ``test=workload`` (61.14%)
+   * - W4
+     - A search that terminates after row 1 already has row 2 in the array
+       when its finish arrives, so a third of its array cycles are discarded.
+     - medium
+     - None in this revision. Discarding rows after the finishing row is what
+       keeps results independent of timing; stopping the row early is a
+       possible later change.
+     - ``test=early_term``
+   * - W5
+     - With the sink stalled, every engine can show idle while result beats
+       of earlier blocks are still in the result path, so an invalidate let
+       later commands in before those beats had left, against the interface's
+       wording.
+     - low
+     - The interface now states what the dispatcher waits for: earlier
+       searches finished and their last beats handed to the result path.
      - ``test=invalidate``
    * - Checked
      - One budget measured the fabric outputs' 376 ps from the clock port on

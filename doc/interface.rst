@@ -190,9 +190,11 @@ Reference coordinates may be negative or beyond the picture; the fabric stop
 supplies whatever pixels the SoC defines there (usually edge padding).
 
 An invalidate command (kind 1) takes no pixels and carries no other field. It
-waits until every result beat of earlier blocks has left the cluster and no
-fill is owed, then clears every engine's tile cache, and only then lets later
-commands in. A stalled result sink therefore also holds the invalidate. An
+waits until every search of earlier blocks has finished and handed its last
+result beat to the result path, and no fill is owed, then clears every
+engine's tile cache, and only then lets later commands in. Up to three result
+beats of earlier blocks may still be on their way out when later commands are
+taken; they leave in order as usual. An
 invalidate must come between blocks; one that arrives between the commands of
 a block is dropped like a reserved kind.
 Software sends it after a reference picture has been rewritten and before the

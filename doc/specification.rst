@@ -164,8 +164,11 @@ a block, because results are released in block order in any case.
 
 After the commands the dispatcher forwards the block's eight pixel beats to the
 same engine and pushes the engine number into the order FIFO. The FIFO has 128
-entries, one for every block slot in the cluster, so it never fills before the
-engines do.
+entries, one for every block slot in the cluster. It can still fill before the
+engines do, because an engine frees a block slot when the block's last beat
+enters its result stage, while the collector pops the entry only after that
+beat has left. The dispatcher therefore chooses no engine while the FIFO is
+full.
 
 An invalidate command (kind 1) stops the command stream. The dispatcher waits
 until every engine shows ``stat_idle``, the outstanding-request FIFO is empty and
@@ -520,11 +523,18 @@ on the wait list.
 Search window
 ~~~~~~~~~~~~~
 
-Only searches of the engine's two oldest blocks that still search may be
-inserted into the queue. New searches of later blocks are still looked up at
-once, so that their tiles are requested early, and then wait until their block
-enters the window. A parked row still issues from its miss slot. The window
-moves on when every search of its oldest block is finished.
+The window is the engine's oldest block that still searches and the block
+after it in arrival order, whether or not that one has finished. Only searches
+of these two blocks may be inserted into the queue. New searches of later
+blocks are still looked up at once, so that their tiles are requested early,
+and then stay in the insert set, which holds them until their block enters the
+window; releases from the wait list go to the same set. A parked row still
+issues from its miss slot. The window moves on when every search of its oldest
+block is finished.
+
+The window is not work-conserving: when every search of both blocks is parked
+or waiting for a miss slot, the array idles even if later blocks would hit.
+This costs array cycles in the streaming phase only.
 
 The window is there because the queue orders by bound alone. Without it an
 engine spread its rows over every block that it held and often finished its
@@ -628,7 +638,7 @@ covers two rows, and reads four banks (two row phases of both parities) and
 one current-block buffer.
 
 ``me_sad_array`` aligns the 32 reference pixels of each row to the candidate's
-x offset, forms the 64 absolute differences, and adds them into 4x4 sub-block
+x offset, forms the ``ARRAY_UNITS`` absolute differences, and adds them into 4x4 sub-block
 sums. Its accumulators build the nine partition costs over the candidate's
 steps.
 
