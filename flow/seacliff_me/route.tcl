@@ -1,0 +1,85 @@
+# seacliff_me routing: global route, repair on routed wires, detailed route
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Fast corner for hold
+set hold_liberty_files {}
+foreach flavor {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend hold_liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_FF_nldm_*.lib.gz]
+  }
+  lappend hold_liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_FF_nldm_*.lib]
+}
+lappend hold_liberty_files [file join $engine_views me_engine_FF.lib]
+
+set clock_tree_built 1
+load_stage cts {slow fast}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set hold_margin 10
+
+# The channel mouths under the fabric fence clear only after some twenty
+# rounds, which the router's early end cuts short.
+set congestion_rounds 100
+global_route -congestion_iterations $congestion_rounds -congestion_report_file [report_file route_congestion.rpt] -verbose
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -congestion_iterations $congestion_rounds -verbose
+
+# The fabric buses cross the top engine row on M7 only, and M1 stays with
+# the cells' own pins.
+set route_layers [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]]
+detailed_route -output_drc [report_file route_drc.rpt] {*}$route_layers
+
+# Hold and slew on extracted wires. Ends that extraction shows short of hold
+# or over a limit are mended once more, and the nets of every new, resized
+# or moved cell are routed again.
+set spef [file join $build routed.spef]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+set limit_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "detailed route: hold %.1f ps, %d slew and capacitance faults" [expr {[sta::worst_slack_cmd min] * 1e12}] $limit_faults]
+
+if {[sta::worst_slack_cmd min] < 0 || $limit_faults > 0} {
+  set block [ord::get_db_block]
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  repair_design
+  set routed_hold_margin 3
+  repair_timing -hold -hold_margin $routed_hold_margin
+  detailed_placement
+  set rerouted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  puts "repair round: $rerouted nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc [report_file route_drc.rpt] {*}$route_layers
+}
+
+check_placement -verbose
+save_stage routed
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+report_stage routed
+report_clock_skew -digits 1 > [report_file routed_clock_skew.rpt]

@@ -1,0 +1,26 @@
+# Top level finish and GDS, with the routed engine merged in
+
+.PHONY: signoff-top
+
+ifeq ($(DESIGN),seacliff_me)
+
+# The clock tree, routing and finish rules of the Makefile and of the finish
+# include serve the top as they stand. The GDS takes the engine's abstract
+# for its LEF and the engine's own GDS for its layout.
+TOP_ENGINE_BUILD := build/me_engine
+GDS_LEFS := $(filter-out $(PLATFORM_DIR)/lef/fakeram%,$(GDS_LEFS)) $(TOP_ENGINE_BUILD)/views/me_engine.lef
+GDS_CELLS := $(GDS_CELLS) $(TOP_ENGINE_BUILD)/final.gds
+
+$(BUILD)/klayout.lyt: $(TOP_ENGINE_BUILD)/views/me_engine.lef
+$(BUILD)/final.gds: $(TOP_ENGINE_BUILD)/final.gds
+
+# A top build never reruns the engine's flow
+$(TOP_ENGINE_BUILD)/final.gds:
+	@echo "no engine GDS: run make DESIGN=me_engine gds first"; exit 1
+
+endif
+
+# Every check of the sign-off command on the top, one run at a time
+signoff-top:
+	$(MAKE) DESIGN=seacliff_me gds
+	signoff run signoff/seacliff_me.toml -j $(THREADS)
