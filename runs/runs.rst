@@ -1,80 +1,93 @@
 Runs
 ====
 
-One line per deciding run; the records beside this table give the paths, the
-causes and the fixes. WNS, TNS and hold are in ps at SS (hold at FF where a
-sign-off run gave it); area is standard-cell area in um2.
+Each row is a run that decided something. Placement runs of both levels are
+described in "Placement of both levels", and the trial synthesis in "Trial
+synthesis and array width". Timing figures are those of the sign-off run:
+setup at SS and hold at FF, on extracted wires with 5% derates. Overflow is
+that of the last global route, and DRC counts the router's markers and the
+layout deck's markers in rules that stock blocks do not break.
 
-.. list-table::
+.. list-table:: Engine, routed to GDS
    :header-rows: 1
 
-   * - Level
-     - Run
+   * - Run
      - Stage reached
-     - WNS
-     - TNS
-     - Hold
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
      - Overflow
      - DRC
-     - Area
+     - Cell area (um2)
      - Record
-   * - engine
-     - 64 units, run 3
+   * - 1
+     - sign-off, FAIL
+     - +59.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 7,303.5
+     - Engine: first whole sign-off
+   * - 2
+     - sign-off, FAIL
+     - +95.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 7,438.4
+     - Engine: SRAM clock branches and a hold round on extracted wires
+   * - 3
+     - sign-off, FAIL
+     - +76.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 7,417.1
+     - Engine: SRAM clock branches and a hold round on extracted wires
+
+.. list-table:: Placement and the top's first clock tree (setup at SS on ideal clocks before a tree)
+   :header-rows: 1
+
+   * - Level and run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Cell area (um2)
+     - Record
+   * - engine, 64 units, run 3
      - placed
      - -20.6
      - -33.6
      - -10.8
      - 0
-     -
      - 7,997
-     - placement.rst
-   * - engine
-     - 32 units, run 5
+     - Placement of both levels
+   * - engine, 32 units, run 5
      - placed
      - +63.8
      - 0
      - -19.0
      - 0
-     -
      - 6,911
-     - placement.rst
-   * - engine
-     - first route
-     - routed
-     - +27.8
-     - 0
-     - +10.6
-     - 0
-     - 0
-     - 7,304
-     - me_engine_first_signoff.rst
-   * - engine
-     - sign-off run 2
-     - GDS, whole sign-off
-     - +95.7
-     - 0
-     - +8.3 (FF)
-     - 0
-     - 0
-     - 7,438
-     - me_engine_first_signoff.rst, signoff.csv
-   * - top
-     - run 3
+     - Placement of both levels
+   * - top, run 3
      - placed
      - +38.6
      - 0
      - +11.4
      - 0
-     -
      - 3,933
-     - placement.rst
-   * - top
-     - first tree
-     - global route
+     - Placement of both levels
+   * - top, first tree
+     - global route, stopped
      - -97.1
      - -427.7
      - -61.7
      - 23
-     -
      - 3,962
-     - top_clock_tree.rst
+     - Top: first clock tree and global route
