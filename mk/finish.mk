@@ -8,6 +8,7 @@ $(BUILD)/finish.sum: $(BUILD)/routed.odb FORCE
 
 $(BUILD)/final.odb: $(BUILD)/finish.sum
 	@mkdir -p $(LOGS)
+	rm -f $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds
 	$(LAYOUT) flow/$(DESIGN)/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
 	@grep -E '^(check |final )' $(LOGS)/finish.log
 
@@ -34,7 +35,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt $(GDS_CELLS)
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	  -rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/gds.log; rm -f $@; exit 1; }
-	@if grep -E '^\[ERROR\]|WARNING.*(via|VIA)' $(LOGS)/gds.log; then rm -f $@; exit 1; fi
+	@if grep -iE '^\[error\]|warning.*via' $(LOGS)/gds.log; then rm -f $@; exit 1; fi
 
 gds: $(BUILD)/final.gds
 

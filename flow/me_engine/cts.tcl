@@ -20,8 +20,8 @@ set_wire_rc -clock -layer M5
 
 # Left on the clock net, the SRAMs would get a tree of their own that the
 # builder balances apart from the registers (the current-block buffers came
-# 170 ps early). Their clock pins are taken off for the build and hung on
-# the register tree afterwards.
+# 170 ps early). Their clock pins are taken off for the build and given
+# branches of their own afterwards.
 set sram_clock_pins {}
 foreach master $macro_masters {
   foreach inst [macros_of $master] {
@@ -72,24 +72,34 @@ proc row_point_below {x y} {
   return $best
 }
 
-# Each SRAM gets a buffer of its own beside the macro edge that carries its
-# clock pin. It is fed from the tree above the nearest leaf buffer, at the
-# first level that leaves the SRAM about $sram_clock_lead ps ahead of the
-# registers at the slow corner. The SRAMs want 50 ps of hold on every input,
-# and the current-block buffers take pixel data straight from the ports, so
-# SRAMs clocked with the registers cost thousands of hold buffers, while
-# their setup paths have 200 ps to spare.
+# SRAM clock branches. Each SRAM gets a tap buffer on the register tree and a
+# pin buffer beside the macro edge that holds its clock pin. The tap starts
+# at the nearest leaf buffer and climbs the tree until the SRAM is clocked
+# about $sram_clock_lead ps ahead of the registers at the slow corner, because
+# every SRAM input wants 50 ps of hold and the current-block buffers take
+# pixel data straight from the ports. Their setup paths have 200 ps to spare.
+# Hung on the tree without a tap buffer, the long branches spread the
+# registers' arrivals from 28 to 51 ps.
 #
 # The bank pins sit at the far end of the pin channels, 84 um from the
-# nearest row, and minimum-width M5 gave them 100 ps of slew at the typical
-# corner, against a limit of 60. SRAM clock wires are routed 0.12 um wide,
-# the first width that the layers' width tables allow above the minimum.
+# nearest row, where minimum-width M5 gave them 100 ps of slew at the typical
+# corner. The branches run on M5 0.12 um wide, the first width that its width
+# table allows above the minimum. M4 keeps its own width, since a wide M4
+# wire shorted to a tag SRAM's pin obstruction.
 set sram_clock_lead 60
-create_ndr -name sram_clock -width {M4:M5 0.12} -spacing {M4:M5 0.072}
-set sram_clock_master [[ord::get_db] findMaster $clock_root_buffer]
+create_ndr -name sram_clock -width {M5 0.12} -spacing {M5 0.072}
+set tap_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set pin_master [[ord::get_db] findMaster $clock_root_buffer]
 set edge_step [expr {round(1.0 * $dbu)}]
 
-set sram_buffers {}
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  assign_ndr -ndr sram_clock -net $name
+  return $net
+}
+
+set tap_buffers {}
 foreach pin $sram_clock_pins {
   set inst [$pin getInst]
   set box [$inst getBBox]
@@ -113,16 +123,22 @@ foreach pin $sram_clock_pins {
   }
 
   set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
-  set buffer [odb::dbInst_create $block $sram_clock_master $name]
-  set clock_net [odb::dbNet_create $block ${name}_net]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $clock_net
-  $pin connect $clock_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  assign_ndr -ndr sram_clock -net [$clock_net getName]
-  lappend sram_buffers $buffer
+  set branch_net [new_clock_net ${name}_branch]
+  set pin_net [new_clock_net ${name}_net]
+
+  set tap_buffer [odb::dbInst_create $block $tap_master ${name}_tap]
+  [$tap_buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$tap_buffer findITerm Y] connect $branch_net
+  $tap_buffer setLocation {*}[$nearest getLocation]
+  $tap_buffer setPlacementStatus PLACED
+  lappend tap_buffers $tap_buffer
+
+  set pin_buffer [odb::dbInst_create $block $pin_master $name]
+  [$pin_buffer findITerm A] connect $branch_net
+  [$pin_buffer findITerm Y] connect $pin_net
+  $pin connect $pin_net
+  $pin_buffer setLocation $x $y
+  $pin_buffer setPlacementStatus PLACED
 }
 global_connect
 detailed_placement
@@ -146,36 +162,35 @@ proc register_arrival {} {
   expr {$sum / $count}
 }
 
-# Taps move up the tree one level a round while an SRAM comes too late. The
-# root buffer's own net is left alone, since twelve long branches there
-# delayed the whole tree by 36 ps.
-for {set round 0} {$round < 3} {incr round} {
+# Taps climb one level a round, each to the place of its new driver
+for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set target [expr {[register_arrival] - $sram_clock_lead}]
   set moved 0
-  foreach buffer $sram_buffers pin $sram_clock_pins {
+  foreach buffer $tap_buffers pin $sram_clock_pins {
     set driver [[[$buffer findITerm A] getNet] getFirstOutput]
     if {[clock_arrival $pin] <= $target || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
       continue
     }
     set upper [[[$driver getInst] findITerm A] getNet]
-    set upper_driver [$upper getFirstOutput]
-    if {$upper_driver eq "NULL" || [[[[$upper_driver getInst] findITerm A] getNet] getBTerms] ne ""} {
+    if {[$upper getFirstOutput] eq "NULL"} {
       continue
     }
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $upper
+    $buffer setLocation {*}[[$driver getInst] getLocation]
     incr moved
   }
   if {$moved == 0} {
     break
   }
+  detailed_placement
 }
 
 estimate_parasitics -placement
 set mean [register_arrival]
 puts [format "sram clock: registers at %.1f ps" $mean]
-foreach buffer $sram_buffers pin $sram_clock_pins {
+foreach buffer $tap_buffers pin $sram_clock_pins {
   puts [format "sram clock: %s from %s, %.1f ps ahead" [[$pin getInst] getName] \
     [[[$buffer findITerm A] getNet] getName] [expr {$mean - [clock_arrival $pin]}]]
 }

@@ -10,8 +10,8 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Final checks. Each one that finds a fault stops the stage, so that no
-# final DEF or GDS is left behind for a layout that is known to be wrong.
+# Final checks. A fault in any of them stops the stage once all have run, so
+# that no final DEF is written for a layout that is known to be wrong.
 set faults {}
 
 drt::check_drc -output_file [report_file final_drc.rpt]
