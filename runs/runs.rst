@@ -46,7 +46,16 @@ layout deck's markers in rules that stock blocks do not break.
      - 0
      - 0
      - 7,417.1
-     - Engine: SRAM clock branches and a hold round on extracted wires
+     - Engine: slew repair at routing
+   * - 4
+     - sign-off, OPEN
+     - +93.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 7,444.0
+     - Engine: SRAM clock branches off the register tree
 
 .. list-table:: Placement and the top's first clock tree (setup at SS on ideal clocks before a tree)
    :header-rows: 1
