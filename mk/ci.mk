@@ -1,6 +1,6 @@
-# Continuous integration: the function at both levels, the engine's flow
-# through placement with its checks and equivalence, and the constraints of
-# both levels. The two sign-off runs and the layout run side by side.
+# Continuous integration: the function and its coverage at both levels, the
+# engine's flow through routing with its checks and equivalence, and the
+# constraints of both levels. The two sign-off runs and the layout run side by side.
 
 CI_OUT := build/ci
 CI_JOBS := ci-units ci-function-engine ci-function-top ci-layout
@@ -24,12 +24,12 @@ ci-units:
 
 ci-function-engine:
 	@rm -f $(CI_OUT)/$@.ok
-	signoff run signoff/me_engine.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/me_engine
+	signoff run signoff/me_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/me_engine
 	@touch $(CI_OUT)/$@.ok
 
 ci-function-top:
 	@rm -f $(CI_OUT)/$@.ok
-	signoff run signoff/seacliff_me.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/seacliff_me
+	signoff run signoff/seacliff_me.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/seacliff_me
 	@touch $(CI_OUT)/$@.ok
 
 # The engine is placed, checked and proved; the top is then synthesized from
