@@ -95,6 +95,7 @@ FLAT_DIR = $(CHECK_DIR)/flat_timing
 FLAT_TOP_SPEF ?= build/seacliff_me/final.spef
 FLAT_ENGINE_SPEF ?= build/me_engine/final.spef
 FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
 FLAT_SDC ?= constraints/seacliff_me.sdc
 
 check-flat-timing:
@@ -103,12 +104,13 @@ check-flat-timing:
 	  $(call netlist_of,build/$$level/final.def,$(FLAT_DIR)/$$level.v,) \
 	  || { echo "flat_timing FAIL: no final netlist of $$level (see $(FLAT_DIR)/$$level.log)"; exit 1; }; \
 	done
-	@failed=0; for mode in $(FLAT_MODES); do \
-	  SIGNOFF_MODE=$$mode FLAT_SDC=$(FLAT_SDC) FLAT_TOP_NETLIST=$(FLAT_DIR)/seacliff_me.v FLAT_ENGINE_NETLIST=$(FLAT_DIR)/me_engine.v \
-	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) FLAT_REPORT=$(FLAT_DIR)/$$mode.rpt \
-	    $(TIMING) scripts/check_flat_timing.tcl > $(FLAT_DIR)/$$mode.log 2>&1; \
-	  status=$$?; $(call verdict,flat_timing,$(FLAT_DIR)/$$mode.log,$$status) || failed=1; \
-	done; exit $$failed
+	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC) \
+	    FLAT_TOP_NETLIST=$(FLAT_DIR)/seacliff_me.v FLAT_ENGINE_NETLIST=$(FLAT_DIR)/me_engine.v \
+	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) FLAT_REPORT=$(FLAT_DIR)/$${mode}_$$corner.rpt \
+	    $(TIMING) scripts/check_flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1; \
+	  status=$$?; $(call verdict,flat_timing,$(FLAT_DIR)/$${mode}_$$corner.log,$$status) || failed=1; \
+	done; done; exit $$failed
 
 # Bad inputs. Each must end in its check's own FAIL verdict, for the reason
 # that the case was made for, and not in a crash.
@@ -159,12 +161,12 @@ test-scan-shift:
 
 test-flat-timing:
 	@mkdir -p $(CASE_DIR)
-	@$(SUBMAKE) check-flat-timing FLAT_MODES=func FLAT_DIR=$(CASE_DIR)/flat_missing_inputs \
+	@$(SUBMAKE) check-flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_DIR=$(CASE_DIR)/flat_missing_inputs \
 	  FLAT_ENGINE_SPEF=$(CASE_DIR)/flat_missing_inputs/absent.spef > $(CASE_DIR)/flat_missing_inputs.log 2>&1; \
 	  status=$$?; $(call refused,flat_missing_inputs,flat_timing,$(CASE_DIR)/flat_missing_inputs.log,$$status,missing|no final netlist)
 
 test-flat-timing-slack:
 	@mkdir -p $(CASE_DIR)
-	@$(SUBMAKE) check-flat-timing FLAT_MODES=func FLAT_DIR=$(CASE_DIR)/flat_tight_uncertainty \
+	@$(SUBMAKE) check-flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_DIR=$(CASE_DIR)/flat_tight_uncertainty \
 	  FLAT_SDC=tests/cases/flat_timing_tight_uncertainty.sdc > $(CASE_DIR)/flat_tight_uncertainty.log 2>&1; \
 	  status=$$?; $(call refused,flat_timing_tight_uncertainty,flat_timing,$(CASE_DIR)/flat_tight_uncertainty.log,$$status,setup slow -[0-9])

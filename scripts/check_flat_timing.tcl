@@ -16,7 +16,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set engine_count 8
 
 proc verdict {status text} {
-  puts "flat_timing $status: $::mode, $text"
+  puts "flat_timing $status: $::mode $::corner, $text"
   exit [expr {$status eq "PASS" ? 0 : 1}]
 }
 
@@ -30,24 +30,33 @@ if {[llength $missing]} {
   verdict FAIL "missing [join $missing {, }]"
 }
 
-# Libraries by corner. The SRAMs have a typical view only, which both take.
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
-  set libraries {}
-  foreach flavor {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      lappend libraries {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_220122.lib.gz]
-    }
-    lappend libraries {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_*.lib]
+# One corner a session, as the sign-off command times them: with both loaded,
+# a cell's delay at one corner can take the other's parasitics or latency.
+set corner slow
+if {[info exists ::env(FLAT_CORNER)]} {
+  set corner $::env(FLAT_CORNER)
+}
+set corner_process [dict create slow SS fast FF]
+if {![dict exists $corner_process $corner]} {
+  verdict FAIL "unknown corner $corner"
+}
+set process [dict get $corner_process $corner]
+
+# Libraries of the corner. The SRAMs have a typical view only.
+set libraries {}
+foreach flavor {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend libraries {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_220122.lib.gz]
   }
-  foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_32x46} {
-    lappend libraries $platform/lib/NLDM/$macro.lib
-  }
-  foreach liberty $libraries {
-    if {[catch {read_liberty -corner $corner $liberty} message]} {
-      verdict FAIL "library unreadable: $message"
-    }
+  lappend libraries {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_*.lib]
+}
+foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_32x46} {
+  lappend libraries $platform/lib/NLDM/$macro.lib
+}
+foreach liberty $libraries {
+  if {[catch {read_liberty $liberty} message]} {
+    verdict FAIL "library unreadable: $message"
   }
 }
 
@@ -77,9 +86,7 @@ proc unannotated_drivers {} {
 }
 
 # Parasitics: the top's own nets, then each engine's at its instance path.
-# One extraction serves both corners. Read with -corner, each file would
-# replace the one before it, so the files are read without it and every
-# corner takes them.
+# One extraction serves both corners, as in the sign-off command.
 set parasitics [list seacliff_me $top_spef]
 foreach engine $engines {
   lappend parasitics [get_full_name $engine] $engine_spef
@@ -110,28 +117,24 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(FLAT_REPORT)]} {
   set report $::env(FLAT_REPORT)
   report_parasitic_annotation -report_unannotated > $report
-  foreach corner {slow fast} {
-    report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
-    report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
-  }
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 }
 
 # A corner without a single timed path is as much a fault as a negative slack
 set figures {}
 set failed 0
 foreach {check min_max} {setup max hold min} {
-  foreach corner {slow fast} {
-    set slack [sta::worst_slack_scene [sta::find_scene $corner] $min_max]
-    if {abs($slack) > 1e-6} {
-      lappend figures "$check $corner no timed path"
-      set failed 1
-      continue
-    }
-    set slack_ps [expr {$slack * 1e12}]
-    lappend figures [format "%s %s %.1f ps" $check $corner $slack_ps]
-    if {$slack_ps < 0} {
-      set failed 1
-    }
+  set slack [sta::worst_slack_cmd $min_max]
+  if {abs($slack) > 1e-6} {
+    lappend figures "$check $corner no timed path"
+    set failed 1
+    continue
+  }
+  set slack_ps [expr {$slack * 1e12}]
+  lappend figures [format "%s %s %.1f ps" $check $corner $slack_ps]
+  if {$slack_ps < 0} {
+    set failed 1
   }
 }
 lappend figures "$before drivers without parasitics"
