@@ -116,10 +116,13 @@ if {$mode eq "shift"} {
   set_output_delay {*}$ring_outside 0 $ring_scan_outputs
 
   # Functional scan paths are bounded to one core cycle instead of a port
-  # budget, since the chains carry nothing in this mode.
-  set_max_delay $core_period -from [concat $core_scan_inputs $ring_scan_inputs]
+  # budget, since the chains carry nothing in this mode. The bound leaves
+  # clock latency out, as the reset bounds do, because the engine's model
+  # already counts its own tree into the arc to scan_out (about 600 ps at
+  # the slow corner) and the outside has no latency to match it.
+  set_max_delay -ignore_clock_latency $core_period -from [concat $core_scan_inputs $ring_scan_inputs]
   # Same bound towards the scan outputs
-  set_max_delay $core_period -to [concat $core_scan_outputs $ring_scan_outputs]
+  set_max_delay -ignore_clock_latency $core_period -to [concat $core_scan_outputs $ring_scan_outputs]
 
   # Raw resets are taken as arriving with their clock, and the bounds below
   # replace the clocked check.

@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/seacliff_me/synth.v"
-def = "build/seacliff_me/placed.def"
+def = "build/seacliff_me/final.def"
 gds = "build/seacliff_me/final.gds"
 
 # The kit's models OR a write into the old word: these write plainly.

@@ -73,6 +73,33 @@ foreach engine $engines index {0 1 2 3 4 5 6 7} {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $engine_halo -halo_width_y $engine_halo
 
+# The middle channel of the top row carries the fabric buses and the clock
+# to the north strip. Cells that the placer put there used up the channel's
+# few horizontal tracks, so its rows and their end caps are taken out.
+set channel_left [expr {([lindex $columns 1] + $engine_width) * $dbu}]
+set channel_right [expr {[lindex $columns 2] * $dbu}]
+set channel_bottom [expr {$top_row_y * $dbu}]
+set channel_top [expr {$north_strip_y * $dbu}]
+proc in_channel {box} {
+  global channel_left channel_right channel_bottom channel_top
+  expr {[$box xMin] >= $channel_left && [$box xMax] <= $channel_right &&
+    [$box yMin] >= $channel_bottom && [$box yMax] <= $channel_top}
+}
+set channel_rows 0
+foreach row [$block getRows] {
+  if {[in_channel [$row getBBox]]} {
+    odb::dbRow_destroy $row
+    incr channel_rows
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [in_channel [$inst getBBox]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+puts [format "middle channel: %d rows taken out between %.3f and %.3f um" $channel_rows \
+  [expr {$channel_left / $dbu}] [expr {$channel_right / $dbu}]]
+
 source [file join [file dirname [info script]] pdn.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -107,8 +134,9 @@ proc pins_per_um {layers} {
 
 # Fabric port stage: the cells on the fabric port nets, and the registers one
 # gate away, are fenced into the north strip over the middle channel. The
-# fence is as wide as their area at the placement density needs, and at least
-# as wide as their pins.
+# fill skid stays in the spine, because its load enable and read select come
+# from the engines' fill_ready there late in the cycle. Fenced in the north,
+# the skid missed setup by 2 ns at placement.
 proc port_neighbours {bterm} {
   set found {}
   set net [$bterm getNet]
@@ -140,15 +168,78 @@ set fabric_cells {}
 foreach name $fabric_pins {
   lappend fabric_cells {*}[port_neighbours [$block findBTerm $name]]
 }
+
+# Logic that the port registers alone drive joins them, so that no path
+# crosses the top row more than once.
+set fenced [dict create]
+foreach inst $fabric_cells {
+  dict set fenced [$inst getName] 1
+}
+proc fed_by_fence {inst} {
+  global fenced
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![dict exists $fenced [[$driver getInst] getName]]} {
+      return 0
+    }
+    incr inputs
+  }
+  return [expr {$inputs > 0}]
+}
+set frontier $fabric_cells
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach sink [[$iterm getNet] getITerms] {
+        set load [$sink getInst]
+        if {[dict exists $fenced [$load getName]] || [[$load getMaster] isSequential] || [[$load getMaster] isBlock]} {
+          continue
+        }
+        if {[fed_by_fence $load]} {
+          dict set fenced [$load getName] 1
+          lappend fabric_cells $load
+          lappend next $load
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+
 set fabric_cells [lsort -unique $fabric_cells]
 set fabric_area 0.0
 foreach inst $fabric_cells {
   set master [$inst getMaster]
   set fabric_area [expr {$fabric_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+
+# Room for hold repair. The fabric inputs have a minimum delay of 0 from the
+# mean clock arrival, and the derates on a tree of some 500 ps take about
+# 55 ps of hold from them at the fast corner. That is about five of the
+# smallest buffers on every input, which repair must find beside the flops.
+set fabric_inputs 0
+foreach name $fabric_pins {
+  if {[[$block findBTerm $name] getIoType] eq "INPUT"} {
+    incr fabric_inputs
+  }
+}
+set hold_cells_per_input 5
+lassign [master_size BUFx2_ASAP7_75t_R] hold_cell_width hold_cell_height
+set hold_area [expr {$fabric_inputs * $hold_cells_per_input * $hold_cell_width * $hold_cell_height}]
+
+# The fence holds the port stage and its hold cells at the placement
+# density, and is at least as wide as the fabric pins.
 set fence_bottom [expr {$north_strip_y + $engine_halo}]
 set fence_top [expr {$die_height - $core_margin}]
-set fence_width [expr {max($fabric_area / $place_density / ($fence_top - $fence_bottom),
+set fence_width [expr {max(($fabric_area + $hold_area) / $place_density / ($fence_top - $fence_bottom),
   [llength $fabric_pins] / [pins_per_um $ver_pin_layers])}]
 set fence_width [snap_up $fence_width $grid]
 set fence_left [expr {floor(($die_width - $fence_width) / 2 / $grid) * $grid}]
@@ -162,8 +253,8 @@ set group [odb::dbGroup_create $region fabric_ports]
 foreach inst $fabric_cells {
   $group addInst $inst
 }
-puts [format "fabric port stage: %d cells, %.1f um2, fence %.3f to %.3f um" \
-  [llength $fabric_cells] $fabric_area $fence_left $fence_right]
+puts [format "fabric port stage: %d cells, %.1f um2 and %.1f um2 for hold, fence %.3f to %.3f um" \
+  [llength $fabric_cells] $fabric_area $hold_area $fence_left $fence_right]
 
 # Pins. The fabric ports spread over the fence, commands and pixels over the
 # west end of the spine, results over its east end, and clocks, resets, ring

@@ -42,8 +42,24 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 buffer_ports
+
+# The new buffers of the fabric ports join the fence, or legalization leaves
+# them below it in the top row's middle channel.
+set block [ord::get_db_block]
+set fabric_group [$block findGroup fabric_ports]
+foreach bterm [$block getBTerms] {
+  if {![string match fab_* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getInst] getGroup] eq "NULL"} {
+      $fabric_group addInst [$iterm getInst]
+    }
+  }
+}
+
 estimate_parasitics -placement
-repair_design
+with_test_inputs_free repair_design
 detailed_placement
 check_placement -verbose
 

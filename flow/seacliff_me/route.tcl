@@ -17,21 +17,32 @@ load_stage cts {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set hold_margin 10
 
-# The channel mouths under the fabric fence clear only after some twenty
-# rounds, which the router's early end cuts short.
+# Rounds against congestion go well past the router's early end. With cells
+# in the middle channel its mouth needed some twenty, and the layout without
+# them clears in one.
 set congestion_rounds 100
 global_route -congestion_iterations $congestion_rounds -congestion_report_file [report_file route_congestion.rpt] -verbose
 estimate_parasitics -global_routing
-repair_design
+with_test_inputs_free repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -congestion_iterations $congestion_rounds -verbose
 
-# The fabric buses cross the top engine row on M7 only, and M1 stays with
-# the cells' own pins.
+# M1 stays with the cells' own pins
 set route_layers [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]]
-detailed_route -output_drc [report_file route_drc.rpt] {*}$route_layers
+
+# Detailed routing has a thread count of its own
+set route_threads $::env(THREADS)
+if {[info exists ::env(ROUTE_THREADS)]} {
+  set route_threads $::env(ROUTE_THREADS)
+}
+proc route_in_detail {} {
+  set_thread_count $::route_threads
+  detailed_route -output_drc [report_file route_drc.rpt] {*}$::route_layers
+  set_thread_count $::env(THREADS)
+}
+route_in_detail
 
 # Hold and slew on extracted wires. Ends that extraction shows short of hold
 # or over a limit are mended once more, and the nets of every new, resized
@@ -40,7 +51,7 @@ set spef [file join $build routed.spef]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
-set limit_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set limit_faults [with_test_inputs_free {expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}}]
 puts [format "detailed route: hold %.1f ps, %d slew and capacitance faults" [expr {[sta::worst_slack_cmd min] * 1e12}] $limit_faults]
 
 if {[sta::worst_slack_cmd min] < 0 || $limit_faults > 0} {
@@ -51,7 +62,7 @@ if {[sta::worst_slack_cmd min] < 0 || $limit_faults > 0} {
   }
 
   global_route -start_incremental
-  repair_design
+  with_test_inputs_free repair_design
   set routed_hold_margin 3
   repair_timing -hold -hold_margin $routed_hold_margin
   detailed_placement
@@ -71,7 +82,7 @@ if {[sta::worst_slack_cmd min] < 0 || $limit_faults > 0} {
   }
   puts "repair round: $rerouted nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc [report_file route_drc.rpt] {*}$route_layers
+  route_in_detail
 }
 
 check_placement -verbose

@@ -74,3 +74,14 @@ set scan_band 5.4
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
 set synchronizer_first_stages {*.stage1* *.r1$*}
+
+# Sign-off also judges slew and capacitance on nets that case analysis holds
+# constant, which repair passes by (an inverter behind scan_mode drove nine
+# loads at 345 ps against the 320 ps limit). Such steps run with the test
+# inputs free, and the constraints are read again after them.
+proc with_test_inputs_free {script} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set result [uplevel 1 $script]
+  read_constraints
+  return $result
+}
