@@ -208,11 +208,14 @@ the full fill rate, and the arbiter grants nothing while it is full.
 Fill route
 ~~~~~~~~~~
 
-``me_fill_route`` is a valid/ready pipeline of two stages. The port stage sits
-in the north strip and registers ``fab_fill_*`` with no logic in front of it.
-Because ``fab_fill_ready`` is itself a register, the port stage has a two-entry
-skid that takes the beats still in flight when it falls. The spine stage sits in
-the middle of the spine. It attaches the engine and tag from the head of the
+``me_fill_route`` is a valid/ready pipeline of two stages. The port stage's
+capture registers sit in the north strip and register ``fab_fill_*`` with no
+logic in front of them. Because ``fab_fill_ready`` is itself a register, the
+port stage has a two-entry skid that takes the beats still in flight when it
+falls. The skid is placed in the spine, not in the north strip, because its
+load enable comes late in the cycle from the engines' ``fill_ready`` and must
+reach all 512 of its flip-flops. The spine stage sits in the middle of the
+spine. It attaches the engine and tag from the head of the
 outstanding-request FIFO and the beat number from a three-bit counter, drives
 ``fill_data`` to all engines and raises ``fill_valid`` of the target engine
 only. It moves when that engine's ``fill_ready`` is high, and the FIFO head is
@@ -861,8 +864,8 @@ bottom-row engines MX, so that all engine pins face the spine.
      - ``u_engine0`` to ``u_engine3``
    * - north strip
      - 10.26
-     - fabric port stage in a placement fence of about 23 um, centred on the
-       middle channel
+     - fabric capture and request registers in a placement fence 45.8 um wide
+       (x 353.8 to 399.6 um), centred on the middle channel
 
 Engines are numbered west to east, ``u_engine0`` to ``u_engine3`` in the top row
 and ``u_engine4`` to ``u_engine7`` in the bottom row. The width is 4 x 175.932
@@ -871,6 +874,13 @@ which is 753.84 um, and the height adds up to 379.08 um, or 1.99:1. The bands
 are rounded up to whole rows, and each column step is rounded down to a grid
 common to the sites and the M5 tracks, so no channel is wider than 10 um. Both
 sizes follow from the engine outline and change with it.
+
+The fence leaves room for about five hold buffers on every fabric input,
+since the inputs arrive early and the repair must delay them. The top row's
+middle channel has no rows, so no logic can be placed there. The channel is
+only 9.8 um wide between engines that block M1 to M6, and cells in it took the
+few tracks that the fabric wires need. Those wires cross the top row on M7
+over ``u_engine1`` and ``u_engine2`` instead.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1079,9 +1089,33 @@ micrometres) at 55%, rounded up to whole rows::
 Placement, the clock tree and repair add about 12% to the cell area, so the
 routed engine sits well above the specification's 55%. The project's
 utilization check accepts 52 to 58%, which the routed engine misses. This is
-open. Its cause is that the outline is sized from the synthesized area. Sizing
-it from an area 12% larger would give a core about 161 um tall and a top
-about 397 um tall.
+open, and the outline of the first layout is kept for the first full pass
+because the top's floorplan is built on it.
+
+Sized from the routed area instead, the outline at 55% is as follows. The
+routed engine of the fourth whole sign-off run has 7,499 um\ :sup:`2` of cells
+by the utilization check's count, which needs 13,635 um\ :sup:`2` of free
+core. With the macros that gives a core of 28,119 um\ :sup:`2`, or 161.8 um
+at the fixed width, which rounds up to 600 rows.
+
+.. list-table:: Outlines at 55% from the routed engine
+   :header-rows: 1
+
+   * - Level
+     - Core (um)
+     - Die (um)
+   * - ``me_engine``
+     - 173.772 x 162.000
+     - 175.932 x 164.160
+   * - ``seacliff_me``
+     - as in the first layout, bands grown with the engine rows
+     - 753.84 x 399.06
+
+The top's width does not change, since the bank row fixes the engine's width.
+Its height grows by twice the engine's 9.99 um. The top's own cells
+(4,540 um\ :sup:`2` in the routed top of the top routing run) fill under 7% of
+the area that the engines leave free, so the engines and channels set the
+top's outline, and 55% does not bind there.
 
 The engine's signal pins all sit on its spine edge. Its port budgets are set
 in its own constraints (see Engine port budgets).
