@@ -1,6 +1,6 @@
 # Finish stage, GDS and the engine's sign-off run
 
-.PHONY: finish gds signoff-engine
+.PHONY: finish gds signoff-engine final-image
 
 # Fill, final checks, final database and DEF
 $(BUILD)/finish.sum: $(BUILD)/routed.odb FORCE
@@ -43,3 +43,11 @@ gds: $(BUILD)/final.gds
 signoff-engine:
 	$(MAKE) DESIGN=me_engine gds
 	signoff run signoff/me_engine.toml -j $(THREADS)
+
+# Picture of the finished layout
+$(BUILD)/images/final.png: $(BUILD)/final.odb scripts/final_image.tcl
+	@mkdir -p $(@D) $(LOGS)
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/final_image.tcl > $(LOGS)/final_image.log 2>&1 \
+	  || { tail -20 $(LOGS)/final_image.log; exit 1; }
+
+final-image: $(BUILD)/images/final.png
