@@ -163,7 +163,7 @@ test-flat-timing:
 	@mkdir -p $(CASE_DIR)
 	@$(SUBMAKE) check-flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_DIR=$(CASE_DIR)/flat_missing_inputs \
 	  FLAT_ENGINE_SPEF=$(CASE_DIR)/flat_missing_inputs/absent.spef > $(CASE_DIR)/flat_missing_inputs.log 2>&1; \
-	  status=$$?; $(call refused,flat_missing_inputs,flat_timing,$(CASE_DIR)/flat_missing_inputs.log,$$status,missing|no final netlist)
+	  status=$$?; $(call refused,flat_missing_inputs,flat_timing,$(CASE_DIR)/flat_missing_inputs.log,$$status,func slow. missing .*absent.spef)
 
 test-flat-timing-slack:
 	@mkdir -p $(CASE_DIR)

@@ -15,10 +15,23 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 set engine_count 8
 
+# One corner a session, as the sign-off command times them: with both loaded,
+# a cell's delay at one corner can take the other's parasitics or latency.
+set corner slow
+if {[info exists ::env(FLAT_CORNER)]} {
+  set corner $::env(FLAT_CORNER)
+}
+
 proc verdict {status text} {
   puts "flat_timing $status: $::mode $::corner, $text"
   exit [expr {$status eq "PASS" ? 0 : 1}]
 }
+
+set corner_process [dict create slow SS fast FF]
+if {![dict exists $corner_process $corner]} {
+  verdict FAIL "unknown corner $corner"
+}
+set process [dict get $corner_process $corner]
 
 set missing {}
 foreach file [list $top_netlist $engine_netlist $top_spef $engine_spef $sdc_file] {
@@ -29,18 +42,6 @@ foreach file [list $top_netlist $engine_netlist $top_spef $engine_spef $sdc_file
 if {[llength $missing]} {
   verdict FAIL "missing [join $missing {, }]"
 }
-
-# One corner a session, as the sign-off command times them: with both loaded,
-# a cell's delay at one corner can take the other's parasitics or latency.
-set corner slow
-if {[info exists ::env(FLAT_CORNER)]} {
-  set corner $::env(FLAT_CORNER)
-}
-set corner_process [dict create slow SS fast FF]
-if {![dict exists $corner_process $corner]} {
-  verdict FAIL "unknown corner $corner"
-}
-set process [dict get $corner_process $corner]
 
 # Libraries of the corner. The SRAMs have a typical view only.
 set libraries {}
@@ -108,6 +109,8 @@ foreach {path spef} $parasitics {
   set before $after
 }
 
+# The port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
 if {[catch {read_sdc $sdc_file} message]} {
   verdict FAIL "constraints unreadable: $message"
 }
