@@ -114,6 +114,35 @@ place_pin -pin_name core_clk -layer $pin_layer -location [list $clock_x [expr {2
 place_pins -hor_layers $side_pin_layer -ver_layers $pin_layer \
   -exclude left:* -exclude right:* -exclude top:*
 
+# No cells in the banks' halo band at the channel feet. There the rows run
+# 8 um between two macro halos with one M5 strap of each net, and their
+# rails dropped 6.4 mV, the most in the engine. The band is blocked between
+# its end caps rather than cut from the rows, because fewer taps move the
+# pins.
+set block [ord::get_db_block]
+foreach box $channel_boxes {
+  lassign $box x1 y1 x2 y2
+  set band_bottom [expr {round(($y1 - $macro_halo) * $dbu)}]
+  set band_top [expr {round($y1 * $dbu)}]
+  set band_left [expr {round($x1 * $dbu)}]
+  set band_right [expr {round($x2 * $dbu)}]
+  set left $band_left
+  set right $band_right
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[[$inst getMaster] isBlock] || ![$inst isFixed] || [$cell yMax] <= $band_bottom || [$cell yMin] >= $band_top ||
+        [$cell xMax] <= $band_left || [$cell xMin] >= $band_right} {
+      continue
+    }
+    if {[$cell xMin] - $band_left < $band_right - [$cell xMax]} {
+      set left [expr {max($left, [$cell xMax])}]
+    } else {
+      set right [expr {min($right, [$cell xMin])}]
+    }
+  }
+  odb::dbBlockage_create $block $left $band_bottom $right $band_top
+}
+
 set swapped [swap_scan_flops scan_en]
 puts "scan flops: $swapped"
 

@@ -18,7 +18,16 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The SRAMs block M1 to M4, so the core's M5 straps run over them and take
 # their M4 supply pins.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -halo {1.0 1.0 1.0 1.0}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $bank_master $current_master] -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# Tag SRAMs get M5 straps of their own, 1.08 um apart for each net, with a
+# VDD strap over the middle of the macro. The core straps, 5.4 um apart,
+# met a 6.08 um wide tag SRAM once per net near its edge, and its current
+# then ran over 2.4 um of the thin M4 supply pins, which dropped 8.1 mV.
+define_pdn_grid -name tags -voltage_domains CORE -macro -cells $tag_master -halo {1.0 0.5 1.0 0.5}
+add_pdn_stripe -grid tags -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.34
+add_pdn_connect -grid tags -layers {M4 M5}
+add_pdn_connect -grid tags -layers {M5 M6}
 
 pdngen

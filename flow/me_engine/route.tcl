@@ -21,15 +21,22 @@ detailed_route -output_drc [report_file route_drc.rpt] {*}$route_layers
 # 11 ps less hold than the global route's estimate, and an inverter that
 # setup repair had left on 97 um of wire came out 43 ps over its slew limit.
 # Such ends are mended once more, and the nets of every new, resized or
-# moved cell are routed again.
+# moved cell are routed again. Flat timing of a hierarchy can read hold
+# inside a block 4 to 6 ps worse than the block alone, so ends with less
+# than 12 ps are mended here, to 14 ps. Raised at the tree step instead, the
+# margin cost 4,177 hold buffers.
+set routed_hold_floor 12
+set routed_hold_margin 14
 set spef [file join $build routed.spef]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
-read_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 set limit_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "detailed route: hold %.1f ps, %d slew and capacitance faults" [expr {[sta::worst_slack_cmd min] * 1e12}] $limit_faults]
+set routed_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "detailed route: hold %.1f ps, %d slew and capacitance faults" $routed_hold $limit_faults]
 
-if {[sta::worst_slack_cmd min] < 0 || $limit_faults > 0} {
+if {$routed_hold < $routed_hold_floor || $limit_faults > 0} {
   set block [ord::get_db_block]
   set cells_before [dict create]
   foreach inst [$block getInsts] {
@@ -38,7 +45,6 @@ if {[sta::worst_slack_cmd min] < 0 || $limit_faults > 0} {
 
   global_route -start_incremental
   repair_design
-  set routed_hold_margin 3
   repair_timing -hold -hold_margin $routed_hold_margin
   detailed_placement
   set rerouted 0
@@ -66,5 +72,6 @@ save_stage routed
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
-read_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 report_stage routed
