@@ -56,6 +56,15 @@ layout deck's markers in rules that stock blocks do not break.
      - 0
      - 7,444.0
      - Engine: SRAM clock branches off the register tree
+   * - 5
+     - sign-off, FAIL
+     - +133.0
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 7,516.0
+     - Engine: power grid over the tag SRAMs, the channel feet and hold margin
 
 .. list-table:: Placement and the top's first clock tree (setup at SS on ideal clocks before a tree)
    :header-rows: 1

@@ -9,10 +9,10 @@ me_engine,core_area_um2,11776.5
 me_engine,die_area_um2,27123.4
 me_engine,excepted_endpoints,0
 me_engine,exceptions,2
-me_engine,hold_slack_ns,0.005101
+me_engine,hold_slack_ns,0.012216
 me_engine,period_ns,1.176
 me_engine,power_mw,54.2851
-me_engine,setup_slack_ns,0.093769
+me_engine,setup_slack_ns,0.132995
 me_engine,synth_cells,34819
 me_engine,timed_endpoints,47938
 me_engine,wire_length_um,434593
