@@ -38,6 +38,10 @@ module me_tb_fabric (
   bit hold_taken = 0;
   logic [21:0] held_tile = '0;
 
+  // Searches sent since the last core reset; every request must lie in the
+  // window of one of them
+  search_t windows [$];
+
   // State and counts
   request_t owed [$];
   logic [21:0] log_tiles [$];
@@ -90,6 +94,21 @@ module me_tb_fabric (
     log_tiles.delete();
   endfunction
 
+  function automatic void add_window(search_t search);
+    windows.push_back(search);
+  endfunction
+
+  function automatic void clear_windows();
+    windows.delete();
+  endfunction
+
+  function automatic bit requested_by_search(logic [21:0] tile);
+    foreach (windows[i])
+      if (tile_in_window(windows[i], tile))
+        return 1;
+    return 0;
+  endfunction
+
   function automatic void accept(logic [63:0] request);
     request_t entry;
     if (request[63:62] != 2'd0 || request[39:0] != 40'd0)
@@ -104,6 +123,8 @@ module me_tb_fabric (
       held_tile = {entry.ref_index, entry.tx, entry.ty};
     end
     hold_next = 0;
+    if (!requested_by_search({entry.ref_index, entry.tx, entry.ty}))
+      fail($sformatf("tile request %h lies outside the window of every search sent", request));
     owed.push_back(entry);
     log_tiles.push_back({entry.ref_index, entry.tx, entry.ty});
     requests++;

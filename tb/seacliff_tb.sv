@@ -287,6 +287,7 @@ module seacliff_tb;
     search_result_t result;
     int ref_index;
     for (int s = 0; s < count; s++) begin
+      u_fabric.add_window(searches[s]);
       ref_index = int'(searches[s].ref_index);
       result = me_ref_model::search(pixels, ref_index, ref_version[ref_index],
                                     origin_x(searches[s]), origin_y(searches[s]),
@@ -465,6 +466,7 @@ module seacliff_tb;
     u_cmd.flush();
     u_pix.flush();
     u_sink.flush();
+    u_fabric.clear_windows();
     block_number = 0;
   endtask
 
@@ -502,6 +504,42 @@ module seacliff_tb;
       if (stall != 32'd0)
         fail($sformatf("revision A reports %0d fill stall cycles", stall));
     end
+  endtask
+
+  // Results are out and STATUS shows every engine free of searches and owed
+  // fills, so that rows still in flight when the last result left have ended
+  task automatic wait_idle(string what);
+    logic [31:0] status;
+    wait_drain(3000, what);
+    status = 32'hFFFF;
+    for (int attempt = 0; attempt < 8 && status != 32'd0; attempt++)
+      ring_read(REG_STATUS, status);
+    if (status != 32'd0)
+      fail($sformatf("%s: STATUS still reads %h with no search left", what, status));
+  endtask
+
+  // Moves the dispatcher's run to `engine`. With RUN_LENGTH = 1 every block
+  // goes to the next engine, so small blocks walk the run round to it, the
+  // last one landing there, and RUN_LENGTH = 15 then keeps up to 14 more
+  // blocks in that engine. Every engine is idle here, so each one has room.
+  // The small blocks read two tiles of reference 3 that no test case uses.
+  int run_engine = -1;
+
+  task automatic steer_to(int engine);
+    search_t searches [4];
+    int count;
+
+    ring_write(REG_RUN_LENGTH, 1);
+    count = (engine - run_engine + 7) % 8 + 1;
+    for (int b = 0; b < count; b++) begin
+      searches[0] = search_at(3, 200, 97, 16*200 + 8, 16*97 + 8, THRESHOLD_ONE_ROW);
+      send_block(random.pixels(), searches, 1);
+    end
+    while (!u_cmd.idle() || !u_pix.idle())
+      core_wait(1);
+    ring_write(REG_RUN_LENGTH, 15);
+    run_engine = engine;
+    wait_idle("steering the dispatcher");
   endtask
 
   // Tests
@@ -789,13 +827,36 @@ module seacliff_tb;
     ring_expect(REG_ID, id, "ID after the second ring reset");
     ring_expect(REG_WEIGHTS_LO, 32'h02030405, "WEIGHTS_LO after the second ring reset");
 
+    // Reset in scan mode, which bypasses the synchronizer. Raised between a
+    // falling and a rising edge in mid-packet, it must clear ring_out_frame at
+    // that rising edge, although the master still drives a frame byte there.
+    scan_mode = 1;
+    u_ring.post(RING_ACCESS, 0, ring_node_id, REG_ID, 32'd0, 16);
+    while (u_ring.transmit.size() != 10)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    #2.0;
+    ring_rst_n = 0;
+    @(posedge ring_clk);
+    #1.0;
+    if (ring_out_frame !== 1'b0)
+      fail("ring_out_frame still high after the first edge of a ring reset in scan mode");
+    ring_wait_done();
+    ring_wait(4);
+    #2.9;
+    ring_rst_n = 1;
+    ring_wait(6);
+    scan_mode = 0;
+    ring_expect(REG_ID, id, "ID after a ring reset in scan mode");
+
     wait_drain(8000, "core traffic over ring resets");
   endtask
 
   // Early termination with every search slot of the engines taken. With the
   // default RUN_LENGTH of 4 each engine gets four blocks of four searches at
-  // once, and the last blocks wait for room, so that slots are reused while
-  // rows of the searches that ended are still in flight.
+  // once, so that all 16 slots of every engine hold a search. The blocks of
+  // the second round, some of three searches, wait for room, so that slots are
+  // reused while rows of the searches that ended are still in flight.
   task automatic test_early_term();
     search_t searches [4];
     block_t pixels;
@@ -809,7 +870,7 @@ module seacliff_tb;
     u_sink.stall_percent = 20;
 
     for (int b = 0; b < 40; b++) begin
-      count = b % 9 == 8 ? 3 : 4;
+      count = b >= 32 && b % 2 == 1 ? 3 : 4;
       for (int s = 0; s < count; s++)
         searches[s] = search_near((b + s) % 4, 28 + b % 8, 10, 16*30 + 8, 16*10 + 8, 0, 1, 0, 1,
                                   0);
@@ -1124,53 +1185,129 @@ module seacliff_tb;
                        u_fabric.log_tiles[i]));
   endtask
 
-  // One engine under load. RUN_LENGTH = 15 keeps every block of this run in
-  // engine 0, which takes 15 of them in all.
+  // One engine under load, each case in an engine of its own: the seed picks
+  // the first, and the next cases take the engines that follow.
   task automatic test_one_engine();
     search_t searches [4];
     block_t pixels;
     block_t bright;
+    logic [21:0] tiles [$];
+    int first_engine;
+    int replacement_refs [3][9] = '{'{0, 1, 2, 3, 1, 0, 2, 0, 0},
+                                    '{0, 1, 2, 3, 1, 2, 0, 0, 2},
+                                    '{0, 1, 2, 3, 0, 3, 1, 0, 3}};
+    int replacement_x [3] = '{172, 174, 175};
+    int replacement_y [3] = '{51, 50, 49};
+    int count;
+    int retention_columns [5] = '{244, 244, 248, 248, 244};
+    int column;
     int x;
     int y;
     int tx;
     int offset;
 
-    watchdog_cycles = 24000;
+    watchdog_cycles = 34000;
     start_up();
-    ring_write(REG_RUN_LENGTH, 15);
     u_sink.stall_percent = 10;
+    first_engine = int'((2 * seed) % 8);
 
-    // Two searches on one tile while its fill is owed. The tiles lie above the
-    // picture, so the tag's top row bits are set, and two other references
-    // take the first ways of each set.
-    u_fabric.latency_min = 100;
-    u_fabric.latency_max = 140;
-    u_fabric.clear_log();
-    x = 16*20 + 8;
-    y = -100;
-    for (int b = 0; b < 2; b++) begin
-      pixels = random.pixels();
-      searches[0] = search_at(0, 20 + b, 0, x, y, THRESHOLD_ONE_ROW);
-      searches[1] = search_at(3, 20 + b, 0, x, y, THRESHOLD_ONE_ROW);
-      searches[2] = search_at(1, 20 + b, 0, x, y, 0);
-      searches[2].threshold = 16'(pick_threshold(pixels, searches[2], 1, 0, 1));
-      if (b == 0)
-        send_block(pixels, searches, 3);
-      else begin
-        searches[0] = searches[2];
-        send_block(pixels, searches, 1);
+    // Evictions with pins held. Windows 128 pixels apart fall into the same
+    // six sets, so every pair of blocks replaces tiles while rows of the pair
+    // before still hold their ways. The second block of a pair finds the new
+    // tiles pending. The third pair waits until only the last block of the
+    // second is left, so that the engine has room for it and the run stays.
+    steer_to(first_engine);
+    u_fabric.latency_min = 60;
+    u_fabric.latency_max = 90;
+    for (int k = 0; k < 3; k++) begin
+      while (k == 2 && u_sink.outstanding() > 12)
+        core_wait(1);
+      tx = 132 + 8*k;
+      for (int b = 0; b < 2; b++) begin
+        for (int r = 0; r < 4; r++)
+          searches[r] = search_at(r, tx + 1, 71, 16*tx + 16, 16*70 + 16, THRESHOLD_ONE_ROW);
+        send_block(random.pixels(), searches, 4);
       end
     end
-    wait_drain(3000, "two searches on one owed tile");
-    expect_single_requests("two searches on one owed tile");
+    wait_drain(8000, "evictions with pins held");
+
+    // A tile filled last before an invalidate must be fetched again. The
+    // window is tile-aligned, so rows 0 and 1 read all four of its tiles, and
+    // its tile column 150 shares sets with the evictions above.
+    u_fabric.clear_log();
+    x = 16*150 + 8;
+    y = 16*20 + 8;
+    for (int round = 0; round < 2; round++) begin
+      offset = random.range(-8, 7);
+      pixels = random.matched_pixels(2, ref_version[2], x + offset, y - 7, 2);
+      searches[0] = search_at(2, 150, 20, x, y, 0);
+      searches[0].threshold = 16'(pick_threshold(pixels, searches[0], 1, 1, 1));
+      send_block(pixels, searches, 1);
+      if (round == 0) begin
+        rewrite_reference(2);
+        invalidate();
+      end
+    end
+    wait_drain(4000, "refill after an invalidate");
+    if (u_fabric.count_requests(2, 150, 20) != 2 || u_fabric.count_requests(2, 151, 21) != 2)
+      fail("tiles of an invalidated picture were not requested again");
+
+    // Tiles stay cached while their sets have room. After the invalidate
+    // blocks X and Y read tile columns 244 to 246 and 248 to 250 of tile rows
+    // 39 and 40 in references 0 and 1, so that sets which differ only in
+    // column bit 2 hold different tags in ways 0 and 1. X comes twice while
+    // its fills are owed, then Y twice, then X once more. No set takes more
+    // than two tiles, so every tile is requested exactly once.
+    steer_to((first_engine + 1) % 8);
+    u_fabric.clear_log();
+    u_fabric.latency_min = 150;
+    u_fabric.latency_max = 200;
+    tiles.delete();
+    foreach (retention_columns[i]) begin
+      column = retention_columns[i];
+      for (int r = 0; r < 2; r++) begin
+        searches[r] = search_at(r, column, 39, 16*column + 10, 16*39 + 12, THRESHOLD_ONE_ROW);
+        needed_tiles(searches[r], 1, tiles);
+      end
+      send_block(random.pixels(), searches, 2);
+    end
+    wait_drain(3000, "tiles kept while their sets have room");
+    expect_single_requests("tiles kept while their sets have room");
+    foreach (tiles[i])
+      if (u_fabric.count_requests(int'(tiles[i][21:20]), int'($signed(tiles[i][19:10])),
+                                  int'($signed(tiles[i][9:0]))) == 0)
+        fail($sformatf("tile %h was searched but never requested", tiles[i]));
+
+    // Replacement order. One block at a time, the four references fill the
+    // four ways of three sets, which are then used in three orders. A fifth
+    // tile in each set must replace neither of the two tiles used last, so
+    // the one used second to last is still held when it comes again.
+    steer_to((first_engine + 2) % 8);
+    u_fabric.latency_min = 10;
+    u_fabric.latency_max = 30;
+    u_fabric.clear_log();
+    for (int step = 0; step < 9; step++) begin
+      for (int k = 0; k < 3; k++) begin
+        tx = replacement_x[k] + (step == 7 ? 8 : 0);
+        searches[k] = search_at(replacement_refs[k][step], tx, replacement_y[k], 16*tx + 8,
+                                16*replacement_y[k] + 8, THRESHOLD_ONE_ROW);
+      end
+      send_block(random.pixels(), searches, 3);
+      wait_drain(2000, "replacement order");
+    end
+    for (int k = 0; k < 3; k++) begin
+      count = u_fabric.count_requests(replacement_refs[k][8], replacement_x[k],
+                                      replacement_y[k]);
+      if (count != 1)
+        fail($sformatf("tile (%0d, %0d) of reference %0d requested %0d times, replaced after use",
+                       replacement_x[k], replacement_y[k], replacement_refs[k][8], count));
+    end
 
     // Deep queue. Block F misses and parks while block L runs on resident
     // tiles. F's rows issue from the miss slots and end after one row, and its
     // bright pixels leave it a bound above every search of L, so F stays in
     // the queue behind L. A second block like F follows, then block C joins
     // behind all three, and L's dequeues and updates shift up to 16 entries.
-    u_fabric.latency_min = 10;
-    u_fabric.latency_max = 30;
     x = 16*60 + 8;
     y = 16*40 + 8;
     for (int r = 0; r < 4; r++)
@@ -1199,41 +1336,30 @@ module seacliff_tb;
     send_block(random.pixels(), searches, 4);
     wait_drain(8000, "deep queue");
 
-    // Evictions with pins held. Windows 128 pixels apart fall into the same
-    // six sets, so every pair of blocks replaces tiles while rows of the pair
-    // before still hold their ways. The second block of a pair finds the new
-    // tiles pending.
-    u_fabric.latency_min = 60;
-    u_fabric.latency_max = 90;
-    for (int k = 0; k < 3; k++) begin
-      tx = 130 + 8*k;
-      for (int b = 0; b < 2; b++) begin
-        for (int r = 0; r < 4; r++)
-          searches[r] = search_at(r, tx + 1, 71, 16*tx + 16, 16*70 + 16, THRESHOLD_ONE_ROW);
-        send_block(random.pixels(), searches, 4);
-      end
-    end
-    wait_drain(8000, "evictions with pins held");
-
-    // A tile filled last before an invalidate must be fetched again. The
-    // window is tile-aligned, so rows 0 and 1 read all four of its tiles.
+    // Two searches on one tile while its fill is owed. The tiles lie above the
+    // picture, so the tag's top row bits are set, and two other references
+    // take the first ways of each set.
+    steer_to((first_engine + 3) % 8);
+    u_fabric.latency_min = 100;
+    u_fabric.latency_max = 140;
     u_fabric.clear_log();
-    x = 16*150 + 8;
-    y = 16*20 + 8;
-    for (int round = 0; round < 2; round++) begin
-      offset = random.range(-8, 7);
-      pixels = random.matched_pixels(2, ref_version[2], x + offset, y - 7, 2);
-      searches[0] = search_at(2, 150, 20, x, y, 0);
-      searches[0].threshold = 16'(pick_threshold(pixels, searches[0], 1, 1, 1));
-      send_block(pixels, searches, 1);
-      if (round == 0) begin
-        rewrite_reference(2);
-        invalidate();
+    x = 16*20 + 8;
+    y = -100;
+    for (int b = 0; b < 2; b++) begin
+      pixels = random.pixels();
+      searches[0] = search_at(0, 20 + b, 0, x, y, THRESHOLD_ONE_ROW);
+      searches[1] = search_at(3, 20 + b, 0, x, y, THRESHOLD_ONE_ROW);
+      searches[2] = search_at(1, 20 + b, 0, x, y, 0);
+      searches[2].threshold = 16'(pick_threshold(pixels, searches[2], 1, 0, 1));
+      if (b == 0)
+        send_block(pixels, searches, 3);
+      else begin
+        searches[0] = searches[2];
+        send_block(pixels, searches, 1);
       end
     end
-    wait_drain(4000, "refill after an invalidate");
-    if (u_fabric.count_requests(2, 150, 20) != 2 || u_fabric.count_requests(2, 151, 21) != 2)
-      fail("tiles of an invalidated picture were not requested again");
+    wait_drain(3000, "two searches on one owed tile");
+    expect_single_requests("two searches on one owed tile");
   endtask
 
   // Configuration registers, while core traffic runs
