@@ -1093,10 +1093,10 @@ open, and the outline of the first layout is kept for the first full pass
 because the top's floorplan is built on it.
 
 Sized from the routed area instead, the outline at 55% is as follows. The
-routed engine of the fourth whole sign-off run has 7,499 um\ :sup:`2` of cells
-by the utilization check's count, which needs 13,635 um\ :sup:`2` of free
-core. With the macros that gives a core of 28,119 um\ :sup:`2`, or 161.8 um
-at the fixed width, which rounds up to 600 rows.
+routed engine of the fifth whole sign-off run has 7,571 um\ :sup:`2` of cells
+by the utilization check's count, which needs 13,765 um\ :sup:`2` of free
+core. With the macros that gives a core of 28,250 um\ :sup:`2`, or 162.6 um
+at the fixed width, which rounds up to 603 rows.
 
 .. list-table:: Outlines at 55% from the routed engine
    :header-rows: 1
@@ -1105,14 +1105,14 @@ at the fixed width, which rounds up to 600 rows.
      - Core (um)
      - Die (um)
    * - ``me_engine``
-     - 173.772 x 162.000
-     - 175.932 x 164.160
+     - 173.772 x 162.810
+     - 175.932 x 164.970
    * - ``seacliff_me``
      - as in the first layout, bands grown with the engine rows
-     - 753.84 x 399.06
+     - 753.84 x 400.68
 
 The top's width does not change, since the bank row fixes the engine's width.
-Its height grows by twice the engine's 9.99 um. The top's own cells
+Its height grows by twice the engine's 10.80 um. The top's own cells
 (4,540 um\ :sup:`2` in the routed top of the top routing run) fill under 7% of
 the area that the engines leave free, so the engines and channels set the
 top's outline, and 55% does not bind there.
