@@ -1169,6 +1169,17 @@ makes 48.2 mW per engine, 403 mW for the cluster and 2.5 uA/um\ :sup:`2`. The
 drops below then grow by a fifth, to 0.7 mV on an engine strap and 6.4 mV
 between bump sites, which still fit their shares.
 
+The measured drops differ from this estimate in one place. The SRAMs draw
+their current through their thin M4 supply pins, and a tag SRAM, only 6.08 um
+wide, met a single M5 strap of each net near its edge, so its pins carried the
+current about 2.4 um to a via and the engine dropped 1.29%. The tag SRAMs
+therefore have a macro grid of their own, with M5 straps 1.08 um apart for
+each net and a VDD strap over the macro's middle. The three short rows at
+each channel foot, between the banks' halo and the current-block buffers'
+halo, cross only one M5 strap of each net and carry a placement blockage. The
+engine's fifth whole sign-off run then measured 0.91% on VDD and 0.86% on
+VSS, and the top's first run 0.53% and 0.49%.
+
 The top feeds every engine through M7 straps that land on the engine's M6
 straps at each crossing. We plan the engine's M6 straps 0.288 um wide every
 4.32 um for each net, and the top's M7 straps every 20 um. An M6 strap then
