@@ -109,3 +109,43 @@ layout deck's markers in rules that stock blocks do not break.
      - 23
      - 3,962
      - Top: first clock tree and global route
+
+.. list-table:: Top, routed to GDS (setup at SS and hold at FF, through the engine views)
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - routing runs, frozen engine views
+     - slack, clocks, electrical
+     - +18.5
+     - 0
+     - +3.3
+     - 0
+     - 0 (router)
+     - 4,540
+     - Top: routing to GDS
+   * - 1, engine views of engine run 5
+     - sign-off, FAIL
+     - +67.4
+     - 0
+     - +9.9
+     - 0
+     - 64 (deck)
+     - 4,558
+     - Top: first whole sign-off
+   * - flat, both levels' final layouts
+     - own flat timing check, PASS
+     - +50.5
+     - 0
+     - +10.4
+     - 
+     - 
+     - 
+     - Flat timing of the routed cluster
