@@ -16,3 +16,10 @@ me_engine,setup_slack_ns,0.132995
 me_engine,synth_cells,34819
 me_engine,timed_endpoints,47938
 me_engine,wire_length_um,434593
+seacliff_me,cell_area_um2,4558.39
+seacliff_me,core_area_um2,283323
+seacliff_me,die_area_um2,285766
+seacliff_me,hold_slack_ns,0.009862
+seacliff_me,period_ns,1.176
+seacliff_me,setup_slack_ns,0.067401
+seacliff_me,wire_length_um,859364
