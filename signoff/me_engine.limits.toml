@@ -29,3 +29,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: 55% utilization of the core less macros by the routed
+# cell area (175.932 x 164.970 um).
+[[goal]]
+figure = "die_area_um2"
+max = 29100

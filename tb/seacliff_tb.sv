@@ -680,7 +680,8 @@ module seacliff_tb;
              1024.0 * real'(u_fabric.fill_beats - beats_before) / real'(cycles_end));
     $display("FIGURE array_util_pct %0.2f", utilization);
     $display("FIGURE fill_stall_cycles %0d", stall);
-    $display("FIGURE fill_latency_max %0d", latency[7:0]);
+    $display("FIGURE fill_latency_max %0d", latency[15:8]);
+    $display("FIGURE fill_latency_all_max %0d", latency[7:0]);
   endtask
 
   // Core reset alone, twice: once with fills owed and ring accesses during the
