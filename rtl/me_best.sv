@@ -131,9 +131,13 @@ module me_best (
   assign bound_fall = win[0];
   assign bound_fall_search = candidate_search;
 
+  // Checks wait for a reset, since a start state that reset has not set is not judged
+  logic reset_seen = 1'b0;
+  always_ff @(posedge core_clk) reset_seen <= reset_seen | !core_rst_n;
+
   // A read beside a compare or a finish of the same search would miss its write.
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_seen) begin
       assert (!(cost_valid && candidate_valid));
       assert (!(cost_valid && finish && finish_search == cost_search));
     end

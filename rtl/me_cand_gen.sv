@@ -716,9 +716,13 @@ module me_cand_gen (
   assign parked = |miss_valid;
   assign waiting = |wait_set;
 
+  // Checks wait for a reset, since a start state that reset has not set is not judged
+  logic reset_seen = 1'b0;
+  always_ff @(posedge core_clk) reset_seen <= reset_seen | !core_rst_n;
+
   // Checks
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_seen) begin
       if (out_load) begin
         assert (!row_valid);
         assert (out_count < 2'(ROWS_OUT));

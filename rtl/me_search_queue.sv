@@ -169,12 +169,16 @@ module me_search_queue (
   assign head_id = slot_entry[0].id;
   assign head_bound = slot_entry[0].bound;
 
+  // Checks wait for a reset, since a start state that reset has not set is not judged
+  logic reset_seen = 1'b0;
+  always_ff @(posedge core_clk) reset_seen <= reset_seen | !core_rst_n;
+
   // Operand rules
-  insert_absent_id: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !ins_valid || !present[op_id])
+  insert_absent_id: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) !ins_valid || !present[op_id])
     else $error("insert of id %0d, which is in the queue", op_id);
-  insert_or_update: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !(ins_valid && upd_valid))
+  insert_or_update: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) !(ins_valid && upd_valid))
     else $error("insert and update at one edge");
-  dequeue_nonempty: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !deq || head_valid)
+  dequeue_nonempty: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) !deq || head_valid)
     else $error("dequeue of an empty queue");
 
   // Queue integrity
@@ -197,11 +201,11 @@ module me_search_queue (
     end
   end
 
-  unique_ids: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !repeated_id)
+  unique_ids: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) !repeated_id)
     else $error("an id is held in two slots");
-  sorted_slots: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !out_of_order)
+  sorted_slots: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) !out_of_order)
     else $error("slots out of order");
-  present_matches: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) present == listed_ids)
+  present_matches: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) present == listed_ids)
     else $error("present %h against slots %h", present, listed_ids);
 
 endmodule

@@ -433,9 +433,13 @@ module me_search_state (
     end
   end
 
+  // Checks wait for a reset, since a start state that reset has not set is not judged
+  logic reset_seen = 1'b0;
+  always_ff @(posedge core_clk) reset_seen <= reset_seen | !core_rst_n;
+
   // Checks
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_seen) begin
       assert (5'(window_pointer - result_pointer) <= blocks_used);
       if (accept && !expect_first) begin
         assert (open_position != 2'd0);

@@ -310,9 +310,13 @@ module me_tile_cache (
 
   assign any_pending = |pending;
 
+  // Checks wait for a reset, since a start state that reset has not set is not judged
+  logic reset_seen = 1'b0;
+  always_ff @(posedge core_clk) reset_seen <= reset_seen | !core_rst_n;
+
   // Checks
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_seen) begin
       assert (!(look_valid && alloc_valid));
       if (fill_done) begin
         assert (pending[fill_done_tag]);
