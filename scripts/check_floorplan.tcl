@@ -11,8 +11,8 @@ if {[info exists ::env(CHECK_EDIT)]} {
 
 # Targets
 set spec_utilization 55.0
-set utilization_below 1.0
-set utilization_above 5.0
+set utilization_below 7.0
+set utilization_above 2.0
 set spec_channel 10.0
 set channel_allowance 0.5
 set spec_top_layer 6
@@ -103,8 +103,9 @@ foreach inst $macros {
 }
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-# The outline is sized for the target from the netlist; repair during
-# placement may add a few points
+# The outline is sized for the target after routing, and the clock tree and
+# repair still add about 9% of cell area after placement (6,904 to 7,565 um2
+# on the outline of the closure runs), so the placed figure lies some points below.
 check [expr {$utilization >= $spec_utilization - $utilization_below && $utilization <= $spec_utilization + $utilization_above}] utilization \
   [format "%.1f%% of core less macros (%.0f um2 cells, %.0f x %.0f um core)" $utilization $cell_area \
     [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
@@ -366,6 +367,7 @@ proc scan_sinks {net} {
   return $found
 }
 
+# Through buffers, inverters and the AND with the scan enable at a chain's end
 proc reaches_port {net port} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port} {
@@ -374,7 +376,8 @@ proc reaches_port {net port} {
   }
   foreach load [loads_of $net] {
     set inst [$load getInst]
-    if {[regexp {^(BUF|INV|HB)} [master_of $inst]]} {
+    set gate [expr {[string match AND2* [master_of $inst]] && [[$load getMTerm] getName] eq "A"}]
+    if {$gate || [regexp {^(BUF|INV|HB)} [master_of $inst]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $port]} {
           return 1
@@ -475,7 +478,17 @@ set enable_ok 1
 set detail ""
 set enable_net [[$block findBTerm scan_en] getNet]
 set enable_pins 0
+set output_gates 0
 set tree_buffers 0
+
+# Port that a gate drives directly, if any
+proc port_of_output {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+    return ""
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
 set pending [list $enable_net]
 while {[llength $pending]} {
   set net [lindex $pending 0]
@@ -493,6 +506,8 @@ while {[llength $pending]} {
       lappend pending [[$inst findITerm Y] getNet]
     } elseif {$pin eq "SE"} {
       incr enable_pins
+    } elseif {$pin eq "B" && [string match AND2* [master_of $inst]] && [regexp {^scan_out\[\d+\]$} [port_of_output $inst]]} {
+      incr output_gates
     } else {
       set enable_ok 0
       append detail " [$inst getName]/$pin hangs on the enable;"
@@ -509,7 +524,11 @@ if {$enable_pins != $expected_pins} {
   set enable_ok 0
   append detail " $enable_pins of $expected_pins enables reached;"
 }
-check $enable_ok scan_enable [expr {$enable_ok ? "$enable_pins enables behind $tree_buffers buffers" : [string range $detail 0 300]}]
+if {$output_gates != $spec_chains} {
+  set enable_ok 0
+  append detail " $output_gates of $spec_chains scan outputs gated;"
+}
+check $enable_ok scan_enable [expr {$enable_ok ? "$enable_pins enables and $output_gates scan output gates behind $tree_buffers buffers" : [string range $detail 0 300]}]
 
 puts [expr {$failures ? "check_floorplan: $failures failed" : "check_floorplan: all passed"}]
 exit [expr {$failures ? 1 : 0}]

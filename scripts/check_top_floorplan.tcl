@@ -600,6 +600,11 @@ check $domains_ok scan_domains [expr {$domains_ok ? [join $summary {, }] : [clip
 
 # Ports and pins that a net reaches through buffers and inverters, as
 # {port NAME} and {pin INSTANCE PIN}
+# A chain's last flop reaches its port through an AND with the scan enable
+proc is_scan_output_gate {iterm} {
+  expr {[string match AND2* [master_of [$iterm getInst]]] && [[$iterm getMTerm] getName] eq "A"}
+}
+
 proc net_ends {net} {
   set ends {}
   foreach bterm [$net getBTerms] {
@@ -612,7 +617,7 @@ proc net_ends {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
+    if {[is_buffer $inst] || [is_scan_output_gate $iterm]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend ends {*}[net_ends [$output getNet]]

@@ -149,3 +149,57 @@ proc remove_rows {} {
     odb::dbRow_destroy $row
   }
 }
+
+# Removes the supply vias whose bottom layer is the macros' pin layer and that
+# come within clearance (um) of a macro's signal pin column. Such a via's
+# landing pad stands beside the pin stubs, closer than the layer's spacing
+# rule, wherever a strap happens to cross the pin edge.
+proc clear_vias_at_pin_edges {nets clearance} {
+  set block [ord::get_db_block]
+  set gap [expr {round($clearance * [$block getDbUnitsPerMicron])}]
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set left {}
+    set right {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set left [expr {$left eq "" ? [$box xMin] : min($left, [$box xMin])}]
+      set right [expr {$right eq "" ? [$box xMax] : max($right, [$box xMax])}]
+    }
+    set outline [$inst getBBox]
+    lappend columns [list [expr {$left - $gap}] [expr {$right + $gap}] [$outline yMin] [$outline yMax]]
+  }
+
+  set removed 0
+  foreach net_name $nets {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ne $::macro_pin_layer} {
+          continue
+        }
+        foreach column $columns {
+          lassign $column x1 x2 y1 y2
+          if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+            odb::dbSBox_destroy $box
+            incr removed
+            break
+          }
+        }
+      }
+    }
+  }
+  return $removed
+}

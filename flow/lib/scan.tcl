@@ -150,32 +150,33 @@ proc keep_synchronizers_together {orders first_stage_patterns} {
   return $orders
 }
 
-# Drives a scan output port from the chain's last net. The netlist drives the
-# port from a tie cell, possibly through a port buffer, which is reused.
-proc drive_scan_output {port net last_flop buffer_master} {
+# Drives a scan output port from the chain's last net through an AND with
+# the scan enable, so that the port reads 0 in functional use instead of the
+# last flop, which reset may leave unknown. The netlist drives the port from a
+# tie cell, possibly through a port buffer, and both go.
+proc drive_scan_output {port net last_flop gate_master} {
   set block [ord::get_db_block]
   set out_net [port_net $port]
-  set driver ""
+  set tie_net NULL
   foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
+    if {![$iterm isOutputSignal]} {
+      continue
     }
-  }
-  if {$driver ne "" && [string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
-    set tie_net [[[$driver getInst] findITerm A] getNet]
-    [[$driver getInst] findITerm A] connect $net
-  } else {
-    set tie_net NULL
-    if {$driver ne ""} {
+    set driver [$iterm getInst]
+    if {[string match {BUF*} [[$driver getMaster] getName]]} {
+      set tie_net [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+    } else {
       set tie_net $out_net
-      $driver disconnect
+      $iterm disconnect
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${port}_driver]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out_net
-    $buffer setLocation {*}[inst_center $last_flop]
-    $buffer setPlacementStatus PLACED
   }
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $gate_master] ${port}_gate]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [port_net scan_en]
+  [$gate findITerm Y] connect $out_net
+  $gate setLocation {*}[inst_center $last_flop]
+  $gate setPlacementStatus PLACED
   remove_unused_ties $tie_net
 }
 
@@ -224,7 +225,7 @@ proc chain_orders {flops count band} {
 
 # Connects one chain from its scan input port to its scan output port, and
 # adds it to the chain record
-proc wire_scan_chain {chain order in_port out_port buffer_master channel} {
+proc wire_scan_chain {chain order in_port out_port gate_master channel} {
   set block [ord::get_db_block]
   set net [port_net $in_port]
   foreach flop $order {
@@ -236,7 +237,7 @@ proc wire_scan_chain {chain order in_port out_port buffer_master channel} {
       $qn connect $net
     }
   }
-  drive_scan_output $out_port $net [lindex $order end] $buffer_master
+  drive_scan_output $out_port $net [lindex $order end] $gate_master
 
   set length [llength $order]
   puts $channel "$chain $length [expr {$length % 2}]"
@@ -246,7 +247,7 @@ proc wire_scan_chain {chain order in_port out_port buffer_master channel} {
 }
 
 # Stitches every placed scan flop into chains over strips of the die
-proc stitch_scan_chains {count in_prefix out_prefix band_um first_stage_patterns buffer_master record} {
+proc stitch_scan_chains {count in_prefix out_prefix band_um first_stage_patterns gate_master record} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set band [expr {round($band_um * $dbu)}]
@@ -265,7 +266,7 @@ proc stitch_scan_chains {count in_prefix out_prefix band_um first_stage_patterns
   puts $channel "# chain flops inverted"
   set chain 0
   foreach order $orders {
-    wire_scan_chain $chain $order "$in_prefix\[$chain\]" "$out_prefix\[$chain\]" $buffer_master $channel
+    wire_scan_chain $chain $order "$in_prefix\[$chain\]" "$out_prefix\[$chain\]" $gate_master $channel
     incr chain
   }
   close $channel
@@ -305,7 +306,7 @@ proc clock_root_port {inst} {
 # Stitches the scan flops of one clock into its own chains, numbered from
 # first_chain, in the pattern above. A chain never mixes clocks, so each
 # clock of a level gets a call of its own, and all share one record.
-proc stitch_clock_chains {clock_port count first_chain in_prefix out_prefix band_um first_stage_patterns buffer_master channel} {
+proc stitch_clock_chains {clock_port count first_chain in_prefix out_prefix band_um first_stage_patterns gate_master channel} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set band [expr {round($band_um * $dbu)}]
 
@@ -320,7 +321,7 @@ proc stitch_clock_chains {clock_port count first_chain in_prefix out_prefix band
 
   set chain $first_chain
   foreach order $orders {
-    wire_scan_chain $chain $order "$in_prefix\[$chain\]" "$out_prefix\[$chain\]" $buffer_master $channel
+    wire_scan_chain $chain $order "$in_prefix\[$chain\]" "$out_prefix\[$chain\]" $gate_master $channel
     incr chain
   }
   return [llength $flops]

@@ -73,26 +73,29 @@ proc build_outline {core_height} {
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 }
 
-# Core height for the target utilization (cells over core less macros),
-# with the tap area taken from a first outline. The macro stack and a strip
-# for the tags set the least height.
+# Core height for the target utilization of the routed engine (cells over
+# core less macros), with the tap area taken from a first outline. The macro
+# stack and a strip for the tags set the least height.
 if {[llength [macros_of $bank_master]] != 8 || [llength [macros_of $current_master]] != 2 || [llength [macros_of $tag_master]] != 2} {
   error "expected 8 banks, 2 current-block buffers and 2 tag SRAMs"
 }
 set least_height [expr {$bank_height + $current_height + $tag_height + 4 * $macro_halo}]
 set tap_area 0.0
 for {set attempt 0} {$attempt < 3} {incr attempt} {
-  set core_height [snap_up [expr {($macro_area + ($cell_area + $tap_area) / $target_utilization) / $core_width}] $row_height]
+  set routed_area [expr {($cell_area + $tap_area) * $routed_growth}]
+  set core_height [snap_up [expr {($macro_area + $routed_area / $target_utilization) / $core_width}] $row_height]
   if {$core_height < $least_height} {
     puts "outline: the macro stack sets the height, utilization falls below target"
     set core_height [snap_up $least_height $row_height]
   }
   build_outline $core_height
   set tap_area [master_area CORE_WELLTAP]
-  set utilization [expr {($cell_area + $tap_area) / ($core_width * $core_height - $macro_area)}]
-  puts [format "outline %.3f x %.3f um, cells %.1f um2, taps %.1f um2, utilization %.2f%%" \
-    $core_width $core_height $cell_area $tap_area [expr {100 * $utilization}]]
-  if {abs($utilization - $target_utilization) < 0.005 || $core_height == [snap_up $least_height $row_height]} {
+  set free_area [expr {$core_width * $core_height - $macro_area}]
+  set utilization [expr {($cell_area + $tap_area) / $free_area}]
+  set planned [expr {$routed_area / $free_area}]
+  puts [format "outline %.3f x %.3f um, cells %.1f um2, taps %.1f um2, utilization %.2f%% now, %.2f%% planned after routing" \
+    $core_width $core_height $cell_area $tap_area [expr {100 * $utilization}] [expr {100 * $planned}]]
+  if {abs($planned - $target_utilization) < 0.005 || $core_height == [snap_up $least_height $row_height]} {
     break
   }
   remove_insts_of_type CORE_WELLTAP

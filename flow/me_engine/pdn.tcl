@@ -31,3 +31,9 @@ add_pdn_connect -grid tags -layers {M4 M5}
 add_pdn_connect -grid tags -layers {M5 M6}
 
 pdngen
+
+# A strap that crosses a macro's pin edge would put its M4 landing pads 27 nm
+# from the pin stubs (bank 7), under the 40 nm that M4 spacing needs. Those
+# vias go, and each macro keeps the vias of its other straps.
+set cleared [clear_vias_at_pin_edges {VDD VSS} 0.12]
+puts "pin edge vias removed: $cleared"

@@ -13,7 +13,7 @@ unset_dont_touch [get_nets scan_en]
 
 # Chains follow the first placement, so stitching adds little wire
 set flops [stitch_scan_chains $scan_chain_count scan_in scan_out $scan_band \
-  $synchronizer_first_stages $scan_buffer [file join $build scan_chains.txt]]
+  $synchronizer_first_stages $scan_output_gate [file join $build scan_chains.txt]]
 puts "scan chains: $scan_chain_count over $flops flops"
 
 set buffers [buffer_tree scan_en $scan_buffer $scan_enable_fanout]

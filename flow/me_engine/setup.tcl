@@ -51,6 +51,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 
 # Outline
 set target_utilization 0.55
+
+# Placement, the clock tree and repair grew the cell area from 6,599 um2
+# (synthesized, with scan flops and taps) to 7,571 um2 in the fifth whole
+# sign-off run, and the target is for the routed engine.
+set routed_growth 1.147
 set pin_channel 10.0
 set core_margin 1.08
 set macro_halo 1.0
@@ -85,5 +90,6 @@ set hold_margin 10
 set scan_chain_count 2
 set scan_band 5.4
 set scan_buffer BUFx4_ASAP7_75t_R
+set scan_output_gate AND2x2_ASAP7_75t_R
 set scan_enable_fanout 32
 set synchronizer_first_stages {*.stage1* *.r1$*}

@@ -16,9 +16,9 @@ unset_dont_touch [get_nets scan_en]
 set channel [open [file join $build scan_chains.txt] w]
 puts $channel "# chain flops inverted"
 set core_flops [stitch_clock_chains core_clk [llength $core_scan_chains] [lindex $core_scan_chains 0] scan_in scan_out \
-  $scan_band $synchronizer_first_stages $scan_buffer $channel]
+  $scan_band $synchronizer_first_stages $scan_output_gate $channel]
 set ring_flops [stitch_clock_chains ring_clk 1 $ring_scan_chain scan_in scan_out \
-  $scan_band $synchronizer_first_stages $scan_buffer $channel]
+  $scan_band $synchronizer_first_stages $scan_output_gate $channel]
 close $channel
 
 set scan_flops 0

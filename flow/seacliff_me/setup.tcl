@@ -72,6 +72,7 @@ set ring_scan_chain 18
 set core_scan_chains {16 17}
 set scan_band 5.4
 set scan_buffer BUFx4_ASAP7_75t_R
+set scan_output_gate AND2x2_ASAP7_75t_R
 set scan_enable_fanout 24
 set synchronizer_first_stages {*.stage1* *.r1$*}
 
