@@ -481,9 +481,16 @@ set enable_pins 0
 set output_gates 0
 set tree_buffers 0
 
-# Port that a gate drives directly, if any
+# Port that a gate drives alone, directly or through one buffer
 proc port_of_output {inst} {
   set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set loads [loads_of $net]
+  if {[llength [$net getBTerms]] == 0 && [llength $loads] == 1 && [regexp {^BUF} [master_of [[lindex $loads 0] getInst]]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
   if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
     return ""
   }

@@ -151,9 +151,9 @@ proc keep_synchronizers_together {orders first_stage_patterns} {
 }
 
 # Drives a scan output port from the chain's last net through an AND with
-# the scan enable, so that the port reads 0 in functional use instead of the
-# last flop, which reset may leave unknown. The netlist drives the port from a
-# tie cell, possibly through a port buffer, and both go.
+# the scan enable and a port buffer, so that the port reads 0 in functional
+# use instead of the last flop, which reset may leave unknown. The netlist
+# drives the port from a tie cell, possibly through a port buffer, and both go.
 proc drive_scan_output {port net last_flop gate_master} {
   set block [ord::get_db_block]
   set out_net [port_net $port]
@@ -171,12 +171,21 @@ proc drive_scan_output {port net last_flop gate_master} {
       $iterm disconnect
     }
   }
-  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $gate_master] ${port}_gate]
+
+  # Names without brackets, which a netlist would read as bits of a bus
+  set base [string map {[ _ ] ""} $port]
+  set gated_net [odb::dbNet_create $block ${base}_gated]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $gate_master] ${base}_gate]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect [port_net scan_en]
-  [$gate findITerm Y] connect $out_net
-  $gate setLocation {*}[inst_center $last_flop]
-  $gate setPlacementStatus PLACED
+  [$gate findITerm Y] connect $gated_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_buffer] ${base}_driver]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $out_net
+  foreach inst [list $gate $buffer] {
+    $inst setLocation {*}[inst_center $last_flop]
+    $inst setPlacementStatus PLACED
+  }
   remove_unused_ties $tie_net
 }
 

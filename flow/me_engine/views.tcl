@@ -15,13 +15,15 @@ if {$view eq "lef"} {
 }
 
 # Timing model. The driving cell of the engine's SDC would be counted into
-# every arc of the model, so it is written from a copy without those lines.
+# every arc of the model, and the scan enable's case analysis would leave the
+# gated scan outputs without arcs, so the model is written from a copy
+# without those lines.
 set source_channel [open $sdc_file]
 set lines [split [read $source_channel] \n]
 close $source_channel
 set sdc_file [file join $views ${design}_views.sdc]
 set channel [open $sdc_file w]
-puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
+puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_case_analysis)\s}] \n]
 close $channel
 
 # One corner a session: with several loaded, every model takes the slow
