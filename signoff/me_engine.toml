@@ -26,7 +26,7 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "fakeram_32x46"
 model = ["rtl/models/fakeram_32x46.sv"]
 
-# Port budgets from the top's timing
+# Port budgets from the routed cluster (make port-budgets), with margin
 
 [[timing.port]]
 name = "*"
@@ -37,19 +37,23 @@ load_ff = 10
 
 [[timing.port]]
 name = ["asg_cmd_valid", "asg_cmd_data*", "asg_pix_valid", "asg_pix_data*", "req_ready", "res_ready", "cfg_invalidate"]
-input_ns = [0.0, 0.47]
+input_ns = [0.0, 0.73]
 
 [[timing.port]]
 name = ["fill_valid", "fill_tag*", "fill_beat*", "fill_data*"]
-input_ns = [0.0, 0.53]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["req_valid", "req_data*", "req_tag*", "res_valid", "res_data*"]
+output_ns = [0.0, 0.58]
 
 [[timing.port]]
 name = ["asg_cmd_ready", "asg_pix_ready", "stat_*"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.71]
 
 [[timing.port]]
 name = ["fill_ready"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.77]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
