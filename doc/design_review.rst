@@ -8,9 +8,14 @@ the top-level testbench found in the RTL, and D1 changed the architecture.
 W1 to W5 come from a review of that change, the 32-unit width, the serialized
 tag writes and the dispatcher rule, by a reviewer who had only the
 requirements and the plan.
-Every row is a fault that was shown with a failing case, except the last,
-which was checked and needed no change. The fixes are part of the
-specification.
+B1 to B11 come from a review of revision B's change after netlist freeze, by a
+reviewer who had the requirements, the specification and the change
+description. Every row up to W5 is a fault that was shown with a failing case,
+and the row headed Checked was checked and needed no change. B1 to B11 are
+gaps in the plan of revision B found by reading, each given as the case that
+the plan left open. The fixes are part of the specification, and for revision
+B also of the interface document. Revision B's own bench runs are those of its
+bench patch (``eco/rev_b_bench.patch``).
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +250,127 @@ specification.
      - The interface now states what the dispatcher waits for: earlier
        searches finished and their last beats handed to the result path.
      - ``test=invalidate``
+   * - B1
+     - The plan says a beat waits "up to four cycles", which leaves open
+       whether a beat can wait five, when the counter restarts, and whether a
+       beat that meets a read again after a free cycle defers once more.
+     - high
+     - A beat loaded at edge *e* is written at the first edge *e+k* (*k* = 1
+       to 5) that ends a cycle in which neither of its banks is read, and at
+       *e+5* at the latest. The 2-bit counter and the flag clear in reset and
+       in every cycle in which the held beat is not deferred, which includes
+       every load.
+     - revision B bench run with the deferral checks at the engine's fill
+       ports (``eco/rev_b_bench.patch``)
+   * - B2
+     - If ``fill_ready`` were registered it would fall a cycle after the
+       conflict, the spine stage would hand over the next beat, and that beat
+       would load over the deferred one.
+     - high
+     - ``fill_ready`` is combinational from the held beat, the flag and the
+       array's read requests in P1, all registers, and falls in the conflict's
+       own cycle. The fill register loads only on ``fill_valid`` and
+       ``fill_ready``. Synthesis put the new path at 413 ps against 610 ps
+       inside (500 ps outside), and at 177 ps against 353 ps (770 ps outside).
+     - revision B bench runs, whose results are checked against the
+       reference model; port timing in the revision B engine's sign-off
+   * - B3
+     - Revision B separates a full fill register, a fill write and a given-up
+       read. If the replay, ``stat_array_busy`` and ``ARRAY_BUSY``, or the
+       pixel-write slot keyed on the full register, a deferred cycle would
+       repeat a read that was made, drop its costs or write pixels over a
+       buffer read, and ``fill_done`` could come before beat 7 was written.
+     - high (blocking)
+     - None of them keys on the register. The replay (P1 hold), P2's valid
+       bit that gives ``stat_array_busy`` and ``ARRAY_BUSY``, the row retire
+       pulse and the pixel-write slot (P3 empty) all follow ``read_lost``,
+       which ``me_bank_arb`` now raises only for a beat written in a conflict,
+       and ``fill_done`` follows the edge that writes beat 7. The change stays
+       inside ``me_bank_arb`` with its ports unchanged.
+     - revision B bench runs, whose results are checked against the reference
+       model, with ``ARRAY_BUSY`` and ``array_util_pct`` from
+       ``test=workload``
+   * - B4
+     - The plan did not say what revision B gains under a conflict that
+       lasts, as in rows with an odd ``row_y`` at 32 units, where every step
+       reads both banks of every beat.
+     - medium
+     - It saves nothing there. Each beat stays five cycles in the fill
+       register and still costs one repeated step. The specification now
+       says so.
+     - ``array_util_pct`` and ``fill_stall_cycles`` of ``test=workload`` in
+       both revisions
+   * - B5
+     - The plan says the top honours ``fill_ready`` "in the port skid" but
+       not how many beats the skid takes while an engine defers, so a third
+       beat might seem to arrive with nowhere to go.
+     - medium
+     - The specification states what the unchanged top does.
+       ``fab_fill_ready`` is a register that is high only while the skid will
+       be empty, so it falls at the edge that completes the first push, one
+       more beat takes the second entry, and the skid never holds more than
+       two beats.
+     - ``test=fabric_ready`` and the revision B bench runs, whose results are
+       checked against the reference model
+   * - B6
+     - Which ready the spine stage waits for was not stated, so a deferral
+       could seem to hold only its own engine's fills.
+     - medium
+     - The spine stage moves only on the ready of the engine whose
+       ``fill_valid`` it raises. A deferral therefore holds every later beat
+       in request order, for every engine.
+     - revision B bench run (``FILL_STALL`` and the fill latency over all
+       beats)
+   * - B7
+     - The fill bound of five cycles was given "for every beat whose path
+       meets no deferral", which does not say whether a beat that is itself
+       deferred counts, nor what ``FILL_LATENCY`` bits 15:8 measure.
+     - medium
+     - The bound covers beats that were neither deferred themselves nor
+       waited behind a deferred beat, and ``FILL_LATENCY`` bits 15:8 cover
+       exactly those and read 3 on an unloaded path. A beat taken by an engine
+       at edge *t* is written at the end of the first cycle from *t* on in
+       which that engine's ``fill_ready`` is high, in both revisions.
+     - bound check on ``FILL_LATENCY`` bits 15:8 in ``test=workload`` of both
+       revisions
+   * - B8
+     - ``FILL_STALL`` was described loosely, so it could be read as counting
+       deferrals, which it does not when no beat waits behind one.
+     - medium
+     - ``FILL_STALL`` counts the cycles in which the spine stage holds a beat
+       whose engine's ``fill_ready`` is low, and reads 0 in revision A.
+       Deferrals are counted by the testbench at each engine's
+       ``fill_ready``.
+     - ``test=workload`` of revision A (``FILL_STALL`` 0), and the revision B
+       bench run that counts deferrals at each engine's ``fill_ready``
+   * - B9
+     - The interface document had revision B's ``ID`` read 0x5EAC0002,
+       although ``ID`` lives in the top, which revision B does not change.
+     - low
+     - ``ID`` reads 0x5EAC0001 in both revisions, and the interface document
+       says so. Software cannot tell the revisions apart by this register.
+     - the ``ID`` read after reset in every bench run of both revisions
+   * - B10
+     - A core reset during a deferral must empty the fill register, but a
+       flip-flop behind the fill register's clock gate would never see the
+       reset, since the gate is closed while ``fill_ready`` is low.
+     - high
+     - The valid bit, the counter and the flag run on the ungated
+       ``core_clk`` with the engine's logic reset. Only tag, beat and data
+       sit behind the gate, and the valid bit qualifies them.
+     - revision B bench run with a core reset during a deferral
+       (``eco/rev_b_bench.patch``)
+   * - B11
+     - An invalidate must not find a beat in the fill register, and
+       ``cfg_invalidate`` must not meet ``fill_done``, or a tile just filled
+       would be marked valid after the clear.
+     - medium
+     - ``stat_idle`` is low while the fill register holds a beat or any way is
+       pending, because a beat belongs to a way that stays pending until the
+       end of its ``fill_done`` cycle. ``cfg_invalidate`` comes four cycles
+       after ``fill_done`` at the earliest. The RTL already does this in both
+       revisions.
+     - ``test=invalidate`` (an invalidate with fills owed) in both revisions
    * - Checked
      - One budget measured the fabric outputs' 376 ps from the clock port on
        the south edge, 370 um away, and found them 100 ps short.

@@ -302,9 +302,10 @@ core reset belong to the n-th request. The cluster sends at most one request
 per two cycles, since ``fab_req_valid`` stays low for one cycle after each
 transfer.
 
-Every fill beat is written into its engine's reference cache at most five cycles
-after it transfers at the port, unless a beat ahead of it in the fill path is
-held by a bank conflict (revision B only; revision A never holds a beat).
+A fill beat is written into its engine's reference cache at most five cycles
+after it transfers at the port, unless it was itself deferred by a bank
+conflict or waited behind a deferred beat. Only revision B defers beats, so in
+revision A the bound holds for every beat.
 
 Register ring
 -------------
@@ -384,7 +385,8 @@ value; a ring reset changes none.
      - ``ID``
      - read
      - 0x5EAC0001
-     - design and revision (revision B reads 0x5EAC0002)
+     - design, the same in both revisions, which differ only inside the
+       engines
    * - 0x01
      - ``ARRAY_UNITS``
      - read
@@ -427,7 +429,9 @@ value; a ring reset changes none.
      - ``FILL_STALL``
      - read
      - 0
-     - cycles in which the fill path held a beat that an engine did not take
+     - cycles in which the fill path's last stage held a beat that its engine
+       did not take, because the engine was deferring an earlier beat (0 in
+       revision A)
    * - 0x13
      - ``FILL_BEATS``
      - read
@@ -443,7 +447,8 @@ value; a ring reset changes none.
      - read
      - 0
      - bits 7:0 most cycles from port to bank write over all beats,
-       bits 15:8 the same over beats that met no held beat ahead of them
+       bits 15:8 the same over beats that were not deferred and did not wait
+       behind a deferred beat (3 when the fill path is unloaded)
    * - 0x1F
      - ``COUNTER_CLEAR``
      - write
@@ -506,8 +511,11 @@ Requests that meet
        the search state, and the next insert uses the new bound.
    * - Fill and array read on one bank
      - Revision A: the fill is written and the array's read is repeated in the
-       next cycle. Revision B: the fill waits up to four cycles with the fill
-       ready low, then is written.
+       next cycle. Revision B: the fill is deferred and the read goes ahead.
+       A beat is written in the first cycle in which neither of its banks is
+       read, and in the fifth cycle after it was taken at the latest, when a
+       read that meets it is repeated as in revision A. While the beat is
+       deferred, no further fill beat is taken, so later fills wait.
    * - Pixel write and array read
      - A pixel write goes into a cycle in which the array does not read; if the
        array reads every cycle, the array waits one cycle.

@@ -372,6 +372,89 @@ In revision A ``fill_ready`` is low only in reset. An engine returns its results
 block by block in the order in which it received the blocks, searches in
 command order, three beats per search.
 
+The engine does not rely on the dispatcher's order. Any source that keeps the
+rules of the first table below must be served, and the engine keeps those of
+the second at its ports. The engine's own testbench drives it over these rules
+and checks each guarantee.
+
+.. list-table:: Inputs that the engine accepts
+   :header-rows: 1
+
+   * - Input
+     - Rule
+   * - Commands
+     - Search commands only (kind 0, bits 10:0 zero), one to four to a block,
+       the last with ``last`` set. A fourth command ends its block whether or
+       not ``last`` is set. Commands may come in consecutive cycles, across
+       block boundaries too, or with any gaps, and the last command of a block
+       may come long after the block's first search has finished.
+   * - Pixel beats
+     - Eight to a block, paired with blocks by order. They may be offered
+       before the block's first command, between its commands or after its
+       last, with any gaps.
+   * - Valid and ready
+     - A source that raises valid holds it and its data until the transfer.
+       ``asg_cmd_valid`` may wait high on a full engine.
+   * - ``req_ready``, ``res_ready``
+     - Any pattern, long runs low included.
+   * - Fills
+     - Eight beats a tile in request order, ``fill_beat`` 0 to 7 in turn,
+       ``fill_tag`` equal to the request's ``req_tag`` and no beat of another
+       tile in between. The first beat may come in the cycle after the request
+       transfers, and beats may have any gaps.
+   * - ``cfg_invalidate``
+     - A one-cycle pulse while ``stat_idle`` is high and every pixel beat of
+       the blocks sent has been taken, with no command offered in that cycle.
+   * - ``core_rst_n``
+     - Low for at least two cycles, at any time. Commands, pixels and owed
+       fills are lost, and the sources restart at a block boundary.
+
+.. list-table:: What the engine keeps at its ports
+   :header-rows: 1
+
+   * - Output
+     - Guarantee
+   * - Commands and pixels
+     - A command is taken only into a free search slot, and the first command
+       of a block only with a free block slot as well. No pixel beat of a
+       block is taken before the block's first command.
+   * - Requests
+     - Bits 63:62 and 39:0 are 0, ``req_tag`` bits 6:2 are the tile's set, and
+       no tag is requested again while its fill is owed. Every tile requested
+       lies in the window of a search sent since reset (three tile columns and
+       three tile rows from the first candidate row).
+   * - Caching
+     - A tile is requested again only after its way was replaced or the cache
+       invalidated. In a set where nothing is pinned or pending, four misses in
+       a row take four different ways (three-bit tree pseudo-LRU), so a tile is
+       requested again once four other tiles of its set have been filled since
+       its last use.
+   * - Results
+     - The reference model's beats, with the block number 0, in block order
+       and searches in command order. No beat of a block's last search leaves
+       before the block's last command has been taken, and a beat holds its
+       data until it is taken.
+   * - ``fill_ready``
+     - High outside reset, from the third cycle after its release.
+   * - ``stat_free_searches``, ``stat_free_blocks``
+     - Never above 16. A search slot is held from its command until the first
+       result beat of its search has been taken, a block slot from its first
+       command until the first result beat of its last search. Each count is
+       at most 16 less the slots held two cycles before, and both read 16 when
+       ``stat_idle`` is high and nothing has moved for eight cycles.
+   * - ``stat_idle``
+     - Low while a search is held, a request waits or a fill is owed. It rises
+       within 1,200 cycles once every result beat has been taken and every
+       fill given.
+   * - ``stat_array_busy``
+     - High for ``256 / ARRAY_UNITS`` cycles per candidate of every row
+       computed (128 cycles a row at 32 units), discarded rows included. A
+       repeated step does not count.
+   * - Reset
+     - ``asg_cmd_ready``, ``asg_pix_ready``, ``req_valid`` and ``res_valid``
+       are low from the first rising edge that samples ``core_rst_n`` low, and
+       no output is unknown after it. Outputs change only at rising edges.
+
 Engine units
 ------------
 
@@ -729,12 +812,44 @@ Bank arbitration
 ~~~~~~~~~~~~~~~~
 
 A fill beat writes two banks, and the array reads all eight in every step at 64
-units and four at 32 units, so most fill writes meet an array read. In revision
-A the fill always wins. The array's read of that cycle is given up and the
-sequencer repeats the whole step one cycle later. ``fill_ready`` is low only in
-reset, and a beat that enters the fill register is written at the next edge. The
-fill register loads through a clock gate so that it can hold a beat (revision B
-needs this).
+units and four at 32 units, so most fill writes meet an array read. We call a
+cycle a conflict when the fill register holds a beat and the step in P1 reads
+one of that beat's banks. The two revisions differ only in what the held beat
+does then.
+
+.. list-table:: A held beat in one cycle
+   :header-rows: 1
+
+   * - Case
+     - Revision A
+     - Revision B
+   * - no conflict
+     - written at the next edge
+     - written at the next edge
+   * - conflict
+     - written, and the step's read is given up
+     - deferred, while it has deferred fewer than four times, and otherwise
+       written, with the step's read given up
+   * - ``fill_ready``
+     - low only in reset
+     - also low in every cycle in which the held beat is deferred
+
+A deferred beat writes nothing, and the array's reads of that cycle go ahead.
+Towards the sequencer ``me_bank_arb`` raises ``read_lost`` only when a beat is
+written in a conflict. The sequencer then keeps the step in P1 and issues it
+again in the next cycle, P2's valid bit stays low, so the cycle counts neither
+in ``stat_array_busy`` nor in ``ARRAY_BUSY``, and the hole that this leaves at
+the current-block buffers two cycles later can take a pixel write. The row
+retire pulse waits for the repeated read as well. ``fill_done`` follows the
+edge that actually writes beat 7. No other unit sees the fill register, so
+``me_array_path`` and the rest of the engine are the same in both revisions.
+
+The fill register loads through a clock gate on ``fill_valid`` and
+``fill_ready``, so it holds a deferred beat, and the next beat cannot load over
+it. Its valid bit is a flip-flop on the ungated clock. The bank enables are the
+same in both revisions (a held beat's banks and the requested reads). In a
+deferred cycle the held beat's bank that is not read therefore makes a read at
+the fill address whose data is not used.
 
 Current-block buffers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -936,16 +1051,60 @@ Engine port budgets
 ~~~~~~~~~~~~~~~~~~~
 
 The engine's constraints give the top a share of the cycle at each engine
-port, for example 470 ps ahead of the ``asg_*`` inputs. In the placed top the
-pixel broadcast from the dispatcher reaches engines 3 and 7, at the east end of
-the spine, about 930 ps after the clock. Flat timing passes today only because
-the engine's own path from ``asg_pix_*`` to its first register is short. This
-point is open, and there are two remedies:
+port group, counted from the engine's mean clock arrival at its registers.
+The first budgets (470 ps for the ``asg_*`` inputs, 200 ps for results and
+requests) assumed a register at every engine column. In the placed top the
+dispatcher's broadcast and the collector's inputs sit in the middle of the
+spine, so the far engines 3 and 7 see up to 700 ps. An abstract signed off
+against a budget that the top does not meet says nothing about those ports, so
+the budgets now come from the routed cluster.
 
-- a register per engine column on the pixel broadcast, as the result and
-  request chains already have, which adds a cycle to the pixel path
-- an engine input budget that matches the placed top, which at 930 ps leaves
-  (1,176 - 930 - 35) / 1.05 = 201 ps inside the engine
+``make port-budgets`` times the routed cluster flat at SS, with each engine's
+own netlist and parasitics, and measures every port group over all eight
+engines from that engine's own mean register arrival. Each budget is the worst
+measured figure plus 10% or 30 ps, whichever is more. Re-pipelining the spine
+instead would add a cycle to the command, pixel and fill paths and change the
+architecture, and the engine's inside paths are short enough to take the
+larger shares.
+
+.. list-table:: Engine port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Budget (ps)
+     - Inside time (ps)
+   * - ``asg_cmd_*``, ``asg_pix_*``, ``req_ready``, ``res_ready``,
+       ``cfg_invalidate``
+     - input
+     - 730
+     - 391
+   * - ``fill_*``
+     - input
+     - 750
+     - 372
+   * - ``core_rst_n``
+     - input
+     - 250
+     - 849
+   * - ``req_*``, ``res_*``
+     - output
+     - 580
+     - 534
+   * - ``asg_cmd_ready``, ``asg_pix_ready``, ``stat_*``
+     - output
+     - 710
+     - 410
+   * - ``fill_ready``
+     - output
+     - 770
+     - 353
+
+The inside time is (1,176 - budget - 35) / 1.05. The measured figures of the
+final cluster, with the engine that sets each, are generated by the same
+script:
+
+.. include:: port_budgets.rst
 
 Fill path
 ~~~~~~~~~
@@ -1260,23 +1419,126 @@ stay as they are and are overwritten by later allocations.
 Revision B
 ~~~~~~~~~~
 
-Revision B changes only ``me_bank_arb``. A fill beat that meets an array read
-on one of its banks is held in the fill register for up to four cycles with
-``fill_ready`` low, and the array's reads go ahead. If the conflict is still
-there after four cycles the fill is written and the read repeated, as in
-revision A. The change adds a 2-bit defer counter, a defer flag and about 80
-gates beside the banks. The top already honours ``fill_ready`` at every stage
-and in the port skid, so it does not change. The floorplan, macros, clock tree
-and power grid stay as they are, and the change may add or move at most 300
-cells per engine.
+Revision B changes only ``me_bank_arb``. The floorplan, macros, clock tree and
+power grid stay as they are, and the change may add or move at most 300 cells
+per engine. The top does not change, so ``ID`` reads 0x5EAC0001 in both
+revisions. The revision B RTL is kept as a patch against revision A in
+``eco/``, and ``make revb-sources`` builds the patched sources under
+``build/revb``.
 
-A deferral holds the whole in-order fill path, so beats behind a deferred beat
-are delayed with it, including beats for other engines. We read the fill bound
-of five cycles as applying to every beat whose path meets no deferral between
-its acceptance at the port and its write. Revision A never defers, so there
-every beat meets the bound. The testbench checks the bound on those beats in
-both revisions and reports the worst fill latency, the fill channel's beat rate
-and the fill-stall cycles.
+A beat that loads into the fill register at edge *e* is written at the first
+edge *e+k*, *k* = 1 to 5, that ends a cycle in which the array reads neither of
+its banks, and at edge *e+5* at the latest. In each cycle before its write the
+beat is deferred. A beat thus defers for at most four cycles, and in the fifth
+it is written as in revision A, with the array's read given up and repeated.
+Three flip-flops on ``core_clk`` count the deferrals: a 2-bit counter and a
+flag that is set by the fourth deferral and stops further ones. Both clear in
+reset and in every cycle in which the held beat is not deferred, which
+includes every cycle that loads a beat. Synthesized with revision A's script
+and settings, the engine has 34,674 cells and 10,963 flip-flops, against 34,831
+and 10,960. The cell count falls because synthesis restructures the whole
+engine a little differently, and ``me_bank_arb`` synthesized on its own grows
+by 22 cells, three of them the new flip-flops.
+
+As an example, take a beat loaded at edge 10 whose banks the array reads in
+every cycle:
+
+.. list-table:: A beat under a lasting conflict
+   :header-rows: 1
+
+   * - Cycle ending at edge
+     - Counter, flag
+     - ``fill_ready``
+     - Held beat
+     - Array read
+   * - 11
+     - 0, 0
+     - 0
+     - deferred
+     - goes ahead
+   * - 12
+     - 1, 0
+     - 0
+     - deferred
+     - goes ahead
+   * - 13
+     - 2, 0
+     - 0
+     - deferred
+     - goes ahead
+   * - 14
+     - 3, 0
+     - 0
+     - deferred, flag set
+     - goes ahead
+   * - 15
+     - 0, 1
+     - 1
+     - written, next beat may load
+     - given up, repeated at edge 16
+
+Under such a lasting conflict revision B saves nothing. Every beat stays five
+cycles in the fill register and still costs one repeated step, as in
+revision A, and the engine takes one beat every five cycles.
+
+``fill_ready`` falls in the cycle of the conflict. It is the reset flop's ready
+ANDed with the inverse of the deferral, which is combinational from the held
+beat's valid bit, tag and beat number, the flag, and the array's read requests
+in P1. All of these are registers, so the engine's outputs still depend only on
+registers. This is a new path to the ``fill_ready`` port, and it must fit the
+port's output budget (see Engine port budgets). Synthesized against 500 ps
+outside, which leaves 610 ps inside, the port's arrival was 413 ps, from the P1
+valid flip-flop through seven gates. Against 770 ps outside, which leaves
+353 ps, synthesis shortened it to 177 ps, from the valid bit through five
+gates. The same logic drives the fill register's clock gate enable, the bank
+write enables, ``read_lost`` and ``fill_done``.
+The address of a bank follows the read wherever the bank is read and the flag
+is low, which keeps the 8-input OR of the conflict out of the address
+multiplexers.
+
+The valid bit, the counter and the flag run on the ungated clock with the
+engine's logic reset. A core reset during a deferral therefore empties the
+register and clears the count, and the held beat is lost with every other owed
+fill. A flip-flop behind the fill register's clock gate would miss the reset,
+since the gate is closed while ``fill_ready`` is low. The tag, beat and data
+registers behind the gate need no reset, because the valid bit qualifies them.
+
+The top already follows ``fill_ready`` at every stage. Its spine stage moves
+only when the ready of the engine whose ``fill_valid`` it raises is high, and
+the other engines' readies play no part. While the spine stage stands, beats
+from the port stage go into the two-entry skid. ``fab_fill_ready`` is a
+register that is high only while the skid will be empty after the current
+cycle, so it falls at the edge that completes the skid's first push. One more
+beat can still transfer at that edge and takes the second entry, and the skid
+never holds more than two. The fabric then sees ``fab_fill_ready`` low until
+the spine stage has drained the skid. A deferral in one engine thus holds the
+fills of every engine behind it in request order.
+
+We read the fill bound of five cycles as applying to every beat that was not
+deferred itself and did not wait behind a deferred beat, which means a beat
+that never waited in the skid, whose spine stage never stalled, and whose
+engine wrote it in the first cycle after taking it. Such a beat is written
+three edges after its transfer at the port (see Fill path). In both revisions
+a beat taken by an engine at edge *t* is written at the end of the first cycle
+from *t* on in which that engine's ``fill_ready`` is high, and the top's fill
+counters follow each engine's fill register by this rule. ``FILL_LATENCY`` bits
+15:8 hold the largest port-to-write latency over exactly the beats that the
+bound covers, and read 3 on an unloaded path, while bits 7:0 cover all beats.
+``FILL_STALL`` counts the cycles in which the spine stage holds a beat whose
+engine's ``fill_ready`` is low. In revision A ``fill_ready`` is low only in
+reset, when the spine stage is empty too, so ``FILL_STALL`` reads 0. A
+deferral with no beat waiting behind it is not a stall, so the testbench counts
+deferrals itself at each engine's ``fill_ready``. Revision A never defers, so
+there every beat meets the bound.
+
+An invalidate drains the cluster in revision B as in revision A. A beat enters
+the fill register only for a way that stays pending until the end of the
+``fill_done`` cycle, so ``stat_idle`` is low while the fill register holds a
+beat or any way is pending. The pending bit clears at the edge that ends the
+``fill_done`` cycle, ``stat_idle`` rises at the next edge, and the dispatcher
+registers it once more before it registers ``cfg_invalidate``. ``cfg_invalidate``
+is therefore high four cycles after ``fill_done`` at the earliest and never
+meets it.
 
 References
 ----------
