@@ -119,7 +119,7 @@ refused = if [ $(4) -eq 0 ]; then echo "$(1): the check passed a bad input"; exi
   grep -h -m1 '^$(2) FAIL' $(3) | grep -E '$(5)' | sed 's/^/$(1) refused: /' | grep . \
   || { echo "$(1): the check failed for another reason or without a verdict (see $(3))"; exit 1; }
 
-OWN_CHECK_CASES = reset-x utilization slvt ir-split scan-shift flat-timing flat-timing-slack
+OWN_CHECK_CASES = reset-x utilization slvt ir-split scan-shift flat-timing flat-timing-slack port-budgets
 
 test-own-checks:
 	@failed=0; for case in $(OWN_CHECK_CASES); do \

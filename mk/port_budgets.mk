@@ -41,3 +41,12 @@ test-port-budgets: $(PORT_DIR)/me_engine.v $(PORT_DIR)/seacliff_me.v
 	@mkdir -p $(CASE_DIR)
 	@$(call port_budgets,$(CASE_DIR)/port_budgets_unmatched_group.log,,tests/cases/port_budgets_unmatched_group.tcl); \
 	  status=$$?; $(call refused,port_budgets_unmatched_group,port_budgets,$(CASE_DIR)/port_budgets_unmatched_group.log,$$status,fill_tags\* matches no pin of u_engine0)
+
+# Own check for make signoff: every group within its budget on the final cluster
+.PHONY: check-port-budgets
+check-port-budgets: port-budgets
+	@if grep -q '^port_budgets DONE: .*, none over budget' $(PORT_DIR)/port_budgets.log; then \
+	  echo "port_budgets PASS: every engine port group within its budget"; \
+	else \
+	  echo "port_budgets FAIL: $$(grep -h '^port_budgets DONE' $(PORT_DIR)/port_budgets.log | sed 's/^port_budgets DONE: //')"; exit 1; \
+	fi

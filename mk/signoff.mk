@@ -1,16 +1,26 @@
 # Every level from a clean checkout to GDS, the sign-off command on each, and
-# the project's own checks. A failing step does not stop the later ones, so
-# that one run lists all the work left.
+# the project's own checks. A failing step does not stop the others, so that
+# one run lists all the work left. Steps that need nothing of each other run
+# side by side: the engine's sign-off beside the top's layout, and the own
+# checks beside the top's sign-off.
 
-.PHONY: signoff
+.PHONY: signoff signoff-step
+
+STEP_DIR := build/signoff_steps
+SIGNOFF_ENGINE_JOBS ?= 8
+SIGNOFF_TOP_JOBS ?= 12
+
+# Layouts repeat exactly only at one thread count, the one of the recorded runs
+SIGNOFF_LAYOUT_THREADS ?= 6
 
 SIGNOFF_STEPS := engine-layout engine-signoff top-layout top-signoff own-reset-x own-reset-x-netlist \
-  own-reset-x-layout own-utilization own-slvt own-ir-split own-scan-shift-engine own-scan-shift-top own-flat-timing
+  own-reset-x-layout own-utilization own-slvt own-ir-split own-scan-shift-engine own-scan-shift-top \
+  own-flat-timing own-port-budgets
 
-signoff-step-engine-layout = $(MAKE) --no-print-directory DESIGN=me_engine synth floorplan place cts route finish gds views
-signoff-step-engine-signoff = signoff run signoff/me_engine.toml -j $(THREADS)
-signoff-step-top-layout = $(MAKE) --no-print-directory DESIGN=seacliff_me synth floorplan place cts route finish gds
-signoff-step-top-signoff = signoff run signoff/seacliff_me.toml -j $(THREADS)
+signoff-step-engine-layout = $(MAKE) --no-print-directory DESIGN=me_engine THREADS=$(SIGNOFF_LAYOUT_THREADS) synth floorplan place cts route finish gds views
+signoff-step-engine-signoff = signoff run signoff/me_engine.toml -j $(SIGNOFF_ENGINE_JOBS)
+signoff-step-top-layout = $(MAKE) --no-print-directory DESIGN=seacliff_me THREADS=$(SIGNOFF_LAYOUT_THREADS) synth floorplan place cts route finish gds
+signoff-step-top-signoff = signoff run signoff/seacliff_me.toml -j $(SIGNOFF_TOP_JOBS)
 signoff-step-own-reset-x = $(MAKE) --no-print-directory check-reset-x
 signoff-step-own-reset-x-netlist = $(MAKE) --no-print-directory check-reset-x-netlist
 signoff-step-own-reset-x-layout = $(MAKE) --no-print-directory check-reset-x-layout
@@ -20,21 +30,38 @@ signoff-step-own-ir-split = $(MAKE) --no-print-directory check-ir-split
 signoff-step-own-scan-shift-engine = $(MAKE) --no-print-directory DESIGN=me_engine check-scan-shift
 signoff-step-own-scan-shift-top = $(MAKE) --no-print-directory DESIGN=seacliff_me check-scan-shift
 signoff-step-own-flat-timing = $(MAKE) --no-print-directory check-flat-timing
+signoff-step-own-port-budgets = $(MAKE) --no-print-directory check-port-budgets
 
-# The sign-off command exits 0 on OPEN, so its verdict line decides
+# What each step waits for. The top's run reads the engine's whole run for
+# its power and its levels check, and the IR split reads both runs.
+$(STEP_DIR)/engine-signoff.status $(STEP_DIR)/top-layout.status: $(STEP_DIR)/engine-layout.status
+$(STEP_DIR)/top-signoff.status: $(STEP_DIR)/top-layout.status $(STEP_DIR)/engine-signoff.status
+$(STEP_DIR)/own-reset-x-netlist.status $(STEP_DIR)/own-reset-x-layout.status $(STEP_DIR)/own-utilization.status \
+  $(STEP_DIR)/own-slvt.status $(STEP_DIR)/own-scan-shift-engine.status $(STEP_DIR)/own-scan-shift-top.status \
+  $(STEP_DIR)/own-flat-timing.status $(STEP_DIR)/own-port-budgets.status: $(STEP_DIR)/top-layout.status
+$(STEP_DIR)/own-ir-split.status: $(STEP_DIR)/engine-signoff.status $(STEP_DIR)/top-signoff.status
+
+# A step's status file holds pass or fail. The sign-off command exits 0 on
+# OPEN, so its verdict line decides.
+$(STEP_DIR)/%.status:
+	@mkdir -p $(STEP_DIR)
+	@echo "signoff: $* started $$(date +%H:%M:%S)"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-step STEP=$* > $(STEP_DIR)/$*.log 2>&1; \
+	status=$$?; \
+	case $* in *-signoff) grep -q '^SIGNOFF PASS' $(STEP_DIR)/$*.log && status=0 || status=1 ;; esac; \
+	result=$$([ $$status -eq 0 ] && echo pass || echo fail); \
+	echo "$$result $$(( $$(date +%s) - start )) s" > $@; \
+	echo "signoff: $* $$result after $$(( $$(date +%s) - start )) s"; tail -3 $(STEP_DIR)/$*.log
+
 signoff:
-	@mkdir -p build/signoff_steps
+	@rm -rf $(STEP_DIR)
+	@$(MAKE) --no-print-directory -j 4 $(foreach step,$(SIGNOFF_STEPS),$(STEP_DIR)/$(step).status)
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  case $$step in \
-	    *-signoff) $(MAKE) --no-print-directory signoff-step STEP=$$step 2>&1 | tee build/signoff_steps/$$step.log; \
-	      grep -q '^SIGNOFF PASS' build/signoff_steps/$$step.log || failed="$$failed $$step" ;; \
-	    *) $(MAKE) --no-print-directory signoff-step STEP=$$step > build/signoff_steps/$$step.log 2>&1 \
-	      || failed="$$failed $$step"; tail -3 build/signoff_steps/$$step.log ;; \
-	  esac; \
+	  grep -q '^pass' $(STEP_DIR)/$$step.status || failed="$$failed $$step"; \
+	  echo "$$step: $$(cat $(STEP_DIR)/$$step.status)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
-.PHONY: signoff-step
 signoff-step:
 	$(signoff-step-$(STEP))

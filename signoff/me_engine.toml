@@ -53,7 +53,7 @@ output_ns = [0.0, 0.71]
 
 [[timing.port]]
 name = ["fill_ready"]
-output_ns = [0.0, 0.77]
+output_ns = [0.0, 0.88]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]

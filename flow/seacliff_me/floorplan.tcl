@@ -75,29 +75,17 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # The middle channel of the top row carries the fabric buses and the clock
 # to the north strip. Cells that the placer put there used up the channel's
-# few horizontal tracks, so its rows and their end caps are taken out.
-set channel_left [expr {([lindex $columns 1] + $engine_width) * $dbu}]
-set channel_right [expr {[lindex $columns 2] * $dbu}]
-set channel_bottom [expr {$top_row_y * $dbu}]
-set channel_top [expr {$north_strip_y * $dbu}]
-proc in_channel {box} {
-  global channel_left channel_right channel_bottom channel_top
-  expr {[$box xMin] >= $channel_left && [$box xMax] <= $channel_right &&
-    [$box yMin] >= $channel_bottom && [$box yMax] <= $channel_top}
-}
-set channel_rows 0
-foreach row [$block getRows] {
-  if {[in_channel [$row getBBox]]} {
-    odb::dbRow_destroy $row
-    incr channel_rows
-  }
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [in_channel [$inst getBBox]]} {
-    odb::dbInst_destroy $inst
-  }
-}
-puts [format "middle channel: %d rows taken out between %.3f and %.3f um" $channel_rows \
+# few horizontal tracks, so the channel is covered by a soft blockage: its
+# rows stay for the repeaters that repair puts on the 164 um of bus between
+# the north strip and the spine, and take no other cell. Without rows there,
+# a fill wire reached 341 ps of slew against 320 at sign-off.
+set channel_left [expr {round(([lindex $columns 1] + $engine_width) * $dbu)}]
+set channel_right [expr {round([lindex $columns 2] * $dbu)}]
+set channel_bottom [expr {round($top_row_y * $dbu)}]
+set channel_top [expr {round($north_strip_y * $dbu)}]
+set channel_blockage [odb::dbBlockage_create $block $channel_left $channel_bottom $channel_right $channel_top]
+$channel_blockage setSoft
+puts [format "middle channel: soft blockage between %.3f and %.3f um" \
   [expr {$channel_left / $dbu}] [expr {$channel_right / $dbu}]]
 
 source [file join [file dirname [info script]] pdn.tcl]
