@@ -146,8 +146,13 @@ module me_cand_gen (
   logic [15:0] fall_bit;
 
   logic [15:0] insert_open;
+  logic [15:0] insert_done;
 
-  assign insert_open = insert_set & search_window;
+  // A search that finishes while it waits to enter the queue leaves the
+  // insert set at once. Waiting for the window would strand it when the
+  // window passes its all-finished block in consecutive cycles.
+  assign insert_open = insert_set & search_window & ~search_finished;
+  assign insert_done = insert_set & search_finished;
   assign pick_update = |update_set;
   assign pick_insert = !pick_update && |insert_open;
   assign pick_id = pick_update ? lowest(update_set) : lowest(insert_open);
@@ -184,7 +189,7 @@ module me_cand_gen (
       new_set <= '0;
       circulating <= '0;
     end else begin
-      insert_set <= (insert_set & ~(pick_insert ? pick_bit : 16'd0)) | insert_add | (wake ? wait_set : 16'd0);
+      insert_set <= (insert_set & ~(pick_insert ? pick_bit : 16'd0) & ~insert_done) | insert_add | (wake ? wait_set : 16'd0);
       update_set <= (update_set & ~(pick_update ? pick_bit : 16'd0)) | fall_bit;
       wait_set <= wake ? 16'd0 : wait_set | wait_add;
       new_set <= (new_set & ~new_take) | search_new;
@@ -689,7 +694,7 @@ module me_cand_gen (
   assign retry = wake || wake_seen;
 
   always_comb begin
-    drop = '0;
+    drop = insert_done;
     insert_add = '0;
     wait_add = '0;
     if (state == IDLE && head_finished) begin
