@@ -32,43 +32,31 @@
     "sync": true
   },
   "bench": {
-    "top": "seacliff_tb",
+    "top": "me_engine_tb",
     "files": [
-      "rtl/me_sync.sv",
-      "rtl/me_reset_sync.sv",
-      "rtl/me_fifo.sv",
-      "rtl/me_counter.sv",
-      "rtl/me_dispatch.sv",
-      "rtl/me_refill_arb.sv",
-      "rtl/me_fill_route.sv",
-      "rtl/me_collect.sv",
-      "rtl/me_config.sv",
-      "rtl/me_ring_node.sv",
-      "rtl/seacliff_me.sv",
       "model/me_ref_pkg.sv",
       "tb/seacliff_tb_pkg.sv",
       "tb/me_tb_source.sv",
-      "tb/me_tb_fabric.sv",
       "tb/me_tb_result_sink.sv",
-      "tb/me_tb_ring_master.sv",
-      "tb/me_tb_port_checker.sv",
-      "tb/seacliff_tb.sv"
+      "tb/engine/me_engine_fabric.sv",
+      "tb/engine/me_engine_monitor.sv",
+      "tb/engine/me_engine_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_engine0",
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_ring",
+      "+test=orders",
+      "+test=full",
+      "+test=deep_queue",
       "+test=early_term",
-      "+test=cache_corners",
+      "+test=cache",
       "+test=invalidate",
-      "+test=fabric_ready",
-      "+test=one_engine",
+      "+test=reset_core",
+      "+test=fills",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=window_skip"
     ],
     "timescale": "1ns/1ps"
   },
