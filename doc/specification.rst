@@ -86,9 +86,12 @@ goal scales with it.
      - 3.3 million
 
 The 6.6 million figure belongs to 64 units. The engine is built with 32
-(``me_pkg``), the width nearest the planned 26,000 cells, since the trial
+(``me_pkg``), the width nearest the first plan of 26,000 cells, since the trial
 synthesis gave 41,013 cells at 64 units and 34,831 at 32 (run record *Trial
-synthesis and array width*).
+synthesis and array width*). The planned engine size is therefore 34,800
+cells, the synthesized count at 32 units, and the locked ceiling of 52,000
+cells (twice the first plan) leaves it 1.5 times room. The routed engine adds
+the scan enable tree, the clock tree and repair buffers, about 45,000 cells.
 
 At 64 units the goal allows 8 x 850 MHz / 6.6 M = 1,030.3 cycles per search,
 which leaves 6.3 cycles per search for everything besides the candidates, and
