@@ -13,14 +13,18 @@ SIGNOFF_TOP_JOBS ?= 12
 # Layouts repeat exactly only at one thread count, the one of the recorded runs
 SIGNOFF_LAYOUT_THREADS ?= 6
 
+# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, after a
+# change that moves them; the next whole run then compares against them
+SIGNOFF_RECORD ?=
+
 SIGNOFF_STEPS := engine-layout engine-signoff top-layout top-signoff own-reset-x own-reset-x-netlist \
   own-reset-x-layout own-utilization own-slvt own-ir-split own-scan-shift-engine own-scan-shift-top \
   own-flat-timing own-port-budgets
 
 signoff-step-engine-layout = $(MAKE) --no-print-directory DESIGN=me_engine THREADS=$(SIGNOFF_LAYOUT_THREADS) synth floorplan place cts route finish gds views
-signoff-step-engine-signoff = signoff run signoff/me_engine.toml -j $(SIGNOFF_ENGINE_JOBS)
+signoff-step-engine-signoff = signoff run signoff/me_engine.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD)
 signoff-step-top-layout = $(MAKE) --no-print-directory DESIGN=seacliff_me THREADS=$(SIGNOFF_LAYOUT_THREADS) synth floorplan place cts route finish gds
-signoff-step-top-signoff = signoff run signoff/seacliff_me.toml -j $(SIGNOFF_TOP_JOBS)
+signoff-step-top-signoff = signoff run signoff/seacliff_me.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD)
 signoff-step-own-reset-x = $(MAKE) --no-print-directory check-reset-x
 signoff-step-own-reset-x-netlist = $(MAKE) --no-print-directory check-reset-x-netlist
 signoff-step-own-reset-x-layout = $(MAKE) --no-print-directory check-reset-x-layout
