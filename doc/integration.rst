@@ -13,8 +13,8 @@ in the Seacliff-ME specification.
 Outline and pins
 ----------------
 
-The block is a rectangle of 753.84 x 379.08 um in the first layout. The engine
-outline may still grow, so the LEF view gives the final figure. The cluster uses
+The block is a rectangle of 753.84 x 399.06 um, with engines of 175.932 x
+164.160 um, in the layouts of the closure runs. The cluster uses
 M1 to M7 for signals and M8 and M9 for its power grid, so the SoC should route
 no signals over it.
 
@@ -194,23 +194,45 @@ off separately, and the SoC can take either one.
 Hand-off views
 --------------
 
-``make views`` builds the following for each revision from the signed-off
-databases.
+``make handoff`` gathers the views of both revisions under
+``build/handoff/rev_a`` and ``build/handoff/rev_b`` from the final databases in
+``build/``. Revision A's come from the layouts of the release run
+(``runs/release_signoff.rst``). Revision B's engine comes from the ECO stage on
+those layouts (``runs/me_engine_eco.rst``), and its top is revision A's top
+layout with revision B's engine merged in.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Content
    * - GDS
-     - the cluster layout with the engines merged in
-   * - LEF
-     - outline, pins and blockages of the cluster, and the engine abstract
-   * - Liberty
-     - timing of the cluster's ports at the slow and fast corners
-   * - netlist
-     - the routed Verilog netlists of the top and the engine
-   * - SPEF
-     - parasitics of the top and the engine, for flat timing in the SoC
-   * - SDC
-     - the cluster's constraints for both modes, ``func`` and ``shift``
+     - ``seacliff_me.gds``, ``me_engine.gds``
+     - the cluster with the eight engines merged in, and the engine alone
+   * - netlists
+     - ``seacliff_me.v``, ``me_engine.v``
+     - the routed Verilog netlists, with the engine as a cell in the top's
+   * - engine abstract
+     - ``me_engine.lef``
+     - outline, pins on its south edge and M6 supply straps, every layer up to
+       M6 blocked
+   * - engine timing
+     - ``me_engine_SS.lib``, ``me_engine_TT.lib``, ``me_engine_FF.lib``
+     - each written in a session of its own corner, from constraints without
+       the driving cell and the scan enable's case analysis
+   * - parasitics
+     - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - one extraction of each final layout, the same for every corner, since
+       the kit has one set of RC rules
+   * - constraints
+     - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - the constraints of each mode and level, written out resolved by the
+       timer, so that they source nothing
+
+At the top the engine is a hard macro. The top's own layout reads its LEF, and
+the top is timed with its Liberty, whose arcs include the engine's clock tree
+and its paths to and from its ports. For flat timing, read the top's netlist
+with the engine's netlist for each of the eight instances, and each instance's
+parasitics with ``read_spef -path u_engineN``. Revision B's top netlist and
+constraints are revision A's, since the top does not change.

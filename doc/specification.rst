@@ -1259,10 +1259,11 @@ open, and the outline of the first layout is kept for the first full pass
 because the top's floorplan is built on it.
 
 Sized from the routed area instead, the outline at 55% is as follows. The
-routed engine of the fifth whole sign-off run has 7,571 um\ :sup:`2` of cells
-by the utilization check's count, which needs 13,765 um\ :sup:`2` of free
-core. With the macros that gives a core of 28,250 um\ :sup:`2`, or 162.6 um
-at the fixed width, which rounds up to 603 rows.
+routed engine of the fifth whole sign-off run had 7,571 um\ :sup:`2` of cells
+by the utilization check's count, 1.147 times its synthesized cells and taps.
+The floorplan now multiplies the synthesized area by that growth and sizes the
+core for 55% of it, so the estimate at the fixed width was a core of 162.6 um.
+The closure layouts are built that way, and their figures are these.
 
 .. list-table:: Outlines at 55% from the routed engine
    :header-rows: 1
@@ -1270,18 +1271,22 @@ at the fixed width, which rounds up to 603 rows.
    * - Level
      - Core (um)
      - Die (um)
+     - Locked goal
    * - ``me_engine``
-     - 173.772 x 162.810
-     - 175.932 x 164.970
+     - 173.772 x 162.000
+     - 175.932 x 164.160 (28,881 um\ :sup:`2`)
+     - 29,100 um\ :sup:`2`
    * - ``seacliff_me``
      - as in the first layout, bands grown with the engine rows
-     - 753.84 x 400.68
+     - 753.84 x 399.06 (300,827 um\ :sup:`2`)
+     - 302,700 um\ :sup:`2`
 
-The top's width does not change, since the bank row fixes the engine's width.
-Its height grows by twice the engine's 10.80 um. The top's own cells
-(4,540 um\ :sup:`2` in the routed top of the top routing run) fill under 7% of
-the area that the engines leave free, so the engines and channels set the
-top's outline, and 55% does not bind there.
+The routed engine on that outline holds 7,629 um\ :sup:`2` of cells, 55.8% of
+the free core. The top's width does not change, since the bank row fixes the
+engine's width. Its height grows by twice the engine's 9.99 um. The top's own
+cells (4,685 um\ :sup:`2`) fill under 7% of the area that the engines leave
+free, so the engines and channels set the top's outline, and 55% does not bind
+there.
 
 The engine's signal pins all sit on its spine edge. Its port budgets are set
 in its own constraints (see Engine port budgets).
