@@ -155,6 +155,7 @@ test-ir-split:
 	  status=$$?; $(call refused,ir_split_high,ir_split,$(CASE_DIR)/ir_split_high.log,$$status,me_engine 1\.40% over 1%)
 
 test-scan-shift:
+	@mkdir -p $(CASE_DIR)
 	@$(SUBMAKE) check-scan-shift DESIGN=me_engine SCAN_DIR=$(CASE_DIR)/scan_cut_link \
 	  SCAN_EDIT=tests/cases/scan_cut_link.tcl > $(CASE_DIR)/scan_cut_link.log 2>&1; \
 	  status=$$?; $(call refused,scan_cut_link,scan_shift,$(CASE_DIR)/scan_cut_link.log,$$status,1 of 2 chains lost)

@@ -1,43 +1,97 @@
-# Continuous integration: the function and its coverage at both levels, the
-# engine's flow through routing with its checks and equivalence, and the
-# constraints of both levels. The two sign-off runs and the layout run side by side.
+# Continuous integration
 
 CI_OUT := build/ci
-CI_JOBS := ci-units ci-function-engine ci-function-top ci-layout
+CI_LAYOUT := $(CI_OUT)/layout
+CI_JOBS := ci-units ci-function-engine ci-function-top ci-engine-layout ci-engine-checks ci-engine-early \
+  ci-top-layout ci-top-early
 
-.PHONY: ci $(CI_JOBS)
+.PHONY: ci ci-engine-lanes ci-layout $(CI_JOBS)
 
+# Twelve threads in all. A sign-off run keeps its share to the end, so the
+# top's function run, whose mutants take longest, gets eight from the start.
+# The other four first run the unit benches and place the engine, then hold
+# the engine's function run and the layout lane, two each.
 ci:
 	@mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory -k -j 3 $(CI_JOBS); status=$$?; \
+	@rm -f $(CI_OUT)/*.ok
+	@$(MAKE) --no-print-directory -k -j 2 ci-function-top ci-engine-lanes; status=$$?; \
 	  passed=0; failed=0; \
 	  for job in $(CI_JOBS); do \
 	    if [ -f $(CI_OUT)/$$job.ok ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$job failed"; fi; \
 	  done; \
 	  echo "ci: $$passed passed, $$failed failed"; \
-	  exit $$status
+	  [ $$status -eq 0 ] && [ $$failed -eq 0 ]
+
+ci-engine-lanes:
+	-@$(MAKE) --no-print-directory ci-units
+	-@$(MAKE) --no-print-directory ci-engine-layout
+	@$(MAKE) --no-print-directory -k -j 2 ci-function-engine ci-layout
+
+# Function
+ci-function-top:
+	@rm -f $(CI_OUT)/$@.ok
+	signoff run signoff/seacliff_me.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function/seacliff_me
+	@touch $(CI_OUT)/$@.ok
+
+ci-function-engine:
+	@rm -f $(CI_OUT)/$@.ok
+	signoff run signoff/me_engine.toml --only lock,design,bench,coverage,mutants -j 2 --out $(CI_OUT)/function/me_engine
+	@touch $(CI_OUT)/$@.ok
 
 ci-units:
 	@rm -f $(CI_OUT)/$@.ok
 	bash tb/unit/run.sh $(CI_OUT)/unit > $(CI_OUT)/$@.log 2>&1 || { tail -30 $(CI_OUT)/$@.log; exit 1; }
 	@touch $(CI_OUT)/$@.ok
 
-ci-function-engine:
+# The thread count is part of every layout stage's sums, so the engine is
+# placed on the flow's own count, as make signoff does.
+ci-engine-layout:
 	@rm -f $(CI_OUT)/$@.ok
-	signoff run signoff/me_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/me_engine
+	$(MAKE) --no-print-directory DESIGN=me_engine place
 	@touch $(CI_OUT)/$@.ok
 
-ci-function-top:
-	@rm -f $(CI_OUT)/$@.ok
-	signoff run signoff/seacliff_me.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/seacliff_me
-	@touch $(CI_OUT)/$@.ok
-
-# The engine is placed, checked and proved; the top is then synthesized from
-# the engine's views and placed, and both levels' constraints are judged.
+# Layout lane, two jobs of one thread. The engine's early run is the
+# longest, so it starts first.
 ci-layout:
+	@test -f $(CI_OUT)/ci-engine-layout.ok || { echo "ci: no placed engine"; exit 1; }
+	@$(MAKE) --no-print-directory -k -j 2 ci-engine-early ci-engine-checks ci-top-early
+
+ci-engine-early:
 	@rm -f $(CI_OUT)/$@.ok
-	$(MAKE) --no-print-directory DESIGN=me_engine place check-floorplan test-check-floorplan equiv route
-	signoff run signoff/me_engine.toml --early build/me_engine/placed.def -j 4 --out $(CI_OUT)/me_engine.early
-	$(MAKE) --no-print-directory DESIGN=seacliff_me views place check-top-floorplan test-check-top-floorplan
-	signoff run signoff/seacliff_me.toml --early build/seacliff_me/placed.def -j 4 --out $(CI_OUT)/seacliff_me.early
+	signoff run signoff/me_engine.toml --early build/me_engine/placed.def -j 1 --out $(CI_OUT)/early/me_engine
+	@touch $(CI_OUT)/$@.ok
+
+# The checks run on one thread and take the placement as it stands (-o),
+# since another count would redo it. The proof's netlist is therefore
+# written afresh into a folder of its own. test-scan-shift writes its log
+# into the cases folder without making it.
+ci-engine-checks:
+	@rm -f $(CI_OUT)/$@.ok
+	@rm -rf $(CI_OUT)/equiv
+	@mkdir -p $(CI_OUT)/checks/cases
+	$(MAKE) --no-print-directory DESIGN=me_engine THREADS=1 -o build/me_engine/placed.odb \
+	  CHECK_DIR=$(CI_OUT)/checks EQUIV_DIR=$(CI_OUT)/equiv \
+	  check-floorplan test-check-floorplan check-scan-shift test-scan-shift equiv
+	@touch $(CI_OUT)/$@.ok
+
+# The top is synthesized and placed in a build of its own, on views written
+# from the placed engine. The view script reads the engine's routed database,
+# so the placed one is linked in under that name. These views have no clock
+# tree and no wires, so the top's slack here means nothing.
+CI_TOP_MAKE = $(MAKE) --no-print-directory DESIGN=seacliff_me THREADS=1 ENGINE_BUILD=$(CI_LAYOUT)/me_engine \
+  BUILD=$(CI_LAYOUT)/seacliff_me TOP_BUILD=$(CI_LAYOUT)/seacliff_me
+
+ci-top-layout:
+	@rm -f $(CI_OUT)/$@.ok
+	@mkdir -p $(CI_LAYOUT)/me_engine
+	ln -sfn ../../../me_engine/placed.odb $(CI_LAYOUT)/me_engine/routed.odb
+	$(CI_TOP_MAKE) place check-top-floorplan test-check-top-floorplan
+	@touch $(CI_OUT)/$@.ok
+
+# The sign-off configuration reads the engine's views from the engine's own
+# build, which CI does not route, so this run judges no path into or out of
+# the engines.
+ci-top-early: ci-top-layout
+	@rm -f $(CI_OUT)/$@.ok
+	signoff run signoff/seacliff_me.toml --early $(CI_LAYOUT)/seacliff_me/placed.def -j 1 --out $(CI_OUT)/early/seacliff_me
 	@touch $(CI_OUT)/$@.ok
