@@ -148,3 +148,45 @@ revision A's, and the frozen check stops on a start that is the final layout
 itself (``error run: frozen.start is the final layout itself``). The 2,239 points that are alike in another structure rest on random
 simulation in the script, and on sign-off's equivalence proof of the
 result.
+
+Run 3, on the release engine
+----------------------------
+
+The committed stage was run again on the final engine of the release run
+(``runs/release_signoff.rst``), with revision B's sources of commit
+``a2f0185``, by ``make DESIGN=me_engine revb-sources revb-synth revb-eco
+revb-views revb-top-gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 3
+   * - Changed points, new flip-flops
+     - 239, 3
+   * - Edit list
+     - 112 cells and 3 flip-flops, 71 nets driven anew, 4 sinks reconnected
+   * - cells_added, cells_removed, cells_resized, cells_moved
+     - 122, 103, 5, 0
+   * - nets_rerouted
+     - 249
+   * - Setup at SS, hold at FF, flow's final report
+     - -242.6 ps (``fill_ready``), +13.2 ps
+   * - Router markers
+     - 0
+
+Its whole sign-off run (``signoff run signoff/me_engine_revb.toml``) was
+stopped after 80 minutes, with lock, placement, grid, size, structure,
+design, frozen, lvs, equiv, bench, ir and gatesim passed. The lines that
+failed:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 1760 s
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: fill_ready
+   FAIL  slack        34 of 36 items passed, 1764 s
+         fail output_setup/func/SS: -0.21795 ns (at least 0), u_array_path.u_bank_arb.fill_full$_SDFF_PP0_/QN to fill_ready; 1 of 175 endpoints miss, by 0.218 ns in all
+
+The port buffer is a fault of the stage: the new ``fill_ready`` logic drives
+the port straight, where revision A's flow puts a buffer on every output. The
+setup miss is revision B's rule, as above.

@@ -65,6 +65,15 @@ layout deck's markers in rules that stock blocks do not break.
      - 0
      - 7,516.0
      - Engine: power grid over the tag SRAMs, the channel feet and hold margin
+   * - release, commit ``a2f0185``
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 7,568.2
+     - Release sign-off run of revision A
 
 .. list-table:: Placement and the top's first clock tree (setup at SS on ideal clocks before a tree)
    :header-rows: 1
@@ -149,3 +158,60 @@ layout deck's markers in rules that stock blocks do not break.
      - 
      - 
      - Flat timing of the routed cluster
+
+.. list-table:: Closure trials (figures from the flow's final reports and make port-budgets)
+   :header-rows: 1
+
+   * - Trial
+     - Engine setup (ps)
+     - Top setup (ps)
+     - Top hold (ps)
+     - Port budgets
+     - Record
+   * - engine budgets from the first measurement
+     - +30.1
+     - +51.3
+     - +10.4
+     - ``fill_ready`` over by 29 ps
+     - Engine port budgets against the routed cluster
+   * - inputs raised to 770 and 790 ps
+     - +12.4
+     - -312.8
+     - +9.0
+     - not measured
+     - Engine port budgets against the routed cluster
+   * - ``fill_ready`` at 880 ps, middle channel without rows
+     - +55.7
+     - +35.3
+     - +8.2
+     - results over by 28 ps
+     - Engine port budgets against the routed cluster
+   * - the same with the middle channel's rows under a soft blockage
+     - +55.7
+     - +70.0
+     - +8.5
+     - commands over by 10 ps, fills by 2 ps
+     - Closure of revision A at the 55% outlines
+   * - inputs at 770 and 790 ps with the blockage
+     - -5.6
+     - +37.4
+     - +4.3
+     - results over by 40 ps, status by 17 ps
+     - Engine port budgets against the routed cluster
+
+.. list-table:: Revision B
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup (ps)
+     - Hold (ps)
+     - Cells added, moved
+     - Record
+   * - ECO on the release engine
+     - ECO, flow's final report
+     - -242.6 (``fill_ready``)
+     - +13.2
+     - 122, 0
+     - Revision B: review, patches, ECO and workload
+
