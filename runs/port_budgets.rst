@@ -62,8 +62,10 @@ outputs, and ``fill_ready``.
      - results by 40, status by 17, and the engine missed setup by 5.6 ps in
        the flow
 
-The budgets of the fifth row are the committed ones, and the release run's
-own check gives their figures on its layouts.
+The budgets of the fifth row are the committed ones. On the release run's
+layouts, after the candidate generator's fix, they measured 712, 754, 205,
+609, 703 and 791, with the fills over by 3.7 ps at engine 4 and the results
+and requests by 28.7 ps at engine 3 (``doc/port_budgets.rst``).
 
 What the rows show
 ------------------
