@@ -24,8 +24,11 @@ records are in [runs/](runs/), with the table of deciding runs in
 Revision A's engine is signed off: its whole run in the release run of
 commit `a2f0185`, from a clean checkout by `make signoff`, ends
 `SIGNOFF PASS` with 28 checks passing ([runs/release_signoff.rst](runs/release_signoff.rst)).
-The top is not signed off. Its whole run in the same release run passed 25 checks and failed IR drop (4.21% against its 2% share), now that the engines' power is counted at the top, and it was still in its DRC windows when the landing deadline stopped it. Revision B exists as
-patches and an ECO stage and is not signed off: its engine misses setup at
+The top is not signed off. Its whole run in the same release run passed 25
+checks and failed IR drop (4.21% against its 2% share), now that the engines'
+power is counted at the top, and it was still in its DRC windows when the
+landing deadline stopped it. Revision B exists as patches and an ECO stage
+and is not signed off: its engine misses setup at
 `fill_ready` by 242.6 ps, because revision B's `fill_ready` follows the
 array's reads in the same cycle and that path does not fit beside the top's
 use of the port (see Revision B below). No release 1.0 is declared.
@@ -47,7 +50,7 @@ OCV; uncertainty is 35 ps for setup and 8 ps for hold.
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Sign-off verdict, engine | `SIGNOFF PASS` | PASS, 28 checks | FAIL (setup at `fill_ready`) | release run; revision B engine run |
+| Sign-off verdict, engine | `SIGNOFF PASS` | PASS, 28 checks | not signed off: slack and electrical fail at `fill_ready`, run stopped after 80 min | release run; revision B engine run |
 | Sign-off verdict, top | `SIGNOFF PASS` | not signed off: IR fails, DRC unfinished (302 of 608 windows when stopped) | not run | release run |
 | Core clock, setup at SS (engine) | 1.176 ns, slack >= 0 | +41.5 ps, extracted | -242.6 ps (flow's report) | release run; ECO stage |
 | Hold at FF (engine) | slack >= 0 | +13.5 ps | +13.2 ps (flow's report) | release run; ECO stage |
@@ -84,7 +87,8 @@ on the same design.
 
 The thin margins of the first pass are no thinner. The engine's IR drop fell
 from 0.91% to 0.62% of its 1% share on the larger core, and the top's hold at
-FF is +9.3 ps against +9.9 ps before, 0.6 ps worse, in a layout rebuilt on taller engines.
+FF is +9.3 ps against +9.9 ps before, 0.6 ps worse, in a layout rebuilt on
+taller engines.
 
 ## Open items
 
@@ -104,7 +108,11 @@ FF is +9.3 ps against +9.9 ps before, 0.6 ps worse, in a layout rebuilt on talle
   layouts. Six attempts are in [runs/port_budgets.rst](runs/port_budgets.rst);
   the fix is a top flow timed against the budgets.
 - The engine's DRC windows: three draws held the pin edges of banks 0, 2, 3
-  and 4 and of both buffers on the first layout with the grid rule, and the release run's draw held banks 0 and 7 and both buffers; the edges of banks 1, 5 and 6 have been in no checked window, since the draw favours the placement area and further draws were stopped to leave the cores to the top's run.
+  and 4 and of both buffers on the first layout with the grid rule, and the
+  release run's draw held banks 0 and 7 and both buffers; the edges of banks
+  1, 5 and 6 have been in no checked window, since the draw favours the
+  placement area and further draws were stopped to leave the cores to the
+  top's run.
 - Revision B: `fill_ready` misses setup by 242.6 ps on the ECO of the
   release engine. Revision B's rule makes `fill_ready` a function of the
   array's reads in the same cycle, which takes about 490 ps inside the engine,
