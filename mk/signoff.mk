@@ -19,7 +19,7 @@ SIGNOFF_RECORD ?=
 
 SIGNOFF_STEPS := engine-layout engine-signoff top-layout top-signoff own-reset-x own-reset-x-netlist \
   own-reset-x-layout own-utilization own-slvt own-ir-split own-scan-shift-engine own-scan-shift-top \
-  own-flat-timing own-port-budgets
+  own-flat-timing own-port-budgets revb-layout revb-engine-signoff revb-top-signoff
 
 signoff-step-engine-layout = $(MAKE) --no-print-directory DESIGN=me_engine THREADS=$(SIGNOFF_LAYOUT_THREADS) synth floorplan place cts route finish gds views
 signoff-step-engine-signoff = signoff run signoff/me_engine.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD)
@@ -36,6 +36,13 @@ signoff-step-own-scan-shift-top = $(MAKE) --no-print-directory DESIGN=seacliff_m
 signoff-step-own-flat-timing = $(MAKE) --no-print-directory check-flat-timing
 signoff-step-own-port-budgets = $(MAKE) --no-print-directory check-port-budgets
 
+# Revision B: the ECO on revision A's final engine, its views and the frozen
+# top merged with it, then both levels' sign-off runs
+signoff-step-revb-layout = $(MAKE) --no-print-directory DESIGN=me_engine THREADS=$(SIGNOFF_LAYOUT_THREADS) \
+  revb-sources revb-synth revb-eco revb-views revb-top-gds
+signoff-step-revb-engine-signoff = signoff run signoff/me_engine_revb.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD)
+signoff-step-revb-top-signoff = signoff run signoff/seacliff_me_revb.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD)
+
 # What each step waits for. The top's run reads the engine's whole run for
 # its power and its levels check, and the IR split reads both runs.
 $(STEP_DIR)/engine-signoff.status $(STEP_DIR)/top-layout.status: $(STEP_DIR)/engine-layout.status
@@ -44,6 +51,9 @@ $(STEP_DIR)/own-reset-x-netlist.status $(STEP_DIR)/own-reset-x-layout.status $(S
   $(STEP_DIR)/own-slvt.status $(STEP_DIR)/own-scan-shift-engine.status $(STEP_DIR)/own-scan-shift-top.status \
   $(STEP_DIR)/own-flat-timing.status $(STEP_DIR)/own-port-budgets.status: $(STEP_DIR)/top-layout.status
 $(STEP_DIR)/own-ir-split.status: $(STEP_DIR)/engine-signoff.status $(STEP_DIR)/top-signoff.status
+$(STEP_DIR)/revb-layout.status: $(STEP_DIR)/engine-layout.status $(STEP_DIR)/top-layout.status
+$(STEP_DIR)/revb-engine-signoff.status: $(STEP_DIR)/revb-layout.status $(STEP_DIR)/top-signoff.status
+$(STEP_DIR)/revb-top-signoff.status: $(STEP_DIR)/revb-engine-signoff.status
 
 # A step's status file holds pass or fail. The sign-off command exits 0 on
 # OPEN, so its verdict line decides.
