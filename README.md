@@ -154,13 +154,14 @@ layout stages at six threads, runs the sign-off command whole on each, and
 runs the project's own checks (four-state reset on RTL, synthesized and final
 netlists, utilization, SLVT share, IR-drop split, scan shift at both levels,
 flat timing and the engine port budgets), then builds revision B by its ECO
-and runs the sign-off command whole on both its levels. Steps that need nothing of each
-other run side by side, a failing step does not stop the others, and the
-last lines list every step that did not pass. `SIGNOFF_RECORD=--record`
-writes the whole runs' figures to `runs/signoff.csv`, after a change that
-moves them. In the release run, which predates revision B's steps, the layouts took 9
-minutes, the engine's whole run 36 minutes, and the top's whole run was still
-in DRC after two hours when it was stopped.
+and runs the sign-off command whole on both its levels. Steps that need
+nothing of each other run side by side, a failing step does not stop the
+others, and the last lines list every step that did not pass.
+`SIGNOFF_RECORD=--record` writes the whole runs' figures to
+`runs/signoff.csv`, after a change that moves them. In the release run, which
+predates revision B's steps, the layouts took 9 minutes, the engine's whole
+run 36 minutes, and the top's whole run was still in DRC after two hours when
+it was stopped.
 
 Single stages: `make DESIGN=me_engine THREADS=6 synth floorplan place cts
 route finish gds views`, `make DESIGN=seacliff_me THREADS=6 synth floorplan
