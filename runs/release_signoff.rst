@@ -7,10 +7,9 @@ the top to GDS with the layout stages at six threads, ran the sign-off command
 whole on each level, and ran every own check. It recorded the whole runs'
 figures in ``runs/signoff.csv``, since the outline, the port budgets and the
 engine's own bench had moved every recorded figure, so record reads N/A in
-the engine's run. The next whole run compares against these figures. The run
-started at 07:48. The top's whole run was still in its DRC windows when the
-session's landing deadline stopped it, so its figures were not recorded and
-the top's rows in ``runs/signoff.csv`` are those of the first pass.
+both runs. The next whole runs compare against these figures. The run started
+at 07:48 and ended at 10:08, after 2 hours 19 minutes, with
+``signoff: not passed: top-signoff own-ir-split own-port-budgets``.
 
 An earlier start of the same command on commit ``a0d9ca4`` was stopped after
 its layouts and own checks, because the lock check of that checkout read a
@@ -37,8 +36,8 @@ Steps
      - pass
      - 4.3 min
    * - top, whole sign-off run
-     - stopped in DRC, 25 checks passed, IR failed
-     - over 115 min
+     - SIGNOFF FAIL, 28 checks passed, IR failed
+     - 99 min
    * - four-state reset on RTL, synthesized and final netlists
      - pass
      - under 1 min
@@ -49,8 +48,8 @@ Steps
      - pass
      - 2.3 min
    * - IR-drop split
-     - not run, waits for the top's run
-     -
+     - fail, 4.86% against 3% (engine 0.62%, top 4.24%)
+     - under 1 min
    * - engine port budgets on the routed cluster
      - fail, two groups over
      - 1 min
@@ -97,9 +96,10 @@ draws were stopped to leave the cores to the top's run, and this stays open.
 Top
 ---
 
-The top's run passed every check that it finished except IR drop. Its timing
-is judged through the engine's timing models, and the figures below are read
-from the slack check's reports.
+The top's run passed every check but IR drop, DRC on 608 of the die's 3,040
+windows, levels (the engine's PASS on this GDS and RTL) and the locked goals
+(search rate 3.32 M/s, fill bound 3 cycles, die 300,830 um\ :sup:`2`) among
+them. Its timing is judged through the engine's timing models.
 
 .. code-block:: text
 
@@ -112,6 +112,10 @@ from the slack check's reports.
    FAIL  ir           0 of 2 items passed, 1890 s
          fail drop/VDD: 4.2073 % (at most 2), 26.5 mV at u_engine1 (284.094, 306.537)
          fail drop/VSS: 4.2406 % (at most 2), 26.7 mV at u_engine4 (98.334, 92.907)
+   PASS  drc          3 of 3 items passed, 5930 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL seacliff_me (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +129,9 @@ from the slack check's reports.
    * - mutants
      - 26 of 30, 14 of 20 in control logic
    * - cells
-     - 17,113 synthesized, 34,572 routed
+     - 17,105 synthesized, 34,572 routed
    * - power on the cluster's workload
-     - about 444 mW, the eight engines at 54.5 mW each from the engine's run
+     - 443.7 mW, the eight engines at 54.5 mW each from the engine's run
 
 The IR drop is new. In the first pass the engine's run was not PASS, so the
 top's run counted no engine power (0 mW of macros, 7.7 mW in all) and read

@@ -149,6 +149,15 @@ layout deck's markers in rules that stock blocks do not break.
      - 64 (deck)
      - 4,558
      - Top: first whole sign-off
+   * - release, commit ``a2f0185``
+     - sign-off, FAIL (IR drop)
+     - +95.9
+     - 0
+     - +9.3
+     - 0
+     - 0 (deck)
+     - 4,685
+     - Release run of revision A
    * - flat, both levels' final layouts
      - own flat timing check, PASS
      - +50.5
