@@ -7,9 +7,12 @@ ifeq ($(DESIGN),seacliff_me)
 RTL = rtl/me_pkg.sv $(filter-out $(call design_files,me_engine),$(call design_files,seacliff_me))
 RESET = core_rst_n ring_rst_n
 MACROS := me_engine
-MACRO_LIBS = $(ENGINE_VIEWS)/me_engine_SS.lib
+# Synthesis and layout time the engines with the budget model, whose arcs
+# give each engine port group its budget (mk/views.mk); sign-off uses the
+# engine's real models.
+MACRO_LIBS = $(ENGINE_VIEWS)/me_engine_SS_budget.lib
 
 # Every layout stage follows the engine's abstract and model
-LAYOUT_INPUTS = $(ENGINE_VIEWS)/me_engine.lef $(ENGINE_VIEWS)/me_engine_SS.lib
+LAYOUT_INPUTS = $(ENGINE_VIEWS)/me_engine.lef $(ENGINE_VIEWS)/me_engine_SS_budget.lib
 
 endif

@@ -3,9 +3,10 @@
 ENGINE_BUILD := build/me_engine
 ENGINE_VIEWS := $(ENGINE_BUILD)/views
 ENGINE_CORNERS := SS TT FF
-ENGINE_VIEW_FILES := $(ENGINE_VIEWS)/me_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/me_engine_$(corner).lib)
+ENGINE_VIEW_FILES := $(ENGINE_VIEWS)/me_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/me_engine_$(corner).lib) \
+  $(ENGINE_VIEWS)/me_engine_SS_budget.lib
 ENGINE_VIEW_INPUTS := $(ENGINE_BUILD)/routed.odb constraints/me_engine.sdc flow/me_engine/views.tcl \
-  flow/me_engine/setup.tcl $(wildcard flow/lib/*.tcl)
+  flow/me_engine/setup.tcl $(wildcard flow/lib/*.tcl) scripts/engine_budgets.tcl
 
 .PHONY: views
 
@@ -31,10 +32,18 @@ $(ENGINE_VIEWS)/me_engine_%.lib: $(ENGINE_VIEWS)/views.sum
 	  > $(ENGINE_BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(ENGINE_BUILD)/logs/views_$*.log; exit 1; }
 	@grep -E '^view ' $(ENGINE_BUILD)/logs/views_$*.log
 
+# The budget model for the top's layout: the slow model with the budget
+# groups' late arcs at their budgets. The SS session writes its table.
+$(ENGINE_VIEWS)/me_engine_SS_budget.lib: $(ENGINE_VIEWS)/me_engine_SS.lib scripts/budget_model.py
+	python3 scripts/budget_model.py $< $(ENGINE_VIEWS)/me_engine_SS_budget.tsv $@.new \
+	  > $(ENGINE_BUILD)/logs/views_budget.log 2>&1 || { cat $(ENGINE_BUILD)/logs/views_budget.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@; cat $(ENGINE_BUILD)/logs/views_budget.log
+
 views: $(ENGINE_VIEW_FILES)
 
-# The top reads the slow model in synthesis and the abstract in layout
+# The top reads the budget model in synthesis and layout, and the abstract
+# in layout
 ifeq ($(DESIGN),seacliff_me)
-$(BUILD)/synth.sum: $(ENGINE_VIEWS)/me_engine_SS.lib
+$(BUILD)/synth.sum: $(ENGINE_VIEWS)/me_engine_SS_budget.lib
 $(BUILD)/floorplan.sum: $(ENGINE_VIEWS)/me_engine.lef
 endif

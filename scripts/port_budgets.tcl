@@ -39,19 +39,8 @@ foreach file [list $top_netlist $engine_netlist $top_spef $engine_spef $top_sdc 
   }
 }
 
-# Port groups, with the engine constraints' own patterns
-set port_groups {
-  {{asg_cmd, asg_pix, req_ready, res_ready, cfg_invalidate} input
-    {asg_cmd_valid asg_cmd_data* asg_pix_valid asg_pix_data* req_ready res_ready cfg_invalidate}}
-  {fill_* input {fill_valid fill_tag* fill_beat* fill_data*}}
-  {core_rst_n input {core_rst_n}}
-  {{req_*, res_*} output {req_valid req_data* req_tag* res_valid res_data*}}
-  {{asg_cmd_ready, asg_pix_ready, stat_*} output {asg_cmd_ready asg_pix_ready stat_*}}
-  {fill_ready output {fill_ready}}
-}
-
-# The scan ports carry nothing in functional use
-set unmeasured_ports {core_clk scan_en scan_in* scan_out*}
+# Port groups and the reader of the engine's budgets
+source [file join [file dirname [info script]] engine_budgets.tcl]
 
 # A test case may change the groups
 if {[info exists ::env(PORT_EDIT)] && $::env(PORT_EDIT) ne ""} {
@@ -146,99 +135,14 @@ foreach engine $engines {
   }
 }
 
-# Engine budgets
-#
-# The engine's constraints are run in a safe interpreter of their own, in
-# functional mode, where the timing commands only record their figures. That
-# way the mode's branches and variables are followed as the tools follow them.
-proc option_value {words option} {
-  set at [lsearch -exact $words $option]
-  if {$at < 0} {
-    return ""
-  }
-  return [lindex $words $at+1]
-}
-
-proc record_constraint {command args} {
-  switch $command {
-    create_clock {
-      dict set ::engine_figures period [option_value $args -period]
-    }
-    set_clock_uncertainty {
-      if {"-setup" in $args} {
-        dict set ::engine_figures uncertainty [option_value $args -setup]
-      }
-    }
-    set_timing_derate {
-      if {$args eq [list -late -cell_delay [lindex $args 2]]} {
-        dict set ::engine_figures derate [lindex $args 2]
-      }
-    }
-    set_input_delay -
-    set_output_delay {
-      set budget [option_value $args -max]
-      if {$budget ne ""} {
-        set direction [expr {$command eq "set_input_delay" ? "input" : "output"}]
-        foreach pattern [lindex $args end] {
-          dict set ::engine_budgets $direction $pattern $budget
-        }
-      }
-    }
-  }
-}
-
-set engine_figures {}
-set engine_budgets {}
-set reader [interp create -safe]
-$reader eval {
-  set ::env(SIGNOFF_MODE) func
-  proc unknown {args} {}
-  proc source {file} {}
-  proc at_mean_arrival {clock} {
-    list -clock $clock
-  }
-  foreach command {get_ports get_clocks get_lib_cells} {
-    proc $command {patterns} {
-      return $patterns
-    }
-  }
-}
-foreach command {create_clock set_clock_uncertainty set_timing_derate set_input_delay set_output_delay} {
-  $reader alias $command record_constraint $command
-}
-set channel [open $engine_sdc]
-set status [catch {$reader eval [read $channel]} message]
-close $channel
-interp delete $reader
-if {$status} {
-  fail "engine constraints unreadable: $message"
-}
-foreach figure {period uncertainty derate} {
-  if {![dict exists $engine_figures $figure] || ![string is double -strict [dict get $engine_figures $figure]]} {
-    fail "no $figure in $engine_sdc"
-  }
+# Engine budgets, from the engine's constraints in functional mode
+if {[catch {read_engine_budgets $engine_sdc $port_groups} engine_figures]} {
+  fail $engine_figures
 }
 set period [dict get $engine_figures period]
 set uncertainty [dict get $engine_figures uncertainty]
 set derate [dict get $engine_figures derate]
-
-# Every pattern of a group must carry the same budget
-set group_budgets {}
-foreach group $port_groups {
-  lassign $group label direction patterns
-  set budgets {}
-  foreach pattern $patterns {
-    if {![dict exists $engine_budgets $direction $pattern]} {
-      fail "no $direction budget for $pattern in $engine_sdc"
-    }
-    lappend budgets [dict get $engine_budgets $direction $pattern]
-  }
-  set budgets [lsort -unique -real $budgets]
-  if {[llength $budgets] != 1} {
-    fail "group $label has several budgets ([join $budgets {, }])"
-  }
-  dict set group_budgets $label [lindex $budgets 0]
-}
+set group_budgets [dict get $engine_figures budgets]
 
 proc unannotated_drivers {} {
   with_output_to_variable text {report_parasitic_annotation}

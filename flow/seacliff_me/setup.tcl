@@ -12,11 +12,13 @@ source $flow_lib/scan.tcl
 
 set_thread_count $::env(THREADS)
 
-# Libraries, slow corner. The engine's abstract comes from its own build.
+# Libraries, slow corner. The engine's abstract comes from its own build, and
+# its slow model is the budget model, which times each engine port at the
+# budget that the engine was signed off against (mk/views.mk).
 set engine_master me_engine
 set engine_views [file join [file dirname $build] me_engine views]
 set engine_lef [file join $engine_views me_engine.lef]
-set engine_liberty [file join $engine_views me_engine_SS.lib]
+set engine_liberty [file join $engine_views me_engine_SS_budget.lib]
 
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach flavor {R L SL} {
