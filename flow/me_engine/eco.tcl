@@ -338,6 +338,24 @@ foreach edit $edits {
     }
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
+    # A buffer that layout put in front of an output port stays there, and
+    # the new logic drives its input. Old readers of the port's value read
+    # the buffer's old input, which carries the same value.
+    if {[is_transparent $inst] && [llength [$net getBTerms]]} {
+      set input [$inst findITerm A]
+      set old_input [$input getNet]
+      set fresh [new_net "${eco_prefix}port_$drive_count"]
+      $input disconnect
+      $input connect $fresh
+      dict set kept [$net getName] [$old_input getName]
+      dict set anchors [lindex $target 1] [inst_center $inst]
+      touch $old_input
+      touch $fresh
+      lappend lost_loads [$old_input getName]
+      dict set driven [lindex $target 1] $fresh
+      incr drive_count
+      continue
+    }
     set keep [new_net "${eco_prefix}keep_$drive_count"]
     $iterm disconnect
     $iterm connect $keep
