@@ -3,9 +3,10 @@ design = "build/revb/designs/seacliff_me_revb.json"
 patience = 4
 
 # Revision B's top is revision A's final top with the patched engine's views
-# and GDS (make revb-top-gds). Its DEF is a plain copy of revision A's, and
-# the frozen check refuses a start that is the final layout itself, so this
-# file has no [frozen] table.
+# and GDS (make revb-top-gds). Its DEF is a plain copy of revision A's final
+# DEF, which the frozen check refuses as a start ('frozen.start is the final
+# layout itself'), so the start is revision A's routed top, from which the
+# final layout was made by filling alone.
 [files]
 synth = "build/seacliff_me/synth.v"
 def = "build/revb/seacliff_me/final.def"
@@ -86,3 +87,8 @@ from = ["scan_in"]
 to = ["u_engine*.scan_in"]
 modes = ["func"]
 reason = "the engines take scan data only while scan_en is high, and functional mode holds it low"
+
+[frozen]
+start = "build/seacliff_me/routed.def"
+keep = ["outline", "pins", "placement", "clock_tree"]
+reason = "revision B changes the engine alone; the top's outline, pins, every placed cell and the clock tree stay those of revision A's routed top, whose filled copy is revision B's layout"
