@@ -13,7 +13,9 @@ reviewer who had the requirements, the specification and the change
 description. Every row up to W5 is a fault that was shown with a failing case,
 and the row headed Checked was checked and needed no change. B1 to B11 are
 gaps in the plan of revision B found by reading, each given as the case that
-the plan left open. The fixes are part of the specification, and for revision
+the plan left open. B12.1 to B12.11 come from a review of a later change to
+revision B, which drives ``fill_ready`` from a flip-flop, by a reviewer who had
+the requirements, the specification and the change description only. The fixes are part of the specification, and for revision
 B also of the interface document. Revision B's own bench runs are those of its
 bench patch (``eco/rev_b_bench.patch``).
 
@@ -371,6 +373,94 @@ bench patch (``eco/rev_b_bench.patch``).
        after ``fill_done`` at the earliest. The RTL already does this in both
        revisions.
      - ``test=invalidate`` (an invalidate with fills owed) in both revisions
+   * - B12.1
+     - After a core reset is released, the registered ``fill_ready`` could rise
+       a cycle or two before ``ready_q``, if the new flip-flop took no part of
+       ``ready_q``'s reset.
+     - medium
+     - The port is ``ready_q`` ANDed with the new flip-flop, and both take the
+       same synchronous reset, so the port stays low until ``ready_q`` rises.
+     - assertion ``ready_follows_rule`` (port equals ``ready_q`` ANDed with the
+       inverse of the same-cycle deferral, at every edge once reset has been
+       seen) in every revision B bench run; it failed on a look-ahead that
+       ignored the next read requests
+   * - B12.2
+     - A beat loads in the cycle in which the array issues a step that reads
+       its banks in the next cycle.
+     - checked
+     - No change. The look-ahead takes the loading beat's ``fill_tag[6]`` and
+       ``fill_beat[0]`` from the ports and the step's read mask from the net
+       that loads P1.
+     - ``ready_follows_rule`` in the engine bench and the unit bench of the bank
+       arbiter, whose random reads load beats under reads every cycle
+   * - B12.3
+     - A deferral meets the next beat of the same tile, and a beat loads just
+       after a write.
+     - checked
+     - No change. A waiting beat does not load while ``fill_ready`` is low, so
+       its inputs play no part in the look-ahead.
+     - ``ready_follows_rule`` in every revision B bench run
+   * - B12.4
+     - At the fourth deferral the read is given up and the step holds in P1.
+       Without the hold, the look-ahead would take the next step's requests,
+       let the next beat in while the rule defers it, and lose a beat.
+     - high
+     - ``read_request_next`` repeats the current requests while P1 holds for a
+       lost read.
+     - assertion ``lookahead_matches`` (the requests that P1 takes equal those
+       announced a cycle earlier), which failed in three engine bench runs on a
+       look-ahead without the hold term
+   * - B12.5
+     - If anything but a lost read kept a step in P1, the look-ahead would miss
+       it.
+     - high
+     - Nothing else does: P1 loads whenever it does not hold for a lost read.
+     - ``lookahead_matches`` in every revision B bench run
+   * - B12.6
+     - A core reset in the middle of a deferral.
+     - checked
+     - No change. The new flip-flop runs on the ungated clock with the logic
+       reset, and the release follows B12.1.
+     - the unit bench's resets after 0 to 4 deferrals, under
+       ``ready_follows_rule``
+   * - B12.7
+     - The spine's skid full during a deferral, and the invalidate drain.
+     - checked
+     - No change. The top sees only ``fill_ready``, which keeps its value in
+       every cycle.
+     - the revision B workload run, whose figures are those of the
+       combinational ``fill_ready`` (59.27% utilization, 1,967 stall cycles,
+       342 deferrals over 91 beats), and ``test=invalidate``
+   * - B12.8
+     - After a scan shift the new flip-flop holds a shifted value for a cycle.
+     - low
+     - No change, since functional use starts from reset. The flip-flop joins
+       an existing chain and clock leaf in the ECO.
+     - the ECO's chain report, scan shift and the four-state check on the
+       revision B netlist
+   * - B12.9
+     - The new flip-flop's input comes from the fill inputs, which arrive up
+       to 750 ps after the clock, through about six gates, and from the array's
+       P1 next-state logic.
+     - medium
+     - Timed in the ECO and in sign-off at every corner.
+     - revision B engine sign-off (slack), and the port budgets on the
+       revision B cluster
+   * - B12.10
+     - The change adds a port to ``me_array_path`` and a fourth flip-flop,
+       where the specification named ``me_bank_arb`` and three flip-flops.
+     - low
+     - The specification says so, and the ECO reports added and moved cells
+       against the 300 limit.
+     - the ECO report and the goals of revision B's engine sign-off
+   * - B12.11
+     - ``ready_follows_rule`` compares the register with the rule's logic in
+       the same RTL, so it cannot show that the rule itself is right.
+     - low
+     - The rule is checked at the ports by the revision B benches as before,
+       against the reference model.
+     - every revision B bench run, and the workload figures equal to those of
+       the combinational ``fill_ready``
    * - Checked
      - One budget measured the fabric outputs' 376 ps from the clock port on
        the south edge, 370 um away, and found them 100 ps short.

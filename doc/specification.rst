@@ -1431,9 +1431,10 @@ stay as they are and are overwritten by later allocations.
 Revision B
 ~~~~~~~~~~
 
-Revision B changes only ``me_bank_arb``. The floorplan, macros, clock tree and
-power grid stay as they are, and the change may add or move at most 300 cells
-per engine. The top does not change, so ``ID`` reads 0x5EAC0001 in both
+Revision B changes ``me_bank_arb``, and ``me_array_path`` gains one internal
+output for it, the next cycle's read requests. The floorplan, macros, clock
+tree and power grid stay as they are, and the change may add or move at most
+300 cells per engine. The top does not change, so ``ID`` reads 0x5EAC0001 in both
 revisions. The revision B RTL is kept as a patch against revision A in
 ``eco/``, and ``make revb-sources`` builds the patched sources under
 ``build/revb``.
@@ -1446,11 +1447,9 @@ it is written as in revision A, with the array's read given up and repeated.
 Three flip-flops on ``core_clk`` count the deferrals: a 2-bit counter and a
 flag that is set by the fourth deferral and stops further ones. Both clear in
 reset and in every cycle in which the held beat is not deferred, which
-includes every cycle that loads a beat. Synthesized with revision A's script
-and settings, the engine has 34,674 cells and 10,963 flip-flops, against 34,831
-and 10,960. The cell count falls because synthesis restructures the whole
-engine a little differently, and ``me_bank_arb`` synthesized on its own grows
-by 22 cells, three of them the new flip-flops.
+includes every cycle that loads a beat. A fourth flip-flop drives
+``fill_ready`` (below). Synthesized with revision A's script and settings, the
+engine has 34,669 cells and 10,964 flip-flops, against 34,623 and 10,960.
 
 As an example, take a beat loaded at edge 10 whose banks the array reads in
 every cycle:
@@ -1493,16 +1492,22 @@ Under such a lasting conflict revision B saves nothing. Every beat stays five
 cycles in the fill register and still costs one repeated step, as in
 revision A, and the engine takes one beat every five cycles.
 
-``fill_ready`` falls in the cycle of the conflict. It is the reset flop's ready
-ANDed with the inverse of the deferral, which is combinational from the held
+``fill_ready`` falls in the cycle of the conflict. By the rule it is the reset
+flop's ready ANDed with the inverse of the deferral, which depends on the held
 beat's valid bit, tag and beat number, the flag, and the array's read requests
-in P1. All of these are registers, so the engine's outputs still depend only on
-registers. This is a new path to the ``fill_ready`` port, and it must fit the
-port's output budget (see Engine port budgets). Synthesized against 500 ps
-outside, which leaves 610 ps inside, the port's arrival was 413 ps, from the P1
-valid flip-flop through seven gates. Against 770 ps outside, which leaves
-353 ps, synthesis shortened it to 177 ps, from the valid bit through five
-gates. The same logic drives the fill register's clock gate enable, the bank
+in P1, all registers. Formed in the same cycle, that took about 490 ps inside
+the engine after the ECO, against the 249 ps that the port's budget leaves, so
+the deferral is decided a cycle ahead instead. ``me_bank_arb`` forms the next
+values of the valid bit, the parity and beat bit and the flag, takes the next
+cycle's read requests from ``me_array_path`` (the current ones while P1 holds
+a lost read, else the issued step's mask), and registers the inverse of the
+next deferral in a flip-flop with the logic reset. ``fill_ready`` is that
+flip-flop ANDed with the reset flop, and equals the rule's value in every cycle.
+Two assertions check this in every revision B run: the port against the
+rule's same-cycle value, and the read requests that P1 takes against those
+announced a cycle earlier. The new flip-flop's input comes from the fill
+inputs through about six gates, which must fit the fill budget's inside time.
+The same-cycle deferral still drives the fill register's valid bit, the bank
 write enables, ``read_lost`` and ``fill_done``.
 The address of a bank follows the read wherever the bank is read and the flag
 is low, which keeps the 8-input OR of the conflict out of the address

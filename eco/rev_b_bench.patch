@@ -1,7 +1,6 @@
-diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -47,7 +47,10 @@
+@@ -51,7 +51,10 @@
  ----
  
  Each run is selected with ``+test=NAME`` and ``+seed=N``, and
@@ -13,7 +12,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  .. list-table::
     :header-rows: 1
-@@ -121,11 +124,54 @@
+@@ -125,11 +128,54 @@
         met no bank conflict on their way (never held, and behind no held beat)
     * - ``fill_latency_all_max``
       - streaming phase: ``FILL_LATENCY`` bits 7:0, the same over every beat
@@ -69,7 +68,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Running
  -------
-@@ -136,5 +182,18 @@
+@@ -140,5 +186,18 @@
  simulator (see ``tools/``).
  
  The unit benches of the search queue and the bank arbitration are run by
@@ -90,7 +89,6 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +cycle. A core reset whose first edge comes after 0 to 4 deferrals of a beat
 +must empty the register, and the next beat under a lasting read must again
 +defer four times.
-diff -ruN a/tb/engine/README.rst b/tb/engine/README.rst
 --- a/tb/engine/README.rst
 +++ b/tb/engine/README.rst
 @@ -49,7 +49,11 @@
@@ -117,7 +115,6 @@ diff -ruN a/tb/engine/README.rst b/tb/engine/README.rst
     * - ``cycles``
       - length of the run
  
-diff -ruN a/tb/engine/me_engine_fabric.sv b/tb/engine/me_engine_fabric.sv
 --- a/tb/engine/me_engine_fabric.sv
 +++ b/tb/engine/me_engine_fabric.sv
 @@ -56,8 +56,17 @@
@@ -167,7 +164,6 @@ diff -ruN a/tb/engine/me_engine_fabric.sv b/tb/engine/me_engine_fabric.sv
          fill_beats++;
          presenting = 0;
          beat++;
-diff -ruN a/tb/engine/me_engine_tb.sv b/tb/engine/me_engine_tb.sv
 --- a/tb/engine/me_engine_tb.sv
 +++ b/tb/engine/me_engine_tb.sv
 @@ -541,6 +541,12 @@
@@ -183,7 +179,6 @@ diff -ruN a/tb/engine/me_engine_tb.sv b/tb/engine/me_engine_tb.sv
    endtask
  
    // Command and pixel orders that the dispatcher never makes
-diff -ruN a/tb/seacliff_tb.sv b/tb/seacliff_tb.sv
 --- a/tb/seacliff_tb.sv
 +++ b/tb/seacliff_tb.sv
 @@ -265,11 +265,7 @@
@@ -312,7 +307,6 @@ diff -ruN a/tb/seacliff_tb.sv b/tb/seacliff_tb.sv
  
      case (test_name)
        "workload":      test_workload();
-diff -ruN a/tb/seacliff_tb_pkg.sv b/tb/seacliff_tb_pkg.sv
 --- a/tb/seacliff_tb_pkg.sv
 +++ b/tb/seacliff_tb_pkg.sv
 @@ -176,7 +176,19 @@
@@ -337,13 +331,41 @@ diff -ruN a/tb/seacliff_tb_pkg.sv b/tb/seacliff_tb_pkg.sv
 +  endfunction
  
  endpackage
-diff -ruN a/tb/unit/me_bank_arb_tb.sv b/tb/unit/me_bank_arb_tb.sv
 --- a/tb/unit/me_bank_arb_tb.sv
 +++ b/tb/unit/me_bank_arb_tb.sv
-@@ -42,6 +42,11 @@
+@@ -12,7 +12,8 @@
+   logic [255:0] fill_data = '0;
+   logic fill_done;
+   logic [6:0] fill_done_tag;
+-  logic [7:0] read_request = '0;
++  logic [7:0] read_request;
++  logic [7:0] reads_drawn = '0;
+   logic [7:0][7:0] read_addr = '0;
+   logic read_lost;
+   logic [7:0] bank_ce;
+@@ -34,6 +35,9 @@
+     .fill_done     (fill_done),
+     .fill_done_tag (fill_done_tag),
+     .read_request  (read_request),
++`ifdef FILL_LOOKAHEAD
++    .read_request_next (reads_drawn),
++`endif
+     .read_addr     (read_addr),
+     .read_lost     (read_lost),
+     .bank_ce       (bank_ce),
+@@ -42,6 +46,20 @@
      .bank_wdata    (bank_wdata)
    );
  
++  // Revision B's arbiter decides each deferral a cycle ahead from the next
++  // cycle's read requests, so there the reads are drawn a cycle early and
++  // reach the arbiter through a register.
++`ifdef FILL_LOOKAHEAD
++  always @(posedge core_clk) read_request <= reads_drawn;
++`else
++  assign read_request = reads_drawn;
++`endif
++
 +  // Revision A writes a held beat at the next edge. Revision B defers it while
 +  // one of its banks is read, four cycles at most.
 +  bit revision_b = 0;
@@ -352,7 +374,7 @@ diff -ruN a/tb/unit/me_bank_arb_tb.sv b/tb/unit/me_bank_arb_tb.sv
    int unsigned state = 32'h9e3779b9;
    int errors = 0;
    int cycle = 0;
-@@ -59,19 +64,6 @@
+@@ -59,19 +77,6 @@
        $display("BENCH ERROR cycle %0d: %s", cycle, message);
    endfunction
  
@@ -372,7 +394,7 @@ diff -ruN a/tb/unit/me_bank_arb_tb.sv b/tb/unit/me_bank_arb_tb.sv
    // Bank (p, q) of a beat is bank 4p+q: parity p from the set's top bit, and
    // q = 2(b mod 2) or 2(b mod 2)+1
    function automatic logic [7:0] beat_banks(logic [6:0] tag, logic [2:0] beat);
-@@ -82,106 +74,322 @@
+@@ -82,106 +87,322 @@
      return banks;
    endfunction
  
@@ -602,7 +624,7 @@ diff -ruN a/tb/unit/me_bank_arb_tb.sv b/tb/unit/me_bank_arb_tb.sv
 +    logic [7:0] pattern;
 +    pick = int'(draw(100));
 +    pattern = 8'(draw(256));
-+    read_request = pick < dense_percent ? 8'hFF : pick < dense_percent + idle_percent ? 8'h00
++    reads_drawn = pick < dense_percent ? 8'hFF : pick < dense_percent + idle_percent ? 8'h00
 +                                                                                     : pattern;
 +    for (int bank = 0; bank < 8; bank++)
 +      read_addr[bank] = 8'(draw(256));
@@ -638,7 +660,7 @@ diff -ruN a/tb/unit/me_bank_arb_tb.sv b/tb/unit/me_bank_arb_tb.sv
 +  task automatic send_beat(logic [7:0] reads);
 +    @(negedge core_clk);
 +    offer_beat();
-+    read_request = reads;
++    reads_drawn = reads;
 +    do
 +      @(negedge core_clk);
 +    while (!last_loaded);
@@ -672,7 +694,7 @@ diff -ruN a/tb/unit/me_bank_arb_tb.sv b/tb/unit/me_bank_arb_tb.sv
 +    if (cycle - load_cycle != deferral_limit + 1)
 +      error($sformatf("after a reset in deferral %0d the next beat took %0d edges under a lasting read",
 +                      deferrals, cycle - load_cycle));
-+    read_request = 8'h00;
++    reads_drawn = 8'h00;
 +  endtask
  
 -      // Tile completion is flagged in the cycle after the write of beat 7
@@ -770,7 +792,6 @@ diff -ruN a/tb/unit/me_bank_arb_tb.sv b/tb/unit/me_bank_arb_tb.sv
      if (errors == 0)
        $display("BENCH PASS");
      else
-diff -ruN a/tb/unit/run.sh b/tb/unit/run.sh
 --- a/tb/unit/run.sh
 +++ b/tb/unit/run.sh
 @@ -8,24 +8,38 @@
@@ -818,7 +839,7 @@ diff -ruN a/tb/unit/run.sh b/tb/unit/run.sh
 +  echo "me_bank_arb_tb_a: $revision_a is missing"
 +  status=1
 +fi
-+run_bench me_bank_arb_tb_b me_bank_arb_tb +revision=b "$root/rtl/me_clock_gate.sv" \
++run_bench me_bank_arb_tb_b me_bank_arb_tb +revision=b -DFILL_LOOKAHEAD "$root/rtl/me_clock_gate.sv" \
 +  "$root/rtl/me_bank_arb.sv" "$cells" "$root/tb/unit/me_bank_arb_tb.sv"
  
  exit $status

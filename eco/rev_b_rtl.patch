@@ -1,6 +1,37 @@
+--- a/rtl/me_array_path.sv
++++ b/rtl/me_array_path.sv
+@@ -247,6 +247,12 @@
+ 
+   assign read_request = p1_mask & {8{p1_valid}};
+ 
++  // The requests of the next cycle, as P1 will take them, for the fill
++  // arbiter's look-ahead
++  logic [7:0] read_request_next;
++
++  assign read_request_next = hold ? read_request : read_mask & {8{issue}};
++
+   me_bank_arb u_bank_arb (
+     .core_clk      (core_clk),
+     .core_rst_n    (core_rst_n),
+@@ -259,6 +265,7 @@
+     .fill_done     (fill_done),
+     .fill_done_tag (fill_done_tag),
+     .read_request  (read_request),
++    .read_request_next (read_request_next),
+     .read_addr     (p1_addr),
+     .read_lost     (read_lost),
+     .bank_ce       (bank_ce),
 --- a/rtl/me_bank_arb.sv
 +++ b/rtl/me_bank_arb.sv
-@@ -25,6 +25,7 @@
+@@ -14,6 +14,7 @@
+   output logic [6:0]       fill_done_tag,
+ 
+   input  logic [7:0]       read_request,
++  input  logic [7:0]       read_request_next,
+   input  logic [7:0][7:0]  read_addr,
+   output logic             read_lost,
+ 
+@@ -25,6 +26,7 @@
  
    // Fill ready
    logic ready_q;
@@ -8,18 +39,21 @@
  
    always_ff @(posedge core_clk) begin
      if (!core_rst_n) begin
-@@ -34,7 +35,9 @@
+@@ -34,7 +36,12 @@
      end
    end
  
 -  assign fill_ready = ready_q;
 +  // Ready falls in the cycle that a held beat is deferred, so the next beat
-+  // cannot load over it.
-+  assign fill_ready = ready_q & ~defer;
++  // cannot load over it. The deferral is decided a cycle ahead from the
++  // registers' next values (below), so that the port is driven by a flop.
++  logic fill_ready_q;
++
++  assign fill_ready = ready_q & fill_ready_q;
  
    // Fill register
    logic fill_load;
-@@ -59,12 +62,13 @@
+@@ -59,12 +66,13 @@
      fill_data_q <= fill_data;
    end
  
@@ -35,7 +69,7 @@
      end
    end
  
-@@ -84,20 +88,40 @@
+@@ -84,20 +92,72 @@
      end
    end
  
@@ -54,9 +88,42 @@
 +  assign defer = conflict & ~defer_spent;
 +  assign fill_write = fill_full & ~defer;
 +  assign read_lost = conflict & defer_spent;
++
++  // Next cycle's deferral, by the same rule on the next values of the held
++  // beat, the flag and the array's read requests
++  logic full_next;
++  logic parity_next;
++  logic beat_next;
++  logic spent_next;
++  logic [7:0] bank_next;
++  logic defer_next;
++
++  assign full_next = fill_load | defer;
++  assign parity_next = fill_load ? fill_tag[6] : fill_tag_q[6];
++  assign beat_next = fill_load ? fill_beat[0] : fill_beat_q[0];
++  assign spent_next = defer & (&defer_count);
  
 -  // The other banks still read in a lost cycle, which keeps the conflict off
 -  // the enables of the macros. Their data is dropped.
+   always_comb begin
+     for (int bank = 0; bank < 8; bank++) begin
+-      bank_we[bank] = fill_bank[bank];
++      bank_next[bank] = full_next
++                      & (bank / 4 == int'(parity_next))
++                      & ((bank % 4) / 2 == int'(beat_next));
++    end
++  end
++
++  assign defer_next = |(bank_next & read_request_next) & ~spent_next;
++
++  always_ff @(posedge core_clk) begin
++    if (!core_rst_n) begin
++      fill_ready_q <= 1'b0;
++    end else begin
++      fill_ready_q <= ~defer_next;
++    end
++  end
++
 +  // Deferral count
 +  always_ff @(posedge core_clk) begin
 +    if (!core_rst_n || !defer) begin
@@ -72,9 +139,8 @@
 +  // makes a read of the fill address whose data nobody uses. A bank takes the
 +  // read address wherever it is read and the beat may still defer, which keeps
 +  // the wide address mux off the conflict.
-   always_comb begin
-     for (int bank = 0; bank < 8; bank++) begin
--      bank_we[bank] = fill_bank[bank];
++  always_comb begin
++    for (int bank = 0; bank < 8; bank++) begin
 +      bank_we[bank] = fill_bank[bank] & ~defer;
        bank_ce[bank] = fill_bank[bank] | read_request[bank];
 -      bank_addr[bank] = fill_bank[bank] ? fill_addr : read_addr[bank];
@@ -83,7 +149,7 @@
      end
    end
  
-@@ -106,7 +130,7 @@
+@@ -106,7 +166,7 @@
    // Tile complete
    logic last_beat;
  
@@ -92,3 +158,21 @@
  
    always_ff @(posedge core_clk) begin
      if (!core_rst_n) begin
+@@ -122,4 +182,17 @@
+     end
+   end
+ 
++  // The registered ready must equal the rule's value in the same cycle
++  logic reset_seen = 1'b0;
++  always_ff @(posedge core_clk) reset_seen <= reset_seen | !core_rst_n;
++
++  ready_follows_rule: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
++                                       fill_ready == (ready_q & ~defer))
++    else $error("fill_ready %b against ready %b and deferral %b", fill_ready, ready_q, defer);
++
++  // The look-ahead holds only while the requests that P1 takes are those announced
++  lookahead_matches: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
++                                      $past(core_rst_n) |-> read_request == $past(read_request_next))
++    else $error("read requests %h after a look-ahead of %h", read_request, $past(read_request_next));
++
+ endmodule
