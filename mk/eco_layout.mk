@@ -83,7 +83,8 @@ $(REVB_ENGINE)/routed.odb: $(REVB_ENGINE)/final.odb
 	cp $< $@
 
 $(REVB_VIEWS)/views.sum: $(REVB_ENGINE)/routed.odb FORCE
-	$(call content_sum,$(REVB_ENGINE)/routed.odb constraints/me_engine.sdc flow/me_engine/views.tcl flow/me_engine/setup.tcl $(wildcard flow/lib/*.tcl),$(LAYOUT_VERSION))
+	$(call content_sum,$(REVB_ENGINE)/routed.odb constraints/me_engine.sdc flow/me_engine/views.tcl flow/me_engine/setup.tcl \
+	  $(wildcard flow/lib/*.tcl) scripts/engine_budgets.tcl scripts/split_supply_pins.py,$(LAYOUT_VERSION))
 
 $(REVB_VIEWS)/me_engine.lef: $(REVB_VIEWS)/views.sum
 	BUILD_DIR=$(REVB_ENGINE) ENGINE_VIEW=lef $(LAYOUT) flow/me_engine/views.tcl \

@@ -6,7 +6,8 @@ ENGINE_CORNERS := SS TT FF
 ENGINE_VIEW_FILES := $(ENGINE_VIEWS)/me_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/me_engine_$(corner).lib) \
   $(ENGINE_VIEWS)/me_engine_SS_budget.lib
 ENGINE_VIEW_INPUTS := $(ENGINE_BUILD)/routed.odb constraints/me_engine.sdc flow/me_engine/views.tcl \
-  flow/me_engine/setup.tcl $(wildcard flow/lib/*.tcl) scripts/engine_budgets.tcl
+  flow/me_engine/setup.tcl $(wildcard flow/lib/*.tcl) scripts/engine_budgets.tcl \
+  scripts/split_supply_pins.py
 
 .PHONY: views
 

@@ -8,10 +8,17 @@ set views [file join $build views]
 file mkdir $views
 
 # Abstract: every layer that the engine uses is blocked over the whole outline,
-# and the supply pins are the M6 straps.
+# and the supply pins are the M6 straps. Each strap is given as pieces of at
+# most 10 um, the same metal, because the top's drop analysis feeds a block's
+# power into the middle of each supply pin shape, and the engine's cells draw
+# theirs all along the straps (scripts/split_supply_pins.py).
 if {$view eq "lef"} {
   load_stage routed
-  write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]
+  set whole [file join $views ${design}_whole_straps.lef]
+  write_abstract_lef -bloat_occupied_layers $whole
+  puts [exec python3 [file join [file dirname [info script]] .. .. scripts split_supply_pins.py] \
+    $whole [file join $views $design.lef] --layers M6 --piece 10]
+  file delete $whole
   exit
 }
 
