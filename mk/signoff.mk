@@ -8,7 +8,7 @@
 
 STEP_DIR := build/signoff_steps
 SIGNOFF_ENGINE_JOBS ?= 8
-SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_TOP_JOBS ?= 8
 
 # Layouts repeat exactly only at one thread count, the one of the recorded runs
 SIGNOFF_LAYOUT_THREADS ?= 6
@@ -52,7 +52,7 @@ $(STEP_DIR)/own-reset-x-netlist.status $(STEP_DIR)/own-reset-x-layout.status $(S
   $(STEP_DIR)/own-flat-timing.status $(STEP_DIR)/own-port-budgets.status: $(STEP_DIR)/top-layout.status
 $(STEP_DIR)/own-ir-split.status: $(STEP_DIR)/engine-signoff.status $(STEP_DIR)/top-signoff.status
 $(STEP_DIR)/revb-layout.status: $(STEP_DIR)/engine-layout.status $(STEP_DIR)/top-layout.status
-$(STEP_DIR)/revb-engine-signoff.status: $(STEP_DIR)/revb-layout.status $(STEP_DIR)/top-signoff.status
+$(STEP_DIR)/revb-engine-signoff.status: $(STEP_DIR)/revb-layout.status
 $(STEP_DIR)/revb-top-signoff.status: $(STEP_DIR)/revb-engine-signoff.status
 
 # A step's status file holds pass or fail. The sign-off command exits 0 on
@@ -70,7 +70,7 @@ $(STEP_DIR)/%.status:
 
 signoff:
 	@rm -rf $(STEP_DIR)
-	@$(MAKE) --no-print-directory -j 4 $(foreach step,$(SIGNOFF_STEPS),$(STEP_DIR)/$(step).status)
+	@$(MAKE) --no-print-directory -j 6 $(foreach step,$(SIGNOFF_STEPS),$(STEP_DIR)/$(step).status)
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  grep -q '^pass' $(STEP_DIR)/$$step.status || failed="$$failed $$step"; \
 	  echo "$$step: $$(cat $(STEP_DIR)/$$step.status)"; \

@@ -30,6 +30,7 @@ name = "me_engine"
 lef = "build/revb/me_engine/views/me_engine.lef"
 gds = "build/revb/me_engine/final.gds"
 lib = { slow = "build/revb/me_engine/views/me_engine_SS.lib", typical = "build/revb/me_engine/views/me_engine_TT.lib", fast = "build/revb/me_engine/views/me_engine_FF.lib" }
+report = "build/signoff/me_engine_revb/report.json"
 
 [[mode]]
 name = "func"

@@ -46,15 +46,28 @@ route_in_detail
 
 # Hold and slew on extracted wires. Ends that extraction shows short of hold
 # or over a limit are mended once more, and the nets of every new, resized
-# or moved cell are routed again.
+# or moved cell are routed again. Sign-off read the shift mode's reset input
+# 2 ps below the functional hold of the flow, so both modes are mended, and
+# every end under 12 ps is taken to 14 ps, as in the engine.
 set spef [file join $build routed.spef]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
 set limit_faults [with_test_inputs_free {expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}}]
-puts [format "detailed route: hold %.1f ps, %d slew and capacitance faults" [expr {[sta::worst_slack_cmd min] * 1e12}] $limit_faults]
 
-if {[sta::worst_slack_cmd min] < 0 || $limit_faults > 0} {
+proc worst_hold_of_modes {} {
+  set worst [sta::worst_slack_cmd min]
+  read_constraints shift
+  set worst [expr {min($worst, [sta::worst_slack_cmd min])}]
+  read_constraints
+  return [expr {$worst * 1e12}]
+}
+set routed_hold_floor 12
+set routed_hold_margin 14
+set routed_hold [worst_hold_of_modes]
+puts [format "detailed route: hold %.1f ps in either mode, %d slew and capacitance faults" $routed_hold $limit_faults]
+
+if {$routed_hold < $routed_hold_floor || $limit_faults > 0} {
   set block [ord::get_db_block]
   set cells_before [dict create]
   foreach inst [$block getInsts] {
@@ -63,8 +76,10 @@ if {[sta::worst_slack_cmd min] < 0 || $limit_faults > 0} {
 
   global_route -start_incremental
   with_test_inputs_free repair_design
-  set routed_hold_margin 3
   repair_timing -hold -hold_margin $routed_hold_margin
+  read_constraints shift
+  repair_timing -hold -hold_margin $routed_hold_margin
+  read_constraints
   detailed_placement
   set rerouted 0
   foreach inst [$block getInsts] {
