@@ -69,10 +69,10 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Shift mode adds the hold checks of the scan paths, which functional mode
 # leaves out under scan_en = 0
-read_constraints shift
+read_mode_constraints shift
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
-read_constraints
+read_mode_constraints func
 
 detailed_placement
 check_placement -verbose

@@ -46,9 +46,9 @@ route_in_detail
 
 # Hold and slew on extracted wires. Ends that extraction shows short of hold
 # or over a limit are mended once more, and the nets of every new, resized
-# or moved cell are routed again. Sign-off read the shift mode's reset input
-# 2 ps below the functional hold of the flow, so both modes are mended, and
-# every end under 12 ps is taken to 14 ps, as in the engine.
+# or moved cell are routed again. Both modes are mended, since shift mode
+# times the reset inputs, and every end under 12 ps is taken to 14 ps, as in
+# the engine.
 set spef [file join $build routed.spef]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
@@ -57,9 +57,9 @@ set limit_faults [with_test_inputs_free {expr {[sta::max_slew_violation_count] +
 
 proc worst_hold_of_modes {} {
   set worst [sta::worst_slack_cmd min]
-  read_constraints shift
+  read_mode_constraints shift
   set worst [expr {min($worst, [sta::worst_slack_cmd min])}]
-  read_constraints
+  read_mode_constraints func
   return [expr {$worst * 1e12}]
 }
 set routed_hold_floor 12
@@ -77,9 +77,9 @@ if {$routed_hold < $routed_hold_floor || $limit_faults > 0} {
   global_route -start_incremental
   with_test_inputs_free repair_design
   repair_timing -hold -hold_margin $routed_hold_margin
-  read_constraints shift
+  read_mode_constraints shift
   repair_timing -hold -hold_margin $routed_hold_margin
-  read_constraints
+  read_mode_constraints func
   detailed_placement
   set rerouted 0
   foreach inst [$block getInsts] {

@@ -78,6 +78,16 @@ set scan_output_gate AND2x2_ASAP7_75t_R
 set scan_enable_fanout 24
 set synchronizer_first_stages {*.stage1* *.r1$*}
 
+# The modes' port exceptions differ: functional mode cuts hold from the
+# reset ports and bounds the scan ports, where shift mode times them as
+# inputs. read_sdc keeps exceptions that an earlier read set, so a mode's
+# constraints first take back those on every port.
+proc read_mode_constraints {mode} {
+  unset_path_exceptions -from [all_inputs]
+  unset_path_exceptions -to [all_outputs]
+  read_constraints $mode
+}
+
 # Sign-off also judges slew and capacitance on nets that case analysis holds
 # constant, which repair passes by (an inverter behind scan_mode drove nine
 # loads at 345 ps against the 320 ps limit). Such steps run with the test
