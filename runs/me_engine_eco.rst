@@ -190,3 +190,65 @@ failed:
 The port buffer is a fault of the stage: the new ``fill_ready`` logic drives
 the port straight, where revision A's flow puts a buffer on every output. The
 setup miss is revision B's rule, as above.
+
+Run 4, with the port buffer kept and ``fill_ready`` from a flip-flop
+--------------------------------------------------------------------
+
+Two changes followed run 3. The stage now keeps a buffer that layout put in
+front of an output port and drives the buffer's input from the new logic,
+where it used to drive the port's net itself. Revision B's RTL now decides
+each deferral a cycle ahead and drives ``fill_ready`` from a fourth
+flip-flop (design review B12). The cone of the new flip-flop reaches back
+into the array path's P1 next-state logic, so the edit list doubled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 3
+     - Port buffer kept
+     - Run 4
+   * - New flip-flops
+     - 3
+     - 3
+     - 4
+   * - Edit list
+     - 112 cells and 3 flip-flops
+     - 112 cells and 3 flip-flops
+     - 242 cells and 4 flip-flops, 142 nets driven anew
+   * - cells_added, cells_removed, cells_resized, cells_moved
+     - 122, 103, 5, 0
+     - 122, 102, 5, 1
+     - 258, 240, 22, 10
+   * - nets_rerouted
+     - 249
+     - 249
+     - 482
+   * - Setup at SS, flow's final report
+     - -242.6 ps
+     - -275.5 ps
+     - +10.3 ps
+
+The ten moved cells are neighbours that legalization shifted when resized
+cells grew. Added plus moved is 268 of the 300 allowed. The new flip-flop
+hangs on the existing leaf ``clknet_leaf_151_core_clk`` and joins a chain of
+5,484 flip-flops after its nearest scan flop.
+
+The whole sign-off run of run 4 (``signoff run signoff/me_engine_revb.toml``,
+started from the layouts of commit ``74e25bd``) passed every check but record,
+which had no figures yet, and it flagged the two pending rows of run 3 as
+passing:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 278 s
+   PASS  equiv        6 of 6 items passed, 482 s
+   FAIL  electrical   13 of 14 items passed, 628 s
+           fail pending/*: nothing fails under the pending row me_engine_revb:electrical: remove the row
+   FAIL  slack        36 of 37 items passed, 631 s
+           fail pending/*: nothing fails under the pending row me_engine_revb:slack: remove the row
+   figures: ... setup_slack_ns=0.023472 hold_slack_ns=0.013498 ... eco_cells_added_or_moved=268 eco_cells_changed=530
+
+The worst setup path now runs from ``asg_pix_valid`` through the array's
+issue logic into ``fill_ready_q`` (+23.5 ps at SS), and ``fill_ready`` leaves
+its flip-flop with 92 ps to spare at the port.

@@ -61,6 +61,11 @@ outputs, and ``fill_ready``.
      - 753, 721, 181, 620, 727, 811
      - results by 40, status by 17, and the engine missed setup by 5.6 ps in
        the flow
+   * - the fifth row's budgets, the top timed with the budget model
+       (commit ``a490186``)
+     - 730, 750, 250, 580, 710, 880
+     - 657, 577, 168, 443, 559, 776
+     - none; the tightest group keeps 73 ps
 
 The budgets of the fifth row are the committed ones. On the release run's
 layouts, after the candidate generator's fix, they measured 712, 754, 205,
@@ -86,3 +91,21 @@ pins at the budget plus each engine's clock arrival, and it is not built yet.
 A register per engine column on the broadcast and status paths would remove
 the drift at the cost of a cycle of latency, and is an architecture change
 that would need its own review.
+
+The budget model
+----------------
+
+The top's synthesis and layout now time the engines with a budget model
+(``scripts/budget_model.py``, written by the engine's views stage). It is the
+engine's slow timing model with the late setup arcs of every input group and
+the late clock-to-output arcs of every output group moved, by one offset per
+table, so that the top sees each port exactly at its budget less 10 ps,
+counted from the engine's mean register clock arrival (179.2 ps in the
+release engine). Hold, early arcs and the scan ports keep the real model's
+values, and sign-off still times the top with the real models. The top's
+repair then works on its own paths until they fit the budgets, whatever the
+engine's inside paths leave, so the drift of the rows above no longer reaches
+past a budget. On the first layout with it every group kept at least 73 ps,
+and the layout's own report at the budgets was +13.1 ps of setup. The
+engine's budgets and layout are unchanged.
+
