@@ -216,7 +216,9 @@ layout with revision B's engine merged in.
    * - engine abstract
      - ``me_engine.lef``
      - outline, pins on its south edge and M6 supply straps, every layer up to
-       M6 blocked
+       M6 blocked; each strap is given as abutting pieces of at most 10 um, so
+       that a drop analysis which feeds a block's power at the middle of each
+       supply shape spreads it along the strap
    * - engine timing
      - ``me_engine_SS.lib``, ``me_engine_TT.lib``, ``me_engine_FF.lib``
      - each written in a session of its own corner, from constraints without
@@ -232,7 +234,11 @@ layout with revision B's engine merged in.
 
 At the top the engine is a hard macro. The top's own layout reads its LEF, and
 the top is timed with its Liberty, whose arcs include the engine's clock tree
-and its paths to and from its ports. For flat timing, read the top's netlist
+and its paths to and from its ports. The top's synthesis and layout use a
+budget model in place of the slow Liberty, with every port group at its
+budget (see the specification's Engine port budgets), so that a new top
+layout keeps to the shares that the engine was signed off against. It is
+written into the engine's build and is not a hand-off view. For flat timing, read the top's netlist
 with the engine's netlist for each of the eight instances, and each instance's
 parasitics with ``read_spef -path u_engineN``. Revision B's top netlist and
 constraints are revision A's, since the top does not change.
