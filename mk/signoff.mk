@@ -17,14 +17,18 @@ SIGNOFF_LAYOUT_THREADS ?= 6
 # change that moves them; the next whole run then compares against them
 SIGNOFF_RECORD ?=
 
+# SIGNOFF_RELEASE=--release holds the whole runs to the release bars, with
+# nothing pending
+SIGNOFF_RELEASE ?=
+
 SIGNOFF_STEPS := engine-layout engine-signoff top-layout top-signoff own-reset-x own-reset-x-netlist \
   own-reset-x-layout own-utilization own-slvt own-ir-split own-scan-shift-engine own-scan-shift-top \
   own-flat-timing own-port-budgets revb-layout revb-engine-signoff revb-top-signoff
 
 signoff-step-engine-layout = $(MAKE) --no-print-directory DESIGN=me_engine THREADS=$(SIGNOFF_LAYOUT_THREADS) synth floorplan place cts route finish gds views
-signoff-step-engine-signoff = signoff run signoff/me_engine.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD)
+signoff-step-engine-signoff = signoff run signoff/me_engine.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 signoff-step-top-layout = $(MAKE) --no-print-directory DESIGN=seacliff_me THREADS=$(SIGNOFF_LAYOUT_THREADS) synth floorplan place cts route finish gds
-signoff-step-top-signoff = signoff run signoff/seacliff_me.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD)
+signoff-step-top-signoff = signoff run signoff/seacliff_me.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 signoff-step-own-reset-x = $(MAKE) --no-print-directory check-reset-x
 signoff-step-own-reset-x-netlist = $(MAKE) --no-print-directory check-reset-x-netlist
 signoff-step-own-reset-x-layout = $(MAKE) --no-print-directory check-reset-x-layout
@@ -40,8 +44,8 @@ signoff-step-own-port-budgets = $(MAKE) --no-print-directory check-port-budgets
 # top merged with it, then both levels' sign-off runs
 signoff-step-revb-layout = $(MAKE) --no-print-directory DESIGN=me_engine THREADS=$(SIGNOFF_LAYOUT_THREADS) \
   revb-sources revb-synth revb-eco revb-views revb-top-gds
-signoff-step-revb-engine-signoff = signoff run signoff/me_engine_revb.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD)
-signoff-step-revb-top-signoff = signoff run signoff/seacliff_me_revb.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD)
+signoff-step-revb-engine-signoff = signoff run signoff/me_engine_revb.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
+signoff-step-revb-top-signoff = signoff run signoff/seacliff_me_revb.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 # What each step waits for. The top's run reads the engine's whole run for
 # its power and its levels check, and the IR split reads both runs.
