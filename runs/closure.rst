@@ -63,8 +63,28 @@ checked and which bank and buffer pin edges they held. Three draws on the
 first layout with the rule (the default, ``--seed 1`` and ``--seed 2``)
 passed with no marker outside the stock rules and held the pin edges of
 banks 0, 2, 3 and 4 and of both buffers; banks 1, 5, 6 and 7 were in none of
-their 109 windows, because the draw favours the placement area. The further
-draws are in the release record.
+their 109 windows, because the draw favours the placement area. On the
+release engine, rebuilt identically in a later session, the default draw of
+its whole run and the draws ``--seed 7`` and ``--seed 4`` (each ``signoff run
+signoff/me_engine.toml --only drc --seed N``) passed with no marker outside
+the stock rules, and between them held every pin edge. Seeds 3 to 10 were
+started only until their windows were drawn, and seeds 7 and 4 were run
+because they held the edges still missing:
+
+.. code-block:: text
+
+   122 distinct windows checked over 3 draws
+   u_array_path.g_bank[0].u_sram.u_macro        2  me_engine:(1,10) drc_seed4:(1,16)
+   u_array_path.g_bank[1].u_sram.u_macro        2  drc_seed7:(2,8) drc_seed4:(2,9)
+   u_array_path.g_bank[2].u_sram.u_macro        2  drc_seed4:(6,9) drc_seed4:(6,14)
+   u_array_path.g_bank[3].u_sram.u_macro        1  drc_seed4:(7,8)
+   u_array_path.g_bank[4].u_sram.u_macro        1  drc_seed7:(10,9)
+   u_array_path.g_bank[5].u_sram.u_macro        2  drc_seed7:(11,12) drc_seed4:(11,8)
+   u_array_path.g_bank[6].u_sram.u_macro        1  drc_seed7:(15,8)
+   u_array_path.g_bank[7].u_sram.u_macro        1  me_engine:(16,8)
+   u_array_path.u_cur_buf.g_buffer[0]...        4  me_engine:(6,6) me_engine:(6,5) drc_seed7:(6,4) drc_seed4:(6,4)
+   u_array_path.u_cur_buf.g_buffer[1]...        5  me_engine:(11,5) me_engine:(11,4) drc_seed7:(11,6) ...
+   drc_windows: 10 of 10 pin edges inside a checked window
 
 Gate simulation at the top
 --------------------------
@@ -108,9 +128,12 @@ Port budgets
 Five of the engine's six port groups were over budget on the routed cluster.
 The budgets now come from a measurement of the routed cluster, and the own
 check ``check-port-budgets`` compares them at every release. The attempts and
-why the figures drift from build to build are in ``runs/port_budgets.rst``.
-Two groups remain over in the release layouts (fills by 3.7 ps, results and
-requests by 28.7 ps), so this class is open.
+why the figures drifted from build to build are in ``runs/port_budgets.rst``.
+Two groups stayed over in the layouts of ``a2f0185`` (fills by 3.7 ps,
+results and requests by 28.7 ps), because the top's layout was timed with the
+engine's real timing models and not with its budgets. The top's synthesis
+and layout now time the engines with a budget model, whose arcs put every
+port group at its budget less 10 ps, and every group then kept 73 ps or more.
 
 Scan outputs after reset
 ------------------------
@@ -123,3 +146,28 @@ exception, and the scan shift simulation passes through all 19 chains. The
 engine's timing models are written without the scan enable's case analysis,
 so the gated outputs keep their arcs and the top's scan ports stay
 constrained.
+
+Static drop at the top
+----------------------
+
+With the engine signed off, the top's drop check counted each engine's
+54.5 mW and read 4.21% against the top's 2%. The check feeds a hardened
+block's power into the middle of each of its supply pin shapes, and the
+engine's abstract gave each M6 strap as one shape across the engine, so all
+of an engine's current entered on one line down its middle and ran up to 12 um
+along 0.288 um straps. The abstract now gives each strap as pieces of at most
+10 um, the same metal, and a trial read 1.16% on VDD and 1.23% on VSS
+(``runs/top_ir.rst``).
+
+Hold at the top
+---------------
+
+The top's layout with the budget model read +6.5 ps of hold at FF in sign-off,
+on ``core_rst_n`` into its synchronizer in shift mode, against the +9.9 ps
+of the first pass. The flow switched modes by reading the other mode's
+constraints over the first, and read_sdc kept functional mode's hold cut on
+the reset ports, so shift mode's repair never saw that path. The flow now
+takes back each mode's port exceptions before the other's constraints, and
+mends hold on extracted wires in both modes, every end under 12 ps to 14 ps.
+Sign-off then read +12.6 ps.
+

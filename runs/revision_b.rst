@@ -120,3 +120,28 @@ and electrical (``fill_ready`` driven without a port buffer).
 
 Not run: the top's whole run with revision B's views, and the scan shift and
 four-state simulations on revision B's netlist.
+
+``fill_ready`` from a flip-flop
+-------------------------------
+
+The RTL change that the miss above called for is now in
+``eco/rev_b_rtl.patch``. The bank arbiter forms the next cycle's deferral
+from the next values of the held beat's valid bit, parity and beat bit, the
+flag, and the read requests that P1 will take, which ``me_array_path`` now
+passes to it. The inverse of that deferral sits in a fourth flip-flop, and
+``fill_ready`` is that flip-flop ANDed with the reset flop. The rule is
+unchanged, so the port carries the same value in every cycle. It was reviewed
+before the patch was written (design review B12.1 to B12.11). Two assertions
+check it in every revision B run, ``ready_follows_rule`` (the port against
+the rule's same-cycle value) and ``lookahead_matches`` (the read requests
+that P1 takes against those announced). Each failed on a mutant, the first in
+the bank arbiter's unit bench on a look-ahead that read the current requests,
+the second in three engine bench runs on a look-ahead without the hold of a
+lost read.
+
+Every revision B bench run passed, with the workload figures above unchanged
+(59.27%, 1,967 stall cycles, fill bound 3 cycles, 342 deferrals over 91
+beats). The ECO's fourth run (``runs/me_engine_eco.rst``) added 258 cells and
+moved 10, and the engine's whole run then passed slack (+23.5 ps at SS, with
+``fill_ready`` 92 ps inside its budget) and electrical, the port buffer being
+kept by the stage.
