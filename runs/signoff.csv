@@ -20,22 +20,67 @@ me_engine,setup_slack_ns,0.041545
 me_engine,synth_cells,34623
 me_engine,timed_endpoints,47936
 me_engine,wire_length_um,435481
+me_engine_revb,bench_array_busy_cycles,13952
+me_engine_revb,bench_array_util_pct,95.41
+me_engine_revb,bench_cycles,20800
+me_engine_revb,bench_deferrals,342
+me_engine_revb,bench_deferred_beats,91
+me_engine_revb,bench_engine_search_rate_mps,0.415
+me_engine_revb,bench_fill_beats,392
+me_engine_revb,bench_hit_searches,4
+me_engine_revb,bench_searches,15
+me_engine_revb,bench_stream_searches,7
+me_engine_revb,bench_tile_requests,49
+me_engine_revb,cell_area_um2,7572.2
+me_engine_revb,core_area_um2,13512.5
+me_engine_revb,die_area_um2,28881
+me_engine_revb,eco_cells_added_or_moved,268
+me_engine_revb,eco_cells_changed,530
+me_engine_revb,excepted_endpoints,0
+me_engine_revb,exceptions,2
+me_engine_revb,hold_slack_ns,0.013498
+me_engine_revb,period_ns,1.176
+me_engine_revb,power_mw,54.5194
+me_engine_revb,setup_slack_ns,0.023472
+me_engine_revb,synth_cells,34657
+me_engine_revb,timed_endpoints,47952
+me_engine_revb,wire_length_um,441191
 seacliff_me,bench_array_util_pct,61.14
 seacliff_me,bench_cycles,20836
 seacliff_me,bench_fill_latency_all_max,3
 seacliff_me,bench_fill_latency_max,3
 seacliff_me,bench_fill_stall_cycles,0
 seacliff_me,bench_search_rate_mps,3.32
-seacliff_me,cell_area_um2,4685.05
+seacliff_me,cell_area_um2,4437.09
 seacliff_me,core_area_um2,298342
 seacliff_me,die_area_um2,300827
 seacliff_me,excepted_endpoints,591
 seacliff_me,exceptions,14
-seacliff_me,hold_slack_ns,0.00934
+seacliff_me,hold_slack_ns,0.012604
 seacliff_me,max_delays_ns,11.176
 seacliff_me,period_ns,1.176
-seacliff_me,power_mw,443.738
-seacliff_me,setup_slack_ns,0.095936
-seacliff_me,synth_cells,17105
+seacliff_me,power_mw,443.538
+seacliff_me,setup_slack_ns,0.02807
+seacliff_me,synth_cells,17297
 seacliff_me,timed_endpoints,31147
-seacliff_me,wire_length_um,854329
+seacliff_me,wire_length_um,859138
+seacliff_me_revb,bench_array_util_pct,59.27
+seacliff_me_revb,bench_cycles,21593
+seacliff_me_revb,bench_fill_beat_rate,259.8
+seacliff_me_revb,bench_fill_latency_all_max,19
+seacliff_me_revb,bench_fill_latency_max,3
+seacliff_me_revb,bench_fill_stall_cycles,1967
+seacliff_me_revb,bench_search_rate_mps,3.32
+seacliff_me_revb,cell_area_um2,4437.09
+seacliff_me_revb,core_area_um2,298342
+seacliff_me_revb,die_area_um2,300827
+seacliff_me_revb,excepted_endpoints,591
+seacliff_me_revb,exceptions,14
+seacliff_me_revb,hold_slack_ns,0.012604
+seacliff_me_revb,max_delays_ns,11.176
+seacliff_me_revb,period_ns,1.176
+seacliff_me_revb,power_mw,443.949
+seacliff_me_revb,setup_slack_ns,0.02807
+seacliff_me_revb,synth_cells,17297
+seacliff_me_revb,timed_endpoints,31147
+seacliff_me_revb,wire_length_um,859138
