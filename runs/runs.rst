@@ -207,6 +207,24 @@ layout deck's markers in rules that stock blocks do not break.
      - +4.3
      - results over by 40 ps, status by 17 ps
      - Engine port budgets against the routed cluster
+   * - top timed with the engine's budget model
+     - +32.8
+     - +13.2 (at the budgets)
+     - +8.7
+     - none over; 97 ps at the tightest
+     - Engine port budgets against the routed cluster
+   * - engine straps in 10 um pieces in its abstract
+     - +32.8
+     - +13.2 (at the budgets)
+     - +8.7
+     - unchanged layout; top drop 1.16% and 1.23% in a trial
+     - Top: static drop under the engines
+   * - hold mended in both modes, each mode's port exceptions taken back
+     - +32.8
+     - +13.1 (at the budgets)
+     - +14.4
+     - none over; 73 ps at the tightest; sign-off hold +12.6 ps
+     - Closure of revision A at the 55% outlines
 
 .. list-table:: Revision B
    :header-rows: 1
@@ -223,4 +241,16 @@ layout deck's markers in rules that stock blocks do not break.
      - +13.2
      - 122, 0
      - Revision B: review, patches, ECO and workload
+   * - ECO with the port buffer kept
+     - ECO, flow's final report
+     - -275.5 (``fill_ready``)
+     - +12.8
+     - 122, 1
+     - Engine: revision B as an ECO on revision A's final layout
+   * - ECO of ``fill_ready`` from a flip-flop, whole run with ``--record``
+     - sign-off, PASS
+     - +23.5
+     - +13.5
+     - 258, 10
+     - Engine: revision B as an ECO on revision A's final layout
 
