@@ -269,11 +269,11 @@ bench patch (``eco/rev_b_bench.patch``).
        conflict, the spine stage would hand over the next beat, and that beat
        would load over the deferred one.
      - high
-     - ``fill_ready`` is combinational from the held beat, the flag and the
-       array's read requests in P1, all registers, and falls in the conflict's
-       own cycle. The fill register loads only on ``fill_valid`` and
-       ``fill_ready``. Synthesis put the new path at 413 ps against 610 ps
-       inside (500 ps outside), and at 177 ps against 353 ps (770 ps outside).
+     - ``fill_ready`` falls in the conflict's own cycle. It was first formed
+       combinationally from the held beat, the flag and the array's read
+       requests in P1, and now comes from a flip-flop that takes the same
+       value a cycle ahead (B12.1 to B12.11). The fill register loads only on
+       ``fill_valid`` and ``fill_ready``.
      - revision B bench runs, whose results are checked against the
        reference model; port timing in the revision B engine's sign-off
    * - B3
