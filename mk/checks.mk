@@ -15,7 +15,12 @@ SUBMAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
   test-flat-timing test-flat-timing-slack
 
 # Latest layout of a level: final, routed, after the clock tree or placed
-latest_def = $(firstword $(wildcard $(foreach stage,final routed cts placed,build/$(1)/$(stage).def)))
+latest_def = $(firstword $(wildcard $(foreach stage,final routed cts placed,$(LAYOUT_OF_$(1))/$(stage).def)))
+
+# Build folder of each level's layout. Revision B's checks name the ECO's
+# engine here; its top is revision A's layout.
+LAYOUT_OF_me_engine ?= build/me_engine
+LAYOUT_OF_seacliff_me ?= build/seacliff_me
 
 # $(call verdict,NAME,LOG,STATUS) prints the check's verdict line from its log,
 # and fails unless the run ended cleanly on a PASS
@@ -24,7 +29,7 @@ verdict = grep -h -E '^$(1) (PASS|FAIL)' $(2) || echo "$(1) FAIL: no verdict (se
 
 # $(call netlist_of,DEF,NETLIST,EDIT) writes a layout as Verilog. The top's
 # DEF needs the engine's abstract to be read.
-ENGINE_LEF = build/me_engine/views/me_engine.lef
+ENGINE_LEF = $(LAYOUT_OF_me_engine)/views/me_engine.lef
 netlist_of = CHECK_DEF="$(1)" CHECK_LEFS="$(wildcard $(ENGINE_LEF))" CHECK_NETLIST=$(2) CHECK_EDIT=$(3) \
   $(OPENROAD) scripts/layout_copy.tcl > $(2:.v=.log) 2>&1
 
@@ -78,8 +83,8 @@ scan_netlists = $(SCAN_DIR)/$(DESIGN).v $(if $(filter seacliff_me,$(DESIGN)),$(S
 
 check-scan-shift:
 	@mkdir -p $(SCAN_DIR)
-	@$(PYTHON) scripts/scan_chains.py --level $(DESIGN) --record build/$(DESIGN)/scan_chains.txt \
-	  --engine-record build/me_engine/scan_chains.txt --out $(SCAN_DIR)/scan_chains_pkg.sv
+	@$(PYTHON) scripts/scan_chains.py --level $(DESIGN) --record $(LAYOUT_OF_$(DESIGN))/scan_chains.txt \
+	  --engine-record $(LAYOUT_OF_me_engine)/scan_chains.txt --out $(SCAN_DIR)/scan_chains_pkg.sv
 	@$(call netlist_of,$(call latest_def,me_engine),$(SCAN_DIR)/me_engine.v,$(SCAN_EDIT)) \
 	  || { echo "scan_shift FAIL: no netlist of me_engine (see $(SCAN_DIR)/me_engine.log)"; exit 1; }
 	@$(if $(filter seacliff_me,$(DESIGN)),$(call netlist_of,$(call latest_def,seacliff_me),$(SCAN_DIR)/seacliff_me.v,) \

@@ -118,3 +118,13 @@ $(REVB_TOP)/final.gds: $(REVB_TOP)/final.def $(REVB_TOP)/klayout.lyt $(REVB_ENGI
 	@if grep -iE '^\[error\]|warning.*via' $(REVB_TOP)/logs/gds.log; then rm -f $@; exit 1; fi
 
 revb-top-gds: $(REVB_TOP)/final.gds
+
+# The four-state check and the scan shift simulation on revision B's final
+# engine, alone and in the frozen top
+REVB_CHECKS = $(MAKE) --no-print-directory LAYOUT_OF_me_engine=$(REVB_ENGINE) CHECK_DIR=$(REVB)/checks
+.PHONY: revb-checks
+revb-checks: $(REVB_ENGINE)/final.odb
+	@$(REVB_CHECKS) check-reset-x-layout
+	@$(REVB_CHECKS) DESIGN=me_engine check-scan-shift
+	@$(REVB_CHECKS) DESIGN=seacliff_me check-scan-shift
+

@@ -23,7 +23,7 @@ SIGNOFF_RELEASE ?=
 
 SIGNOFF_STEPS := engine-layout engine-signoff top-layout top-signoff own-reset-x own-reset-x-netlist \
   own-reset-x-layout own-utilization own-slvt own-ir-split own-scan-shift-engine own-scan-shift-top \
-  own-flat-timing own-port-budgets revb-layout revb-engine-signoff revb-top-signoff
+  own-flat-timing own-port-budgets revb-layout revb-checks revb-engine-signoff revb-top-signoff
 
 signoff-step-engine-layout = $(MAKE) --no-print-directory DESIGN=me_engine THREADS=$(SIGNOFF_LAYOUT_THREADS) synth floorplan place cts route finish gds views
 signoff-step-engine-signoff = signoff run signoff/me_engine.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
@@ -44,6 +44,7 @@ signoff-step-own-port-budgets = $(MAKE) --no-print-directory check-port-budgets
 # top merged with it, then both levels' sign-off runs
 signoff-step-revb-layout = $(MAKE) --no-print-directory DESIGN=me_engine THREADS=$(SIGNOFF_LAYOUT_THREADS) \
   revb-sources revb-synth revb-eco revb-views revb-top-gds
+signoff-step-revb-checks = $(MAKE) --no-print-directory revb-checks
 signoff-step-revb-engine-signoff = signoff run signoff/me_engine_revb.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 signoff-step-revb-top-signoff = signoff run signoff/seacliff_me_revb.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
@@ -56,7 +57,7 @@ $(STEP_DIR)/own-reset-x-netlist.status $(STEP_DIR)/own-reset-x-layout.status $(S
   $(STEP_DIR)/own-flat-timing.status $(STEP_DIR)/own-port-budgets.status: $(STEP_DIR)/top-layout.status
 $(STEP_DIR)/own-ir-split.status: $(STEP_DIR)/engine-signoff.status $(STEP_DIR)/top-signoff.status
 $(STEP_DIR)/revb-layout.status: $(STEP_DIR)/engine-layout.status $(STEP_DIR)/top-layout.status
-$(STEP_DIR)/revb-engine-signoff.status: $(STEP_DIR)/revb-layout.status
+$(STEP_DIR)/revb-checks.status $(STEP_DIR)/revb-engine-signoff.status: $(STEP_DIR)/revb-layout.status
 $(STEP_DIR)/revb-top-signoff.status: $(STEP_DIR)/revb-engine-signoff.status
 
 # A step's status file holds pass or fail. The sign-off command exits 0 on
