@@ -21,123 +21,119 @@ records are in [runs/](runs/), with the table of deciding runs in
 
 ## Status
 
-Revision A's engine is signed off: its whole run in the release run of
-commit `a2f0185`, from a clean checkout by `make signoff`, ends
-`SIGNOFF PASS` with 28 checks passing ([runs/release_signoff.rst](runs/release_signoff.rst)).
-The top is not signed off. Its whole run in the same release run passed 28
-checks, DRC on 608 windows, levels and the locked goals among them, and failed
-IR drop alone (4.21% against its 2% share), now that the engines' power is
-counted at the top. Revision B exists as patches and an ECO stage
-and is not signed off: its engine misses setup at
-`fill_ready` by 242.6 ps, because revision B's `fill_ready` follows the
-array's reads in the same cycle and that path does not fit beside the top's
-use of the port (see Revision B below). No release 1.0 is declared.
+Release 1.0 is not declared. The second release run, `make signoff
+SIGNOFF_RELEASE=--release` from a clean checkout of commit `c2108c1` with
+nothing pending ([runs/release_run_2.rst](runs/release_run_2.rst)), gave:
 
-The closure of revision A, class by class, is in
-[runs/closure.rst](runs/closure.rst), and what remains open is listed in
-[signoff/pending](signoff/pending) and below.
+| Run | Verdict |
+|---|---|
+| `me_engine`, revision A | `SIGNOFF PASS`, 29 checks, at the release bars |
+| `me_engine`, revision B (ECO) | `SIGNOFF PASS`, 29 checks, at the release bars |
+| `seacliff_me`, revision A | not finished: 26 checks passed, DRC at window 110 of 608 when the session landed |
+| `seacliff_me`, revision B | FAIL: mutants 24 of 30 (80% against 85%); stopped in DRC to leave the cores to revision A's top |
+| own checks of revision A | all pass but the IR split, which waits on the top's run |
+| `make revb-checks` (four-state and scan shift on revision B) | pass, on the same layouts outside the run |
+
+Since the first release run (`a2f0185`), which left the top failing its drop
+check and two port budget groups over, the engine's abstract gives its supply
+straps in 10 um pieces so that the top's drop check spreads each engine's
+current along them ([runs/top_ir.rst](runs/top_ir.rst)), the top's layout is
+timed with a budget model of the engine so that every port group stays inside
+its budget ([runs/port_budgets.rst](runs/port_budgets.rst)), the top's flow
+mends hold in both modes, revision B's `fill_ready` comes from a flip-flop
+([runs/revision_b.rst](runs/revision_b.rst)), and every bank and buffer pin
+edge of the engine has been inside a clean DRC window
+([runs/closure.rst](runs/closure.rst)).
 
 ## Targets and results
 
-Revision A figures are from the release run of commit `a2f0185`
-([runs/release_signoff.rst](runs/release_signoff.rst)), which built both
-levels from a clean checkout and ran the sign-off command whole on each and
-every own check; its records are in [runs/signoff.csv](runs/signoff.csv).
-Revision B figures are from the ECO stage on that run's engine and from
-revision B's bench runs ([runs/me_engine_eco.rst](runs/me_engine_eco.rst),
-[runs/revision_b.rst](runs/revision_b.rst)). SS is 0.63 V and 100 C with 5%
-OCV; uncertainty is 35 ps for setup and 8 ps for hold.
+Figures are from the second release run of commit `c2108c1`, except where the
+Run column says otherwise; [runs/signoff.csv](runs/signoff.csv) holds the
+recorded figures that its whole runs compared with, written from the same
+layouts by the record runs named in that commit. SS is 0.63 V and 100 C with
+5% OCV; uncertainty is 35 ps for setup and 8 ps for hold.
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Sign-off verdict, engine | `SIGNOFF PASS` | PASS, 28 checks | not signed off: slack and electrical fail at `fill_ready`, run stopped after 80 min | release run; revision B engine run |
-| Sign-off verdict, top | `SIGNOFF PASS` | FAIL: 28 checks pass, IR drop fails | not run | release run |
-| Core clock, setup at SS (engine) | 1.176 ns, slack >= 0 | +41.5 ps, extracted | -242.6 ps (flow's report) | release run; ECO stage |
-| Hold at FF (engine) | slack >= 0 | +13.5 ps | +13.2 ps (flow's report) | release run; ECO stage |
-| Core clock, setup at SS (top, engine views) | 1.176 ns, slack >= 0 | +95.9 ps, extracted | not run | release run |
-| Hold at FF (top, engine views) | slack >= 0 | +9.3 ps | not run | release run |
-| Flat timing, eight routed engines | slack >= 0, both modes | setup +78.3 ps at SS, hold +10.3 ps at FF | not run | `check-flat-timing`, release run |
-| Engine port budgets on the routed cluster | within budget | two groups over: fills by 3.7 ps, results and requests by 28.7 ps (open) | not run | `check-port-budgets`, release run |
-| Clock skew at engine port registers | 58.8 ps | 12.3 ps | not run | release run |
-| Engine outline | die at most 29,100 um2 | 175.932 x 164.160 um, 28,881 um2 | frozen | release run |
-| Top outline | die at most 302,700 um2 | 753.84 x 399.06 um, 300,827 um2 | frozen | release run |
-| Engine utilization, routed | 55% (band 52 to 58%) | 55.8% | frozen | `check-utilization`, release run |
-| SLVT share | at most 35% | engine 2.5%, top 14.7% | not run | `check-slvt`, release run |
-| Static IR drop | engine 1%, top 2%, sum 3% | engine 0.52% (VDD), 0.62% (VSS); top 4.21% (VDD), 4.24% (VSS), open; sum 4.86% (fails) | not run | release run, `check-ir-split` |
-| DRC, LVS, routing, slew and capacitance | clean | engine clean on its release draw and on three draws of the first layout with the grid rule; top clean on 608 of 3,040 windows, LVS, routing, slew and capacitance clean | DRC not run | release run |
-| Equivalence and RTL match | proved | proved at both levels | engine equivalence proved | release run; revision B engine run |
-| Scan shift, 19 chains | every chain shifts | passes on both final layouts | not run | `check-scan-shift`, release run |
-| Four-state reset, no control output unknown | none | passes on RTL, synthesized and final netlists | not run | `check-reset-x*`, release run |
+| Sign-off verdict, engine | `SIGNOFF PASS` | PASS, 29 checks | PASS, 29 checks | release run 2 |
+| Sign-off verdict, top | `SIGNOFF PASS` | not finished (26 checks passed, DRC running) | FAIL, mutants | release run 2 |
+| Core clock, setup at SS (engine) | 1.176 ns, slack >= 0 | +41.5 ps, extracted | +23.5 ps | release run 2 |
+| Hold at FF (engine) | slack >= 0 | +13.5 ps | +13.5 ps | release run 2 |
+| Core clock, setup at SS (top, engine views) | 1.176 ns, slack >= 0 | +28.1 ps | +28.1 ps | record runs of `7316787`, same layouts |
+| Hold at FF (top, engine views) | slack >= 0 | +12.6 ps | +12.6 ps | record runs of `7316787`, same layouts |
+| Flat timing, eight routed engines | slack >= 0, both modes | setup +33.3 ps at SS, hold +14.3 ps at FF | not run | `check-flat-timing`, release run 2 |
+| Engine port budgets on the routed cluster | within budget | every group, 73.4 ps at the tightest | not run | `check-port-budgets`, release run 2 |
+| Clock skew at engine port registers | 58.8 ps | 12.3 ps | | release run 2 |
+| Engine outline | die at most 29,100 um2 | 175.932 x 164.160 um, 28,881 um2 | frozen | release run 2 |
+| Top outline | die at most 302,700 um2 | 753.84 x 399.06 um, 300,827 um2 | frozen | release run 2 |
+| Engine utilization, routed | 55% (band 52 to 58%) | 55.8% | frozen | `check-utilization`, release run 2 |
+| SLVT share | at most 35% | engine 2.5%, top 12.6% | | `check-slvt`, release run 2 |
+| Static IR drop | engine 1%, top 2%, sum 3% | engine 0.52% (VDD), 0.62% (VSS); top 1.16% (VDD), 1.23% (VSS) | engine 0.52%, 0.62%; top 1.16%, 1.23% | release run 2 (the split check did not run) |
+| DRC, LVS, routing, slew and capacitance | clean | engine clean on its draw, and with seeds 7 and 4 every bank and buffer pin edge; top LVS, routing, slew and capacitance clean, DRC not finished | engine clean; top LVS and routing clean, DRC stopped | release run 2; `runs/closure.rst` |
+| Equivalence and RTL match | proved | proved at both levels | proved at both levels | release run 2 |
+| Scan shift, 19 chains | every chain shifts | passes on both final layouts | passes (chains of up to 5,484) | `check-scan-shift`, release run 2; `make revb-checks` |
+| Four-state reset, no control output unknown | none | passes on RTL, synthesized and final netlists | passes on the final netlists | `check-reset-x*`, release run 2; `make revb-checks` |
 | Fill beat written after the port (conflict-free beats) | at most 5 cycles | 3 cycles | 3 cycles (19 over all beats) | cluster bench, test=workload |
 | Search rate on hits | 3.3 M/s (32 units) | 3.32 M/s | 3.32 M/s | cluster bench, test=workload |
 | Array utilization, streaming | measured | 61.97% | 59.27% | revision B bench patch, test=workload |
 | Fill-stall cycles, streaming | measured | 0 | 1,967 | revision B bench patch, test=workload |
 | Deferrals | measured | 0 | 342 cycles over 91 of 392 beats | engine bench, test=workload |
-| Engine size | plan 34,800, ceiling 52,000 cells | 34,623 synthesized, 46,027 routed | 46,046 routed | release run; ECO stage |
-| ECO cells added plus moved | at most 300 | | 122 added, 0 moved (103 removed, 5 resized, 249 nets rerouted) | ECO stage |
-| Top size | plan 14,000, ceiling 28,000 cells | 17,105 synthesized, 34,572 routed | unchanged | release run |
-| Engine power | measured | 54.5 mW on the engine's workload | not run | release run |
-| Coverage | 90% lines and branches | engine 99.9% and 99.7%; top passed | not run | release run |
-| Mutants caught | 85% of 30, 70% of 20 in control | engine 26 of 30, 19 of 20; top 26 of 30, 14 of 20 | not run | release run |
+| Engine size | plan 34,800, ceiling 52,000 cells | 34,623 synthesized, 46,027 routed | 34,657 synthesized, 46,045 routed | release run 2 |
+| ECO cells added plus moved | at most 300 | | 268 (258 added, 10 moved; 240 removed, 22 resized, 482 nets rerouted) | release run 2 |
+| Top size | plan 14,000, ceiling 28,000 cells | 17,297 synthesized, 32,645 routed | unchanged | release run 2 |
+| Power | measured | engine 54.5 mW, top 443.5 mW | engine 54.5 mW, top 443.9 mW | release run 2; revision B's top from its record run |
+| Coverage | 90% lines and branches | engine 99.9% and 99.7%; top passed | engine 99.9% and 99.7%; top passed | release run 2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | engine 26 of 30, 19 of 20; top 26 of 30, 14 of 20 | engine 26 of 30, 19 of 20; top 24 of 30 (fails), 15 of 20 | release run 2 |
 
 The revision A utilization and stall figures in the table come from the
 bench of the revision B patch, which waits for every engine to be idle
 before clearing the counters; the frozen revision A bench gives 61.14% and 0
 on the same design.
 
-The thin margins of the first pass are no thinner. The engine's IR drop fell
-from 0.91% to 0.62% of its 1% share on the larger core, and the top's hold at
-FF is +9.3 ps against +9.9 ps before, 0.6 ps worse, in a layout rebuilt on
-taller engines.
+The thin margins of the first pass: the engine's IR drop is 0.62% of its 1%
+share, as before, and the top's hold at FF is +12.6 ps against +9.9 ps in the
+first pass.
 
 ## Open items
 
-- Top IR drop: 4.21% on VDD and 4.24% on VSS against the top's 2% share, at
-  the centres of engines 1 and 4. The first pass's 0.53% counted no engine
-  power, because the engine's run was not yet PASS; now each engine's 54.5 mW
-  enters the top's grid at one node at its centre, through the engine's M6
-  straps and the top's M7 straps every 20 um. M7 straps every 10 um gave
-  3.19% in a trial, so the grid over the engines needs more than denser
-  straps; this is the next class to close at the top.
-- The top's whole run recorded its figures (`SIGNOFF_RECORD=--record`), so
-  record was not compared in either run; the next whole runs must pass it.
-- Engine port budgets: the top's layout is timed with the engine's timing
-  models, not with its budgets, so its outside times drift by some 40 ps from
-  build to build, and two groups end over their budgets in the release
-  layouts. Six attempts are in [runs/port_budgets.rst](runs/port_budgets.rst);
-  the fix is a top flow timed against the budgets.
-- The engine's DRC windows: three draws held the pin edges of banks 0, 2, 3
-  and 4 and of both buffers on the first layout with the grid rule, and the
-  release run's draw held banks 0 and 7 and both buffers; the edges of banks
-  1, 5 and 6 have been in no checked window, since the draw favours the
-  placement area and further draws were stopped to leave the cores to the
-  top's run.
-- Revision B: `fill_ready` misses setup by 242.6 ps on the ECO of the
-  release engine. Revision B's rule makes `fill_ready` a function of the
-  array's reads in the same cycle, which takes about 490 ps inside the engine,
-  while the top uses up to 800 ps of the cycle for that port. A `fill_ready`
-  from a register needs the deferral to be decided a cycle ahead, which is an
-  RTL change of revision B and a new review. The revision B top run, and the
-  revision B scan and four-state checks, were not run. The top's revision B
-  configuration has no frozen table, because the sign-off command refuses a
-  start database that is the final layout itself.
+- Revision A's top: its release run had not finished DRC when the session
+  landed, so the top is not signed off on this commit, and the IR split,
+  which reads the top's whole run, did not run. Every other check of the top
+  passed in that run.
+- Revision B's top: mutants 24 of 30 (80% against 85%), listed in
+  [signoff/pending](signoff/pending). A new bench check catches survivor 3
+  (25 of 30); survivors 17 and 32 have no test yet. The run was stopped in
+  DRC.
+- Release 1.0 waits on both tops.
+- The top's drop check feeds an engine's power at the middle of each supply
+  pin shape. With the straps in 10 um pieces this spreads it along the
+  straps evenly, which is how the engine's cells draw it on average; neither
+  level's analysis sees the current under the banks as it is distributed.
+- The sign-off command refuses a frozen start that is the final layout itself,
+  so revision B's top is held to revision A's routed top, which its final
+  layout is filled from.
 - Findings W3 (the insert window is not work-conserving) and W4 (a row
   issued after an early finish is wasted) stay as listed weaknesses.
 
 ## Revision B
 
-Revision B changes only `me_bank_arb`: a fill beat whose banks the array
-reads is held for up to four cycles with `fill_ready` low, and then written.
-It exists as `eco/rev_b_rtl.patch` and `eco/rev_b_bench.patch`, which
-`make revb-sources` applies to a copy under `build/revb/`, and as the ECO
-stage `make DESIGN=me_engine THREADS=6 revb-synth revb-eco revb-views revb-top-gds`
-on revision A's final engine. The change was reviewed before the patch was
-written, and its findings are B1 to B11 in the design review. In the
-sustained workload revision B keeps the search rate, since the hit phase
-fetches no tiles, and loses 2.7 points of array utilization in the
-streaming phase (59.27% against 61.97%), while the fill channel stalls 1,967
-cycles: most held beats meet a read again in every one of their four cycles,
-so the read is still repeated and the fill waits as well.
+In revision B a fill beat whose banks the array reads is held for up to four
+cycles with `fill_ready` low, and then written. `me_bank_arb` decides each
+deferral a cycle ahead, from the next values of the held beat, the flag and
+the array's next read requests, so `fill_ready` comes from a flip-flop and
+still follows the rule in every cycle. Revision B exists as
+`eco/rev_b_rtl.patch` and `eco/rev_b_bench.patch`, which `make revb-sources`
+applies to a copy under `build/revb/`, and as the ECO stage
+`make DESIGN=me_engine THREADS=6 revb-synth revb-eco revb-views revb-top-gds`
+on revision A's final engine, which added 258 cells, removed 240, resized 22
+and moved 10 (268 added or moved, against 300), and routed 482 nets again.
+The change was reviewed before each patch was written (findings B1 to B11 and
+B12.1 to B12.11 in the design review). In the sustained workload revision B
+keeps the search rate, since the hit phase fetches no tiles, and loses 2.7
+points of array utilization in the streaming phase (59.27% against 61.97%),
+while the fill channel stalls 1,967 cycles: most held beats meet a read
+again in every one of their four cycles, so the read is still repeated and
+the fill waits as well.
 
 ## Using the repository
 
@@ -145,7 +141,7 @@ The test command is
 
     make ci
 
-which CI runs through `.ci/run`. It runs the unit benches; the cluster testbench and the engine's own bench with coverage and mutants through the sign-off command; the engine's flow through placement with its floorplan and scan checks, their bad inputs, and an equivalence proof of the placed netlist; the top synthesized and placed on views written from the placed engine, with its floorplan check and its bad input; and the early constraint checks of both levels on their placed layouts. The jobs share twelve threads and took 22.5 minutes in the last trial. `make model` runs the protocol
+which CI runs through `.ci/run`. It runs the unit benches; the cluster testbench and the engine's own bench with coverage and mutants through the sign-off command; the engine's flow through placement with its floorplan and scan checks, their bad inputs, and an equivalence proof of the placed netlist; the top synthesized and placed on views written from the placed engine, with its floorplan check and its bad input; and the early constraint checks of both levels on their placed layouts. The jobs share twelve threads and took 22.3 minutes in the last trial, on commit `c248bf9` (8 passed, 0 failed). `make model` runs the protocol
 models (outside CI; needs Debian's `rumur`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS with the
@@ -157,10 +153,13 @@ and runs the sign-off command whole on both its levels. Steps that need
 nothing of each other run side by side, a failing step does not stop the
 others, and the last lines list every step that did not pass.
 `SIGNOFF_RECORD=--record` writes the whole runs' figures to
-`runs/signoff.csv`, after a change that moves them. The release run, which
-predates revision B's steps, took 2 hours 19 minutes on this machine's 15
-cores: 9 minutes of layouts, 36 minutes for the engine's whole run and 99 for
-the top's, most of it in DRC.
+`runs/signoff.csv`, after a change that moves them, and
+`SIGNOFF_RELEASE=--release` holds the whole runs to the release bars, which
+compare every figure with that file and allow nothing pending; the two can't
+be given together. On this machine's 15 cores the layouts take about 9
+minutes, each engine's whole run about 33, and each top's well over 100 when
+both tops run side by side, most of it in DRC: the second release run's two
+tops had checked 110 and 62 of their 608 DRC windows after 68 and 59 minutes.
 
 Single stages: `make DESIGN=me_engine THREADS=6 synth floorplan place cts
 route finish gds views`, `make DESIGN=seacliff_me THREADS=6 synth floorplan
