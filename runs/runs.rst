@@ -74,6 +74,15 @@ layout deck's markers in rules that stock blocks do not break.
      - 0
      - 7,568.2
      - Release sign-off run of revision A
+   * - release run 2, commit ``c2108c1``, ``--release``
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 7,568.2
+     - Second release run, commit ``c2108c1``
 
 .. list-table:: Placement and the top's first clock tree (setup at SS on ideal clocks before a tree)
    :header-rows: 1
@@ -158,6 +167,15 @@ layout deck's markers in rules that stock blocks do not break.
      - 0 (deck)
      - 4,685
      - Release run of revision A
+   * - release run 2, commit ``c2108c1``, ``--release``
+     - sign-off, 26 checks passed, DRC not finished at landing
+     - +28.1
+     - 0
+     - +12.6
+     - 0
+     - not finished
+     - 4,437
+     - Second release run, commit ``c2108c1``
    * - flat, both levels' final layouts
      - own flat timing check, PASS
      - +50.5
@@ -253,4 +271,16 @@ layout deck's markers in rules that stock blocks do not break.
      - +13.5
      - 258, 10
      - Engine: revision B as an ECO on revision A's final layout
+   * - revision B engine, release run 2
+     - sign-off, PASS, ``--release``
+     - +23.5
+     - +13.5
+     - 258, 10
+     - Second release run, commit ``c2108c1``
+   * - revision B top, release run 2
+     - sign-off, mutants FAIL (24 of 30), stopped in DRC
+     - +28.1
+     - +12.6
+     - frozen
+     - Second release run, commit ``c2108c1``
 
