@@ -11,11 +11,11 @@ figure with ``runs/signoff.csv``. Those figures were written before, from the
 same layouts, by runs with ``--record`` (named in the commit message of
 ``c2108c1``), since a release can't record. The run started at 13:28.
 
-Release 1.0 is not declared. Revision B's top failed mutants, and its run was
-stopped in DRC after 59 minutes so that revision A's top could finish sooner.
-Revision A's top had passed 26 checks and was still in DRC, with the IR split
-waiting on it, when the session had to land; a stop of the session ends the
-run, so its verdict is not known.
+The run ended at 16:22, after 2 hours 53 minutes, with ``signoff: not
+passed: revb-top-signoff``. Revision A is signed off at both levels with every
+own check passing. Release 1.0 is not declared: revision B's top failed
+mutants, and its run was stopped in DRC after 59 minutes so that revision A's
+top could finish sooner.
 
 Steps
 -----
@@ -36,8 +36,8 @@ Steps
      - pass
      - 3.0 min
    * - top, whole sign-off run
-     - 26 checks passed, DRC not finished at landing
-     - over 68 min
+     - SIGNOFF PASS, 30 checks
+     - 138 min
    * - four-state reset on RTL, synthesized and final netlists
      - pass
      - under 1 min
@@ -51,8 +51,8 @@ Steps
      - pass
      - 1 min
    * - IR-drop split
-     - not run, waits on the top's run
-     -
+     - pass, 1.85% (engine 0.62%, top 1.23%)
+     - under 1 min
    * - revision B layout: patched sources, synthesis, ECO, views, top GDS
      - pass
      - 2.9 min
@@ -101,11 +101,15 @@ to the last digit.
 Top, revision A
 ---------------
 
-The top's run passed every check that had ended when the session landed:
-lock, size, structure, placement, design, equiv, rtl, crossings, parasitics,
-electrical, slack, corners, grid, bench, coverage, macros, power, gatesim,
-exceptions, constrained, clocks, sdc, routing, lvs, ir and mutants. DRC was
-at window 110 of 608 at 15:11, with levels, goals and record to follow.
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2521 s
+   PASS  mutants      2 of 2 items passed, 3335 s
+   PASS  drc          3 of 3 items passed, 8293 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS seacliff_me: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +140,7 @@ Own checks
    flat_timing PASS: func slow, worst slack setup slow 33.3 ps, hold slow 35.7 ps, 716 drivers without parasitics
    flat_timing PASS: func fast, worst slack setup fast 201.3 ps, hold fast 14.3 ps, 716 drivers without parasitics
    port_budgets PASS: every engine port group within its budget
+   ir_split PASS: me_engine 0.62%, seacliff_me 1.23%, sum 1.85%, limits 1%, 2% and 3% together
 
 The reset check ran on the RTL, on the synthesized netlists and on the final
 layouts' netlists. The port budget table of these layouts is

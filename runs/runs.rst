@@ -168,12 +168,12 @@ layout deck's markers in rules that stock blocks do not break.
      - 4,685
      - Release run of revision A
    * - release run 2, commit ``c2108c1``, ``--release``
-     - sign-off, 26 checks passed, DRC not finished at landing
+     - sign-off, PASS
      - +28.1
      - 0
      - +12.6
      - 0
-     - not finished
+     - 0 (deck)
      - 4,437
      - Second release run, commit ``c2108c1``
    * - flat, both levels' final layouts
