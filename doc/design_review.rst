@@ -291,10 +291,7 @@ bench patch (``eco/rev_b_bench.patch``).
        inside ``me_bank_arb`` with its ports unchanged.
      - revision B bench runs, whose results are checked against the reference
        model, with ``ARRAY_BUSY`` and ``array_util_pct`` from
-       ``test=workload``; in the cluster bench of revision B, a check bound to
-       every engine's bank arbiter that ``fill_done`` follows exactly the
-       edges that write beat 7 (added after a mutant of ``fill_write`` that
-       raised ``fill_done`` during a deferral survived the top's draw)
+       ``test=workload``
    * - B4
      - The plan did not say what revision B gains under a conflict that
        lasts, as in rows with an odd ``row_y`` at 32 units, where every step

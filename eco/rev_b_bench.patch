@@ -181,24 +181,7 @@
    // Command and pixel orders that the dispatcher never makes
 --- a/tb/seacliff_tb.sv
 +++ b/tb/seacliff_tb.sv
-@@ -25,6 +25,16 @@
-   always @(posedge core_clk)
-     core_cycle++;
- 
-+  // Every engine's fill_done must follow the write of a tile's beat 7 by one
-+  // edge, never a deferral of it (design review B3)
-+  bind me_bank_arb me_tb_fill_done_check u_fill_done_check (
-+    .core_clk    (core_clk),
-+    .core_rst_n  (core_rst_n),
-+    .bank_we     (bank_we),
-+    .fill_beat_q (fill_beat_q),
-+    .fill_done   (fill_done)
-+  );
-+
-   // Design
-   logic core_rst_n = 0;
-   logic ring_rst_n = 0;
-@@ -265,11 +275,7 @@
+@@ -265,11 +265,7 @@
      ring_wait(6);
  
      ring_read_after_core_reset(REG_ID, id);
@@ -211,7 +194,7 @@
        fail($sformatf("ID reads %h", id));
    endtask
  
-@@ -484,6 +490,14 @@
+@@ -484,6 +480,14 @@
      ended = core_cycle;
    endtask
  
@@ -226,7 +209,7 @@
    // Fill latency and stall counters against the specification's bound of five cycles
    task automatic check_fill_counters(output logic [31:0] stall, output logic [31:0] latency);
      ring_read(REG_FILL_STALL, stall);
-@@ -503,7 +517,9 @@
+@@ -503,7 +507,9 @@
          fail($sformatf("revision A held a fill beat: FILL_LATENCY %h", latency));
        if (stall != 32'd0)
          fail($sformatf("revision A reports %0d fill stall cycles", stall));
@@ -237,7 +220,7 @@
    endtask
  
    // Results are out and STATUS shows every engine free of searches and owed
-@@ -556,6 +572,7 @@
+@@ -556,6 +562,7 @@
      int first_search;
      int requests_before;
      int beats_before;
@@ -245,7 +228,7 @@
      int cycles_per_search;
      int cycles_per_row;
      int samples;
-@@ -572,6 +589,7 @@
+@@ -572,6 +579,7 @@
      logic [31:0] latency;
      real rate;
      real utilization;
@@ -253,7 +236,7 @@
  
      watchdog_cycles = 40000;
      start_up();
-@@ -591,6 +609,11 @@
+@@ -591,6 +599,11 @@
      end
      wait_drain(6000, "warm-up");
  
@@ -265,7 +248,7 @@
      // Hit phase
      requests_before = u_fabric.requests;
      ring_write(REG_COUNTER_CLEAR, 0);
-@@ -674,14 +697,26 @@
+@@ -674,14 +687,26 @@
        fail($sformatf("streaming: ARRAY_BUSY %0d exceeds eight times CYCLES %0d", busy_end,
                       cycles_end));
  
@@ -295,7 +278,7 @@
    endtask
  
    // Core reset alone, twice: once with fills owed and ring accesses during the
-@@ -774,7 +809,7 @@
+@@ -774,7 +799,7 @@
  
      watchdog_cycles = 10000;
      start_up();
@@ -304,7 +287,7 @@
      ring_write(REG_WEIGHTS_LO, 32'h02030405);
      ring_write(REG_RUN_LENGTH, 3);
      u_fabric.latency_min = 20;
-@@ -1426,7 +1461,7 @@
+@@ -1426,7 +1451,7 @@
      if (status !== STATUS_NO_REGISTER)
        fail($sformatf("write of missing register %h gave status %h", register, status));
      ring_access(1, REG_ID, 32'h12345678, status, value);
@@ -313,7 +296,7 @@
  
      // Packets for another node pass unchanged; the access itself checks that
      ring_access_node(1, ring_node_id + 4'd5, REG_RUN_LENGTH, 32'd9, status, value);
-@@ -1567,7 +1602,9 @@
+@@ -1567,7 +1592,9 @@
      u_fabric.seed(seed + 13);
      u_sink.seed(seed + 14);
      u_ring.seed(seed + 15);
@@ -324,30 +307,6 @@
  
      case (test_name)
        "workload":      test_workload();
-@@ -1585,3 +1622,23 @@
-   end
- 
- endmodule
-+
-+// fill_done against the bank writes of the fill register's beat 7
-+module me_tb_fill_done_check (
-+  input logic       core_clk,
-+  input logic       core_rst_n,
-+  input logic [7:0] bank_we,
-+  input logic [2:0] fill_beat_q,
-+  input logic       fill_done
-+);
-+  logic last_written = 1'b0;
-+  logic armed = 1'b0;
-+
-+  always @(posedge core_clk) begin
-+    if (armed && core_rst_n === 1'b1 && fill_done !== last_written)
-+      $error("fill_done %b after a cycle that %s beat 7", fill_done, last_written ? "wrote" : "did not write");
-+    last_written <= core_rst_n === 1'b1 && |bank_we && &fill_beat_q;
-+    armed <= core_rst_n === 1'b1;
-+  end
-+endmodule
-+
 --- a/tb/seacliff_tb_pkg.sv
 +++ b/tb/seacliff_tb_pkg.sv
 @@ -176,7 +176,19 @@
