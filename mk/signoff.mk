@@ -17,18 +17,20 @@ SIGNOFF_LAYOUT_THREADS ?= 6
 # change that moves them; the next whole run then compares against them
 SIGNOFF_RECORD ?=
 
-# SIGNOFF_RELEASE=--release holds the whole runs to the release bars, with
-# nothing pending
+# SIGNOFF_RELEASE=--release holds the whole runs to the release bars. A
+# configuration with a row in signoff/pending runs without it, since the
+# release bars allow nothing open, and its verdict is then OPEN at best.
 SIGNOFF_RELEASE ?=
+release_flag = $(if $(SIGNOFF_RELEASE),$(if $(shell grep -qE '^$(1):' signoff/pending 2>/dev/null && echo open),,$(SIGNOFF_RELEASE)))
 
 SIGNOFF_STEPS := engine-layout engine-signoff top-layout top-signoff own-reset-x own-reset-x-netlist \
   own-reset-x-layout own-utilization own-slvt own-ir-split own-scan-shift-engine own-scan-shift-top \
   own-flat-timing own-port-budgets revb-layout revb-checks revb-engine-signoff revb-top-signoff
 
 signoff-step-engine-layout = $(MAKE) --no-print-directory DESIGN=me_engine THREADS=$(SIGNOFF_LAYOUT_THREADS) synth floorplan place cts route finish gds views
-signoff-step-engine-signoff = signoff run signoff/me_engine.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
+signoff-step-engine-signoff = signoff run signoff/me_engine.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD) $(call release_flag,me_engine)
 signoff-step-top-layout = $(MAKE) --no-print-directory DESIGN=seacliff_me THREADS=$(SIGNOFF_LAYOUT_THREADS) synth floorplan place cts route finish gds
-signoff-step-top-signoff = signoff run signoff/seacliff_me.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
+signoff-step-top-signoff = signoff run signoff/seacliff_me.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(call release_flag,seacliff_me)
 signoff-step-own-reset-x = $(MAKE) --no-print-directory check-reset-x
 signoff-step-own-reset-x-netlist = $(MAKE) --no-print-directory check-reset-x-netlist
 signoff-step-own-reset-x-layout = $(MAKE) --no-print-directory check-reset-x-layout
@@ -45,8 +47,8 @@ signoff-step-own-port-budgets = $(MAKE) --no-print-directory check-port-budgets
 signoff-step-revb-layout = $(MAKE) --no-print-directory DESIGN=me_engine THREADS=$(SIGNOFF_LAYOUT_THREADS) \
   revb-sources revb-synth revb-eco revb-views revb-top-gds
 signoff-step-revb-checks = $(MAKE) --no-print-directory revb-checks
-signoff-step-revb-engine-signoff = signoff run signoff/me_engine_revb.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
-signoff-step-revb-top-signoff = signoff run signoff/seacliff_me_revb.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
+signoff-step-revb-engine-signoff = signoff run signoff/me_engine_revb.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD) $(call release_flag,me_engine_revb)
+signoff-step-revb-top-signoff = signoff run signoff/seacliff_me_revb.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(call release_flag,seacliff_me_revb)
 
 # What each step waits for. The top's run reads the engine's whole run for
 # its power and its levels check, and the IR split reads both runs.
@@ -68,18 +70,21 @@ $(STEP_DIR)/%.status:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-step STEP=$* > $(STEP_DIR)/$*.log 2>&1; \
 	status=$$?; \
-	case $* in *-signoff) grep -q '^SIGNOFF PASS' $(STEP_DIR)/$*.log && status=0 || status=1 ;; esac; \
 	result=$$([ $$status -eq 0 ] && echo pass || echo fail); \
+	case $* in *-signoff) result=fail; grep -q '^SIGNOFF PASS' $(STEP_DIR)/$*.log && result=pass; \
+	  grep -q '^SIGNOFF OPEN' $(STEP_DIR)/$*.log && result=open ;; esac; \
 	echo "$$result $$(( $$(date +%s) - start )) s" > $@; \
 	echo "signoff: $* $$result after $$(( $$(date +%s) - start )) s"; tail -3 $(STEP_DIR)/$*.log
 
 signoff:
 	@rm -rf $(STEP_DIR)
 	@$(MAKE) --no-print-directory -j 6 $(foreach step,$(SIGNOFF_STEPS),$(STEP_DIR)/$(step).status)
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	@failed=""; open=""; for step in $(SIGNOFF_STEPS); do \
 	  grep -q '^pass' $(STEP_DIR)/$$step.status || failed="$$failed $$step"; \
+	  grep -q '^open' $(STEP_DIR)/$$step.status && open="$$open $$step"; \
 	  echo "$$step: $$(cat $(STEP_DIR)/$$step.status)"; \
 	done; \
+	if [ -n "$$open" ]; then echo "signoff: open, with every failure listed in signoff/pending:$$open"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 signoff-step:
