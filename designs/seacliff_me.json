@@ -75,6 +75,7 @@
       "+test=reset_ring",
       "+test=early_term",
       "+test=cache_corners",
+      "+test=bound_order",
       "+test=invalidate",
       "+test=fabric_ready",
       "+test=one_engine",

@@ -1034,6 +1034,95 @@ module seacliff_tb;
     end
   endtask
 
+  // Bound updates in the queue, in engine 1. The steady search S runs on
+  // cached tiles until its last row, which needs tile row 22. The falling
+  // search F of the next block matches on its first row, whose tiles are held
+  // until S has finished rows and re-entered the queue with a finite bound. F
+  // re-enters with all ones when that row issues, and once the row has
+  // computed, its bound lies far below that of S. F must then come to the head
+  // and request tile row 25 for its second row before S reaches its last row.
+  // If the fall never reached the queue, F would wait behind S until S parks.
+  task automatic test_bound_order();
+    search_t searches [4];
+    search_t steady;
+    search_t falling;
+    block_t steady_pixels;
+    block_t falling_pixels;
+    search_result_t steady_result;
+    search_result_t falling_result;
+    logic [21:0] tile;
+    int row_cycles;
+    int offset;
+    int falling_index;
+    int steady_index;
+    longint started;
+
+    watchdog_cycles = 12000;
+    start_up();
+    read_array_units();
+    row_cycles = 16 * 256 / array_units;
+    u_fabric.latency_min = 10;
+    u_fabric.latency_max = 40;
+    steer_to(1);
+
+    // Tile rows 20 and 21 of reference 1 serve rows 0 to 14 of S
+    steady = search_at(1, 40, 20, 16*40 + 8, 16*20 + 10, 0);
+    searches[0] = search_at(1, 40, 20, 16*40 + 8, 16*20 + 10, THRESHOLD_ONE_ROW);
+    send_block(random.pixels(), searches, 1);
+    wait_drain(3000, "loading the tiles of the steady search");
+
+    // Row 0 of F reads tile row 24 of reference 2 only
+    falling = search_at(2, 44, 24, 16*44 + 8, 16*24 + 8, 0);
+    offset = random.range(-8, 7);
+    falling_pixels = random.matched_pixels(2, ref_version[2], 16*44 + 8 + offset, 16*24, 2);
+    steady_pixels = random.pixels();
+    steady_result = me_ref_model::search(steady_pixels, 1, ref_version[1], origin_x(steady),
+                                         origin_y(steady), 0, 0, 0);
+    falling_result = me_ref_model::search(falling_pixels, 2, ref_version[2], origin_x(falling),
+                                          origin_y(falling), 0, 0, 0);
+    if (steady_result.rows != 5'd16 || falling_result.rows != 5'd16
+        || falling_result.row_best[0] >= steady_result.row_best[15])
+      fail("bench: the searches for the bound order do not run as planned");
+
+    u_fabric.clear_log();
+    searches[0] = steady;
+    send_block(steady_pixels, searches, 1);
+    u_fabric.hold_next = 1;
+    searches[0] = falling;
+    send_block(falling_pixels, searches, 1);
+
+    started = core_cycle;
+    while (!u_fabric.hold_taken && core_cycle - started < 2000)
+      core_wait(4);
+    if (!u_fabric.hold_taken)
+      fail("no tile was requested for the first row of the matching search");
+    else if (u_fabric.held_tile[21:20] != 2'd2 || u_fabric.held_tile[9:0] != 10'd24)
+      fail($sformatf("the held request was for tile %h, not tile row 24 of reference 2",
+                     u_fabric.held_tile));
+
+    // Four rows give S time to re-enter the queue with a finite bound, and
+    // leave it about ten rows short of its last
+    core_wait(4 * row_cycles);
+    u_fabric.hold_release = 1;
+    wait_drain(8000, "bound order");
+
+    falling_index = -1;
+    steady_index = -1;
+    foreach (u_fabric.log_tiles[i]) begin
+      tile = u_fabric.log_tiles[i];
+      if (falling_index < 0 && tile[21:20] == 2'd2 && tile[9:0] == 10'd25)
+        falling_index = i;
+      if (steady_index < 0 && tile[21:20] == 2'd1 && tile[9:0] == 10'd22)
+        steady_index = i;
+    end
+    if (falling_index < 0 || steady_index < 0)
+      fail($sformatf("the second row of F or the last row of S was never requested (%0d, %0d)",
+                     falling_index, steady_index));
+    else if (steady_index < falling_index)
+      fail($sformatf("the last row of S was requested before the second row of F (%0d, %0d)",
+                     steady_index, falling_index));
+  endtask
+
   // Picture rewrites and invalidates. Every engine holds the tiles of
   // reference 2 when its picture changes; the second invalidate comes with
   // fills owed, and invalidates and reserved kinds also come between the
@@ -1575,6 +1664,7 @@ module seacliff_tb;
       "reset_ring":    test_reset_ring();
       "early_term":    test_early_term();
       "cache_corners": test_cache_corners();
+      "bound_order":   test_bound_order();
       "invalidate":    test_invalidate();
       "fabric_ready":  test_fabric_ready();
       "one_engine":    test_one_engine();
