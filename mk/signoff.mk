@@ -46,7 +46,7 @@ signoff-step-own-port-budgets = $(MAKE) --no-print-directory check-port-budgets
 # top merged with it, then both levels' sign-off runs
 signoff-step-revb-layout = $(MAKE) --no-print-directory DESIGN=me_engine THREADS=$(SIGNOFF_LAYOUT_THREADS) \
   revb-sources revb-synth revb-eco revb-views revb-top-gds
-signoff-step-revb-checks = $(MAKE) --no-print-directory revb-checks
+signoff-step-revb-checks = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_LAYOUT_THREADS) revb-checks
 signoff-step-revb-engine-signoff = signoff run signoff/me_engine_revb.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD) $(call release_flag,me_engine_revb)
 signoff-step-revb-top-signoff = signoff run signoff/seacliff_me_revb.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(call release_flag,seacliff_me_revb)
 
