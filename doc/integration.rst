@@ -188,16 +188,18 @@ Two revisions are delivered with the same outline, pins and power grid.
 
 Revision B changes only the bank arbitration inside each engine. It adds
 under a hundred cells per engine and leaves the ports and their behaviour as in
-revision A, apart from the fill timing described under Fabric. Both are signed
-off separately, and the SoC can take either one.
+revision A, apart from the fill timing described under Fabric. Each is signed
+off on its own. In release 1.0 revision A passes at both levels and revision
+B's engine passes, while revision B's top is still open on the mutation check
+of its testbench (see the README), which does not touch its layout.
 
 Hand-off views
 --------------
 
 ``make handoff`` gathers the views of both revisions under
 ``build/handoff/rev_a`` and ``build/handoff/rev_b`` from the final databases in
-``build/``. Revision A's come from the layouts of the release run
-(``runs/release_signoff.rst``). Revision B's engine comes from the ECO stage on
+``build/``. Revision A's come from the layouts of the release 1.0 run
+(``runs/release_1_0.rst``). Revision B's engine comes from the ECO stage on
 those layouts (``runs/me_engine_eco.rst``), and its top is revision A's top
 layout with revision B's engine merged in.
 

@@ -189,9 +189,11 @@ failed mutants:
 Survivors 6, 16 and 26 survive revision A's draw too, which catches 26 of 30
 with four others. Survivor 3 raises ``fill_done`` in every cycle that defers
 beat 7, and no bench checked ``fill_done`` against the bank writes. Revision
-B's cluster bench now does, from commit ``0de8e7b`` on: ten of its fifteen
-bench items fail on that mutant, and all fifteen pass without it; with it the draw
-would reach 25 of 30, still under 85%. Survivor 17 changes the saturation of
+B's cluster bench did so from commit ``0de8e7b`` on, through a check bound
+into ``me_bank_arb``, which failed on an RTL copy with that mutant. That was
+wrong twice over: the sign-off's mutants run on a flattened netlist, where the
+bind finds no module, and the testbench must not reach inside the design. The
+check was removed in ``d6642ce`` (``runs/revb_mutants.rst``). Survivor 17 changes the saturation of
 the fill latency counter at 255 cycles, which no beat comes near (19 at
 most), and survivor 32 stops the candidate generator's queue updates, which
 the benches' results did not expose. Neither has a test yet, and

@@ -120,7 +120,19 @@ passed it. Revision A's RTL passed it too. The margin on the mutant's side is
 about three rows: if the hold ended before S's first row computed, S would
 come back with all ones behind F.
 
-With the new test, 25 of the 30 are expected to be caught. Mutant 3 is the
+In the release 1.0 run (commit ``05d61e4``, ``runs/release_1_0.rst``) the
+new test caught mutant 32, so revision B's top caught 25 of 30, still one
+short, with 15 of 20 in control logic. Revision A's draw holds the same
+``queue_update`` mutant, and its top now catches 27 of 30. Mutant 3 is the
 only survivor left that an input can reach, and it changes only when a
 parked row issues, by up to four cycles, so no check at the ports that
 follows from the specification tells it from the design.
+
+.. code-block:: text
+
+   3,all,survived,,"build/revb/rtl/me_bank_arb.sv:105: '~defer' stuck at 1, in the logic of u_engine1.u_array_path.u_bank_arb.fill_write"
+   6,all,survived,,"build/revb/rtl/me_search_queue.sv:41: u_engine4.u_search_queue.op_id[0] stuck at 0 in 'slot_entry[i].id == op_id', ..."
+   16,all,survived,,"build/revb/rtl/me_counter.sv:30: bit 5 of 'value[31:16] + 16'(carry)' stuck at 0, ..."
+   17,all,survived,,"build/revb/rtl/me_fill_route.sv:162: bit 1 of 'held_age_q[e]' inverted in 'age == 8'hff', ..."
+   26,all,survived,,"build/revb/rtl/me_cand_gen.sv:297: u_engine3.u_cand_gen.queue_head_valid stuck at 1 in 'state == IDLE && queue_head_valid', ..."
+   32,all,caught,"test=bound_order,revision=b",build/revb/rtl/me_cand_gen.sv:169: u_engine1.u_cand_gen.queue_update stuck at 0

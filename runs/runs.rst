@@ -83,6 +83,15 @@ layout deck's markers in rules that stock blocks do not break.
      - 0
      - 7,568.2
      - Second release run, commit ``c2108c1``
+   * - release 1.0, commit ``05d61e4``, ``--release``
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 7,568.2
+     - Release 1.0, commit ``05d61e4``
 
 .. list-table:: Placement and the top's first clock tree (setup at SS on ideal clocks before a tree)
    :header-rows: 1
@@ -176,6 +185,15 @@ layout deck's markers in rules that stock blocks do not break.
      - 0 (deck)
      - 4,437
      - Second release run, commit ``c2108c1``
+   * - release 1.0, commit ``05d61e4``, ``--release``
+     - sign-off, PASS
+     - +28.1
+     - 0
+     - +12.6
+     - 0
+     - 0 (deck)
+     - 4,437
+     - Release 1.0, commit ``05d61e4``
    * - flat, both levels' final layouts
      - own flat timing check, PASS
      - +50.5
@@ -283,4 +301,16 @@ layout deck's markers in rules that stock blocks do not break.
      - +12.6
      - frozen
      - Second release run, commit ``c2108c1``
+   * - revision B engine, release 1.0
+     - sign-off, PASS, ``--release``
+     - +23.5
+     - +13.5
+     - 258, 10
+     - Release 1.0, commit ``05d61e4``
+   * - revision B top, release 1.0
+     - sign-off, OPEN (mutants 25 of 30, pending)
+     - +28.1
+     - +12.6
+     - frozen
+     - Release 1.0, commit ``05d61e4``
 
