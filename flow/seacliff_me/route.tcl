@@ -2,16 +2,6 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Fast corner for hold
-set hold_liberty_files {}
-foreach flavor {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend hold_liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_FF_nldm_*.lib.gz]
-  }
-  lappend hold_liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_FF_nldm_*.lib]
-}
-lappend hold_liberty_files [file join $engine_views me_engine_FF.lib]
-
 set clock_tree_built 1
 load_stage cts {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers

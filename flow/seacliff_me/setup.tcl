@@ -26,14 +26,35 @@ foreach flavor {R L SL} {
 }
 lappend lef_files $engine_lef
 
-set liberty_files {}
-foreach flavor {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib.gz]
+# Cell Liberty by corner, named by date: the kit holds two SIMPLE RVT files
+# at the fast corner (211120 and 250407), and a glob would read both, in
+# directory order, so that the last one read would decide hold repair. These
+# are the files that sign-off reads at each corner.
+proc cell_liberty {corner} {
+  set files {}
+  foreach flavor {RVT LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      set file $::platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_${date}.lib.gz
+      if {![file exists $file]} {
+        error "no $corner Liberty for $group $flavor: $file"
+      }
+      lappend files $file
+    }
+    set file $::platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+    if {![file exists $file]} {
+      error "no $corner Liberty for SEQ $flavor: $file"
+    }
+    lappend files $file
   }
-  lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_*.lib]
+  return $files
 }
+
+# Slow corner for setup, with the engine's budget model; fast corner for
+# hold, with the engine's fast view.
+set liberty_files [cell_liberty SS]
 lappend liberty_files $engine_liberty
+set hold_liberty_files [cell_liberty FF]
+lappend hold_liberty_files [file join $engine_views me_engine_FF.lib]
 
 # Weak cells crowd pin access, and flops without a scan twin of the same
 # polarity stay out, as in synthesis.
