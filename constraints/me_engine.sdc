@@ -46,9 +46,10 @@ set outside [at_mean_arrival core_clk]
 # Budgets below are the top's share, measured on the routed cluster by flat
 # timing at SS (make port-budgets): the worst outside time over the eight
 # engines plus 10% or 30 ps, whichever is more. The far engines of the spine
-# (3 and 7) set most of them. The top's layout does not see these budgets, so
-# its figures move by tens of picoseconds from one build to the next, and the
-# margin must cover that.
+# (3 and 7) set most of them. The top is placed and repaired against a model
+# of the engine that holds each group to its budget less 10 ps, so those 10 ps
+# cover the top's movement from repair to the extracted layout, and the 10% or
+# 30 ps above the worst cover the engine's own paths from build to build.
 
 # Commands, pixels, ready and invalidate come from the dispatcher and the
 # collector, up to 697 ps away at engine 3

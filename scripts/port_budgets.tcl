@@ -393,6 +393,13 @@ if {$doc_file ne ""} {
     "larger, rounded up to 10 ps. The inside time is what a budget leaves the" \
     "engine, (period - budget - uncertainty) / derate, here with a period of" \
     [format "%g ps, an uncertainty of %g ps and a derate of %g from the engine's constraints." $period $uncertainty $derate] \
+    "" \
+    "The top is placed and repaired against a slow-corner model of the engine" \
+    "whose arcs hold every port to its group's budget less 10 ps (the budget" \
+    "model, scripts/budget_model.py). Those 10 ps are the margin that covers the" \
+    "top's movement between its repair and the extracted layout, and between one" \
+    "build of the top and the next. The 10% or 30 ps of the proposal cover the" \
+    "engine's own port paths, which the engine's layout may change." \
     ""
   lappend text {*}[list_table "Proposed budgets" $proposal_header $proposals]
   lappend text {*}[list_table "Mean clock arrival and worst outside time by engine (ps)" $engine_header $engine_rows]
