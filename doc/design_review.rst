@@ -235,6 +235,17 @@ bench patch (``eco/rev_b_bench.patch``).
        would cure it; neither is in this revision. It costs array cycles in
        the streaming phase only.
      - streaming ``array_util_pct`` of ``test=workload`` (61.14%)
+   * - W6
+     - The search window lets only the searches of two blocks, eight at
+       most, into the 16-entry search queue, so entries 8 to 15 and their
+       compare logic never hold a search in either revision.
+     - low
+     - Open. The queue keeps its 16 entries, which the search state's 16
+       slots need if the window is ever widened. No input reaches the upper
+       half, so its faults are invisible at the ports (a mutant in the id
+       compare of entry 10 survives the sign-off's mutation check of
+       revision B's top).
+     - none possible; the queue's unit bench fills all 16 entries
    * - W4
      - A search that terminates after row 1 already has row 2 in the array
        when its finish arrives, so a third of its array cycles are discarded.

@@ -629,6 +629,12 @@ The window is not work-conserving: when every search of both blocks is parked
 or waiting for a miss slot, the array idles even if later blocks would hit.
 This costs array cycles in the streaming phase only.
 
+The window also leaves half of the search queue unused. A block holds at most
+four searches, so at most eight searches are in the queue at once, and entries
+8 to 15 of its 16 never hold a search in either revision. Their compare and
+shift logic is reached by no input, and a fault in it cannot be seen at the
+ports. The design review lists this as weakness W6, beside W3.
+
 The window is there because the queue orders by bound alone. Without it an
 engine spread its rows over every block that it held and often finished its
 oldest block last, while results leave in block order and hold their slots
