@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Which 10 um windows the sign-off DRC checked, and which macro pin edges they held.
+"""Which 10 um windows the sign-off DRC checked, and which parts of the floorplan they held.
 
 Reads the window layouts that a sign-off run leaves in its drc folder, finds
 the die square of each from the middle of its small shapes, and matches the
-squares against the pin edge of every bank and current-block buffer in the
-final DEF. Run it with the layout tool's Python, which has the klayout module.
+squares against the places in the final DEF where a rule is most likely to
+break: in the engine, the pin edge of every bank and current-block buffer; at
+the top, each engine's edge towards the spine, the channels between engines,
+the placement regions (the fabric port stage) and the die's pin edges. Run it
+with the layout tool's Python, which has the klayout module.
 """
 
 import argparse
@@ -29,10 +32,14 @@ def lef_sizes(lef_files):
     return sizes
 
 
-def pin_edges(def_file, sizes):
-    text = Path(def_file).read_text()
+def die_area(text):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    return units, die
+
+
+def macro_pin_edges(text, units, sizes):
+    """Pin edge of each bank and buffer, as a box of no width."""
     edges = {}
     pattern = r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)"
     for name, master, x, y, orientation in re.findall(pattern, text):
@@ -42,10 +49,58 @@ def pin_edges(def_file, sizes):
         left, bottom = int(x) / units, int(y) / units
         # The pins stand on the west edge in N and on the east edge when mirrored
         edge = left + width if orientation in ("FN", "S") else left
-        edges[name.replace("\\", "")] = (edge, bottom, bottom + height)
-    if not edges:
-        sys.exit(f"drc_windows: no bank or buffer in {def_file}")
-    return die, edges
+        edges[name.replace("\\", "")] = (edge, bottom, edge, bottom + height)
+    return edges
+
+
+def top_places(text, units, die, sizes):
+    """Engine edges towards the spine, channels in each engine row, regions and die pin edges."""
+    places = {}
+    engines = []
+    pattern = r"-\s+(\S+)\s+me_engine\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+    for name, x, y in re.findall(pattern, text):
+        width, height = sizes["me_engine"]
+        engines.append((name, int(x) / units, int(y) / units, width, height))
+    middle = (die[1] + die[3]) / 2
+    for name, left, bottom, width, height in engines:
+        edge = bottom if bottom > middle else bottom + height
+        places[f"{name} spine edge"] = (left, edge, left + width, edge)
+    for name, left, bottom, width, height in engines:
+        neighbours = [other for other in engines if other[2] == bottom and other[1] > left]
+        if neighbours:
+            right = min(neighbours, key=lambda other: other[1])
+            places[f"channel {name} to {right[0]}"] = (left + width, bottom, right[1], bottom + height)
+    regions = re.search(r"^REGIONS .*?^END REGIONS", text, re.S | re.M)
+    if regions:
+        for name, x0, y0, x1, y1 in re.findall(r"-\s+(\S+)\s+\(\s*(\d+)\s+(\d+)\s*\)\s+\(\s*(\d+)\s+(\d+)\s*\)", regions.group(0)):
+            places[f"region {name}"] = tuple(int(value) / units for value in (x0, y0, x1, y1))
+    pins = re.search(r"^PINS .*?^END PINS", text, re.S | re.M)
+    sides = {}
+    for x, y in re.findall(r"PLACED \( (-?\d+) (-?\d+) \)", pins.group(0) if pins else ""):
+        x, y = int(x) / units, int(y) / units
+        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        side = min(distances, key=distances.get)
+        sides.setdefault(side, []).append((x, y))
+    for side, points in sides.items():
+        xs, ys = [point[0] for point in points], [point[1] for point in points]
+        if side in ("west", "east"):
+            edge = die[0] if side == "west" else die[2]
+            places[f"die {side} pin edge"] = (edge, min(ys), edge, max(ys))
+        else:
+            edge = die[1] if side == "south" else die[3]
+            places[f"die {side} pin edge"] = (min(xs), edge, max(xs), edge)
+    return places
+
+
+def places_to_check(def_file, sizes):
+    text = Path(def_file).read_text()
+    units, die = die_area(text)
+    places = macro_pin_edges(text, units, sizes)
+    if "me_engine" in sizes and re.search(r"\sme_engine\s+\+\s+(?:PLACED|FIXED)", text):
+        places |= top_places(text, units, die, sizes)
+    if not places:
+        sys.exit(f"drc_windows: nothing to look for in {def_file}")
+    return die, places
 
 
 def window_square(path, die):
@@ -75,8 +130,8 @@ def main():
     parser.add_argument("--runs", nargs="+", required=True, help="sign-off output folders, each with drc/window*.gds")
     args = parser.parse_args()
 
-    die, edges = pin_edges(args.def_file, lef_sizes(args.lef))
-    covered = {name: [] for name in edges}
+    die, places = places_to_check(args.def_file, lef_sizes(args.lef))
+    covered = {name: [] for name in places}
     squares = set()
     for run in args.runs:
         windows = sorted(Path(run, "drc").glob("window*.gds"))
@@ -85,18 +140,18 @@ def main():
         for path in windows:
             column, row, step_x, step_y = window_square(path, die)
             squares.add((column, row))
-            for name, (edge, bottom, top) in edges.items():
-                inside_x = die[0] + column * step_x <= edge <= die[0] + (column + 1) * step_x
-                inside_y = bottom < die[1] + (row + 1) * step_y and top > die[1] + row * step_y
-                if inside_x and inside_y:
+            left, bottom = die[0] + column * step_x, die[1] + row * step_y
+            for name, (x0, y0, x1, y1) in places.items():
+                if x0 <= left + step_x and x1 >= left and y0 <= bottom + step_y and y1 >= bottom:
                     covered[name].append(f"{Path(run).name}:({column},{row})")
 
     print(f"{len(squares)} distinct windows checked over {len(args.runs)} draws")
     missing = 0
-    for name in sorted(edges):
-        print(f"{name:60s} {len(covered[name]):3d}  {' '.join(covered[name])}")
+    for name in sorted(places):
+        shown = covered[name][:6] + (["..."] if len(covered[name]) > 6 else [])
+        print(f"{name:60s} {len(covered[name]):3d}  {' '.join(shown)}")
         missing += not covered[name]
-    print(f"drc_windows: {len(edges) - missing} of {len(edges)} pin edges inside a checked window")
+    print(f"drc_windows: {len(places) - missing} of {len(places)} places inside a checked window")
     sys.exit(1 if missing else 0)
 
 
