@@ -24,6 +24,7 @@ module me_tb_fabric (
   } request_t;
 
   me_tb_random random = new(3);
+  me_tb_random pause_random = new(4);
   int version [4] = '{0, 0, 0, 0};
 
   // Settings. Nothing is taken or checked before the bench arms the model,
@@ -37,6 +38,20 @@ module me_tb_fabric (
   bit hold_release = 0;
   bit hold_taken = 0;
   logic [21:0] held_tile = '0;
+
+  // Pauses inside a tile. With pause_percent, a tile pauses before one of its
+  // beats 1 to 7 for pause_min to pause_max cycles. A stop holds beat
+  // stop_beat of stop_tile until the bench sets stop_release. The pause draws
+  // come from a generator of their own, so that runs which leave pauses off
+  // keep their stimulus.
+  int pause_percent = 0;
+  int pause_min = 20;
+  int pause_max = 60;
+  logic [21:0] stop_tile = '0;
+  int stop_beat = 0;
+  bit stop_reached = 0;
+  bit stop_release = 0;
+  int pauses = 0;
 
   // Searches sent since the last core reset; every request must lie in the
   // window of one of them
@@ -55,6 +70,14 @@ module me_tb_fabric (
   logic fill_ready_seen = 0;
   bit gap;
 
+  // Pause of the tile being sent
+  bit pause_draw;
+  int pause_beat_draw;
+  int pause_length_draw;
+  int pause_beat = 0;
+  int pause_length = 0;
+  longint pause_end = 0;
+
   // The fabric stop synchronizes core_rst_n with two flip-flops of its own, so
   // it may still offer a beat in the first cycles of a core reset
   logic [1:0] reset_sync = '0;
@@ -71,6 +94,7 @@ module me_tb_fabric (
 
   function automatic void seed(int unsigned value);
     random = new(value);
+    pause_random = new(value + 32'h100);
   endfunction
 
   function automatic int owed_tiles();
@@ -79,6 +103,18 @@ module me_tb_fabric (
 
   function automatic bit held();
     return owed.size() > 0 && owed[0].held && !hold_release;
+  endfunction
+
+  function automatic bit stopped();
+    return stop_beat != 0 && beat == stop_beat && owed.size() > 0 && !stop_release
+           && {owed[0].ref_index, owed[0].tx, owed[0].ty} == stop_tile;
+  endfunction
+
+  function automatic void stop_at(logic [21:0] tile, int beat_number);
+    stop_tile = tile;
+    stop_beat = beat_number;
+    stop_reached = 0;
+    stop_release = 0;
   endfunction
 
   // Requests seen for tile (ref, tx, ty) since the log was cleared
@@ -137,6 +173,9 @@ module me_tb_fabric (
   always @(negedge clock) begin
     cycle++;
     gap = random.percent(gap_percent);
+    pause_draw = pause_random.percent(pause_percent);
+    pause_beat_draw = pause_random.range(1, 7);
+    pause_length_draw = pause_random.range(pause_min, pause_max);
 
     if (request_valid_seen && request_ready) begin
       accept(request_data_seen);
@@ -152,21 +191,36 @@ module me_tb_fabric (
       beat = 0;
       presenting = 0;
       hold_next = 0;
+      pause_beat = 0;
     end else begin
       if (presenting && fill_ready_seen) begin
         fill_beats++;
         presenting = 0;
         beat++;
+        if (beat == pause_beat) begin
+          pause_end = cycle + longint'(pause_length);
+          pauses++;
+        end
         if (beat == 8) begin
           void'(owed.pop_front());
           beat = 0;
         end
       end
-      if (!presenting && owed.size() > 0 && longint'(owed[0].due) <= cycle && !held() && !gap)
-      begin
+      if (stopped())
+        stop_reached = 1;
+      if (!presenting && owed.size() > 0 && longint'(owed[0].due) <= cycle && !held() && !gap
+          && !stopped() && !(beat != 0 && beat == pause_beat && cycle < pause_end)) begin
         if (owed[0].held) begin
           owed[0].held = 0;
           hold_release = 0;
+        end
+        if (beat == 0) begin
+          pause_beat = pause_draw ? pause_beat_draw : 0;
+          pause_length = pause_length_draw;
+        end
+        if (stop_reached && beat == stop_beat && stop_release) begin
+          stop_beat = 0;
+          stop_release = 0;
         end
         fill_data = me_ref_model::fill_beat(int'(owed[0].ref_index),
                                             version[owed[0].ref_index],

@@ -1057,7 +1057,7 @@ module seacliff_tb;
     int steady_index;
     longint started;
 
-    watchdog_cycles = 12000;
+    watchdog_cycles = 20000;
     start_up();
     read_array_units();
     row_cycles = 16 * 256 / array_units;
@@ -1121,6 +1121,93 @@ module seacliff_tb;
     else if (steady_index < falling_index)
       fail($sformatf("the last row of S was requested before the second row of F (%0d, %0d)",
                      steady_index, falling_index));
+
+    test_deferred_last_beat();
+  endtask
+
+  // Deferred last beat, in engine 1. Row 0 of search P starts at pixel row 14
+  // of tile T, so its first step reads the words that beat 7 of T writes, and
+  // the other three tiles of the row are held already. The fabric stops before
+  // that beat while P waits on T, steady search A then runs three rows on held
+  // tiles, and beat 7 follows at one of three offsets around the end of A's
+  // reads. At the middle one the beat defers four cycles in revision B with
+  // A's last read in the fourth, and P starts right behind A. P matches the
+  // reference at its first candidate, so a read of the stale words would show
+  // in its costs. Each offset takes the next tile to the left, whose right
+  // neighbour the offset before has filled.
+  task automatic test_deferred_last_beat();
+    search_t searches [4];
+    search_t steady;
+    block_t pixels;
+    logic [31:0] latency;
+    logic [21:0] tile;
+    int release_offsets [3] = '{29, 30, 31};
+    int tx;
+    int ty;
+    int left;
+    int full = 0;
+    int short = 0;
+    longint started;
+
+    u_fabric.latency_min = 10;
+    u_fabric.latency_max = 10;
+    ty = 40;
+    tx = 23;
+    while (me_ref_model::zone_kind(0, ref_version[0], 16*(tx - 3), 16*ty) != ZONE_NOISE)
+      tx += 4;
+
+    // Tile rows 41 and 42 from column tx-4 to tx+1, and tile (tx+1, 40). A's
+    // rows start at odd pixel rows, so that at 32 units every step of A reads
+    // a bank of each beat, not only every other step.
+    steady = search_at(0, tx - 4, ty + 1, 16*(tx - 4) + 10, 16*(ty + 1) + 9, THRESHOLD_ONE_ROW);
+    searches[0] = steady;
+    send_block(random.pixels(), searches, 1);
+    searches[0] = search_at(0, tx - 1, ty + 1, 16*(tx - 1) + 10, 16*(ty + 1) + 9,
+                            THRESHOLD_ONE_ROW);
+    send_block(random.pixels(), searches, 1);
+    searches[0] = search_at(0, tx + 1, ty, 16*(tx + 1) + 10, 16*ty + 8, THRESHOLD_ONE_ROW);
+    send_block(random.pixels(), searches, 1);
+    wait_idle("loading the tiles around the deferred beat");
+
+    foreach (release_offsets[i]) begin
+      ring_write(REG_COUNTER_CLEAR, 0);
+      left = 16*(tx - i);
+      tile = {2'd0, 10'(tx - i), 10'(ty)};
+      u_fabric.stop_at(tile, 7);
+      searches[0] = search_at(0, tx - i, ty, left + 8, 16*ty + 22, THRESHOLD_ONE_ROW);
+      pixels = random.matched_pixels(0, ref_version[0], left, 16*ty + 14, 1);
+      send_block(pixels, searches, 1);
+      started = core_cycle;
+      while (!u_fabric.stop_reached && core_cycle - started < 2000)
+        core_wait(1);
+      if (!u_fabric.stop_reached) begin
+        fail($sformatf("beat 7 of tile (%0d, %0d) never came up for the stop", tx - i, ty));
+        u_fabric.stop_beat = 0;
+        break;
+      end
+
+      searches[0] = steady;
+      send_block(random.pixels(), searches, 1);
+      while (!u_cmd.idle() || !u_pix.idle())
+        core_wait(1);
+      core_wait(3 * 16 * 256 / array_units + release_offsets[i]);
+      u_fabric.stop_release = 1;
+      wait_idle("deferred last beat");
+
+      ring_read(REG_FILL_LATENCY, latency);
+      if (revision_a && latency[7:0] != latency[15:8])
+        fail($sformatf("revision A held a fill beat: FILL_LATENCY %h", latency));
+      // Three cycles on the fill path and four deferrals
+      if (latency[7:0] == 8'd7)
+        full++;
+      else
+        short++;
+    end
+
+    // The offsets must straddle the end of A's reads
+    if (!revision_a && (full == 0 || short == 0))
+      fail($sformatf("bench: %0d of the releases of beat 7 met four deferrals, %0d fewer",
+                     full, short));
   endtask
 
   // Picture rewrites and invalidates. Every engine holds the tiles of
@@ -1192,6 +1279,9 @@ module seacliff_tb;
     int found;
     int requests_before;
     int beats_before;
+    int pauses_before;
+    int tx;
+    block_t pixels;
     bit done = 0;
 
     watchdog_cycles = 12000;
@@ -1263,6 +1353,30 @@ module seacliff_tb;
     if (int'(value) != u_fabric.fill_beats - beats_before)
       fail($sformatf("FILL_BEATS %0d, the fabric gave %0d beats", value,
                      u_fabric.fill_beats - beats_before));
+
+    // Pauses inside tiles. Each engine gets one block whose search waits on
+    // two tiles of a fresh area, and the fabric pauses before one beat of
+    // every tile. The search matches the reference at candidate (-5, -8),
+    // which takes three columns from the right tile, so a row that started
+    // before all of that tile's beats were written would read stale words.
+    u_fabric.pause_percent = 100;
+    u_fabric.pause_min = 40;
+    u_fabric.pause_max = 60;
+    pauses_before = u_fabric.pauses;
+    tx = 96;
+    for (int b = 0; b < 8; b++) begin
+      tx += 4;
+      while (me_ref_model::zone_kind(b % 4, ref_version[b % 4], 16*tx, 16*50) != ZONE_NOISE)
+        tx += 4;
+      searches[0] = search_at(b % 4, tx, 50, 16*tx + 8, 16*50 + 8, THRESHOLD_ONE_ROW);
+      pixels = random.matched_pixels(b % 4, ref_version[b % 4], 16*tx + 3, 16*50, 1);
+      send_block(pixels, searches, 1);
+    end
+    wait_drain(6000, "pauses inside tiles");
+    u_fabric.pause_percent = 0;
+    if (u_fabric.pauses - pauses_before < 16)
+      fail($sformatf("the fabric paused inside %0d tiles, 16 expected",
+                     u_fabric.pauses - pauses_before));
   endtask
 
   // Every tile of the request log was requested exactly once
