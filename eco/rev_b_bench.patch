@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -51,7 +51,10 @@
+@@ -52,7 +52,10 @@
  ----
  
  Each run is selected with ``+test=NAME`` and ``+seed=N``, and
@@ -12,7 +12,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -125,11 +128,54 @@
+@@ -159,11 +162,55 @@
         met no bank conflict on their way (never held, and behind no held beat)
     * - ``fill_latency_all_max``
       - streaming phase: ``FILL_LATENCY`` bits 7:0, the same over every beat
@@ -38,7 +38,8 @@
 +---------
 +
 +The revisions differ only in the checks of the fill counters, which the bench
-+reads after the workload's streaming phase and after each random run.
++reads after the workload's streaming phase, after each random run and after
++each release of beat 7 in ``bound_order`` (described above).
 +
 +.. list-table::
 +   :header-rows: 1
@@ -68,7 +69,7 @@
  
  Running
  -------
-@@ -140,5 +186,18 @@
+@@ -174,5 +221,18 @@
  simulator (see ``tools/``).
  
  The unit benches of the search queue and the bank arbitration are run by

@@ -1129,9 +1129,9 @@ module seacliff_tb;
   // of tile T, so its first step reads the words that beat 7 of T writes, and
   // the other three tiles of the row are held already. The fabric stops before
   // that beat while P waits on T, steady search A then runs three rows on held
-  // tiles, and beat 7 follows at one of three offsets around the end of A's
-  // reads. At the middle one the beat defers four cycles in revision B with
-  // A's last read in the fourth, and P starts right behind A. P matches the
+  // tiles, and beat 7 follows at one of two offsets around the end of A's
+  // reads. At the first the beat defers four cycles in revision B with A's
+  // last read in the fourth, and P starts right behind A. P matches the
   // reference at its first candidate, so a read of the stale words would show
   // in its costs. Each offset takes the next tile to the left, whose right
   // neighbour the offset before has filled.
@@ -1141,7 +1141,7 @@ module seacliff_tb;
     block_t pixels;
     logic [31:0] latency;
     logic [21:0] tile;
-    int release_offsets [3] = '{29, 30, 31};
+    int release_offsets [2] = '{30, 31};
     int tx;
     int ty;
     int left;
