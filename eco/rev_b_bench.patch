@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -51,7 +51,10 @@
+@@ -52,7 +52,10 @@
  ----
  
  Each run is selected with ``+test=NAME`` and ``+seed=N``, and
@@ -12,7 +12,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -125,11 +128,54 @@
+@@ -159,11 +162,55 @@
         met no bank conflict on their way (never held, and behind no held beat)
     * - ``fill_latency_all_max``
       - streaming phase: ``FILL_LATENCY`` bits 7:0, the same over every beat
@@ -38,7 +38,8 @@
 +---------
 +
 +The revisions differ only in the checks of the fill counters, which the bench
-+reads after the workload's streaming phase and after each random run.
++reads after the workload's streaming phase, after each random run and after
++each release of beat 7 in ``bound_order`` (described above).
 +
 +.. list-table::
 +   :header-rows: 1
@@ -68,7 +69,7 @@
  
  Running
  -------
-@@ -140,5 +186,18 @@
+@@ -174,5 +221,18 @@
  simulator (see ``tools/``).
  
  The unit benches of the search queue and the bank arbitration are run by
@@ -287,7 +288,7 @@
      ring_write(REG_WEIGHTS_LO, 32'h02030405);
      ring_write(REG_RUN_LENGTH, 3);
      u_fabric.latency_min = 20;
-@@ -1426,7 +1451,7 @@
+@@ -1629,7 +1654,7 @@
      if (status !== STATUS_NO_REGISTER)
        fail($sformatf("write of missing register %h gave status %h", register, status));
      ring_access(1, REG_ID, 32'h12345678, status, value);
@@ -296,7 +297,7 @@
  
      // Packets for another node pass unchanged; the access itself checks that
      ring_access_node(1, ring_node_id + 4'd5, REG_RUN_LENGTH, 32'd9, status, value);
-@@ -1567,7 +1592,9 @@
+@@ -1770,7 +1795,9 @@
      u_fabric.seed(seed + 13);
      u_sink.seed(seed + 14);
      u_ring.seed(seed + 15);
