@@ -12,7 +12,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -125,11 +128,54 @@
+@@ -136,11 +139,54 @@
         met no bank conflict on their way (never held, and behind no held beat)
     * - ``fill_latency_all_max``
       - streaming phase: ``FILL_LATENCY`` bits 7:0, the same over every beat
@@ -68,7 +68,7 @@
  
  Running
  -------
-@@ -140,5 +186,18 @@
+@@ -151,5 +197,18 @@
  simulator (see ``tools/``).
  
  The unit benches of the search queue and the bank arbitration are run by
@@ -287,7 +287,7 @@
      ring_write(REG_WEIGHTS_LO, 32'h02030405);
      ring_write(REG_RUN_LENGTH, 3);
      u_fabric.latency_min = 20;
-@@ -1426,7 +1451,7 @@
+@@ -1664,7 +1689,7 @@
      if (status !== STATUS_NO_REGISTER)
        fail($sformatf("write of missing register %h gave status %h", register, status));
      ring_access(1, REG_ID, 32'h12345678, status, value);
@@ -296,7 +296,7 @@
  
      // Packets for another node pass unchanged; the access itself checks that
      ring_access_node(1, ring_node_id + 4'd5, REG_RUN_LENGTH, 32'd9, status, value);
-@@ -1567,7 +1592,9 @@
+@@ -1805,7 +1830,9 @@
      u_fabric.seed(seed + 13);
      u_sink.seed(seed + 14);
      u_ring.seed(seed + 15);

@@ -864,7 +864,7 @@ module seacliff_tb;
     int count;
     int modes [8] = '{1, 1, 1, 1, 1, 2, 2, 3};
 
-    watchdog_cycles = 16000;
+    watchdog_cycles = 20000;
     start_up();
     u_fabric.latency_min = 10;
     u_fabric.latency_max = 40;
@@ -887,6 +887,52 @@ module seacliff_tb;
     pixels = random.matched_pixels(1, ref_version[1], 16*30 + 8 - 3, 16*12 + 8 - 7, 0);
     send_block(pixels, searches, 1);
     wait_drain(12000, "early termination");
+
+    deep_slots_phase();
+  endtask
+
+  // Six searches at once in every engine, the sixth past candidate row 8.
+  // RUN_LENGTH is 1 for the first block, which starts a new run, and 2 after
+  // it, so every engine in turn takes a block of four one-row searches and a
+  // block of two. The
+  // pixels of the second block copy the reference of its second search at
+  // candidate row 9, where that search ends with threshold 0. Every tile lies
+  // in tile rows 10 and 11 and tile columns 30 and 31, which every engine
+  // holds from above.
+  task automatic deep_slots_phase();
+    search_t searches [4];
+    block_t pixels;
+    int deep_ref;
+    int dx;
+
+    wait_idle("before six searches in every engine");
+    ring_write(REG_RUN_LENGTH, 1);
+    for (int b = 0; b < 16; b++) begin
+      if (b % 2 == 0) begin
+        for (int r = 0; r < 4; r++)
+          searches[r] = search_near(r, 30, 10, 16*30 + 8, 16*10 + 8, 0, 1, 0, 1,
+                                    THRESHOLD_ONE_ROW);
+        send_block(random.pixels(), searches, 4);
+      end else begin
+        deep_ref = (b / 2) % 4;
+        searches[0] = search_near((deep_ref + 1) % 4, 30, 10, 16*30 + 8, 16*10 + 8, 0, 1, 0, 1,
+                                  THRESHOLD_ONE_ROW);
+        searches[1] = search_near(deep_ref, 30, 10, 16*30 + 8, 16*10 + 8, 0, 1, 0, 1, 0);
+        dx = random.range(-8, 7);
+        pixels = random.matched_pixels(deep_ref, ref_version[deep_ref], origin_x(searches[1]) + dx,
+                                       origin_y(searches[1]) + 1, 0);
+        if (me_ref_model::search(pixels, deep_ref, ref_version[deep_ref], origin_x(searches[1]),
+                                 origin_y(searches[1]), 0, 0, 0).rows != 5'd10)
+          fail("bench: a deep search does not end at candidate row 9");
+        send_block(pixels, searches, 2);
+      end
+      if (b == 0) begin
+        while (!u_cmd.idle())
+          core_wait(1);
+        ring_write(REG_RUN_LENGTH, 2);
+      end
+    end
+    wait_drain(8000, "six searches in every engine");
   endtask
 
   // Cache corner cases. RUN_LENGTH = 15 keeps the first stages in one engine.
@@ -1057,7 +1103,7 @@ module seacliff_tb;
     int steady_index;
     longint started;
 
-    watchdog_cycles = 12000;
+    watchdog_cycles = 16000;
     start_up();
     read_array_units();
     row_cycles = 16 * 256 / array_units;
@@ -1121,6 +1167,68 @@ module seacliff_tb;
     else if (steady_index < falling_index)
       fail($sformatf("the last row of S was requested before the second row of F (%0d, %0d)",
                      steady_index, falling_index));
+
+    // Engine 1 holds four blocks of this run so far
+    pace_phase(11);
+    block_wrap_phase();
+  endtask
+
+  // Array pace in engine 1. Every block is one search of reference 1 on the
+  // tiles that S left there, ended after its first row, so the array has a
+  // row to compute in every cycle of the window. ARRAY_BUSY may then fall
+  // short of the cycles between the two reads only by the pixel writes, four
+  // per block. Rows issued after a search's last are discarded and still
+  // count as busy.
+  task automatic pace_phase(int blocks);
+    search_t searches [4];
+    logic [31:0] busy_before;
+    logic [31:0] busy_after;
+    longint first_started;
+    longint first_ended;
+    longint second_started;
+    longint second_ended;
+    longint shortest;
+    longint computed;
+
+    for (int b = 0; b < blocks; b++) begin
+      searches[0] = search_at(1, 40, 20, 16*40 + 8, 16*20 + 10, THRESHOLD_ONE_ROW);
+      send_block(random.pixels(), searches, 1);
+    end
+    while (!u_pix.idle())
+      core_wait(1);
+
+    // The window takes a row and a quarter per block. Each block also
+    // computes a discarded second row, so the rows outlast both reads.
+    timed_read(REG_ARRAY_BUSY, busy_before, first_started, first_ended);
+    core_wait(blocks * 16 * 256 / array_units * 5 / 4);
+    timed_read(REG_ARRAY_BUSY, busy_after, second_started, second_ended);
+    if (u_sink.outstanding() < 3)
+      fail("the last block of the array pace was out before the window closed");
+    shortest = second_started - first_ended;
+    computed = longint'(busy_after - busy_before);
+    $display("array pace: %0d array cycles between reads %0d to %0d cycles apart", computed,
+             shortest, second_ended - first_started);
+    if (computed + 4 * blocks < shortest)
+      fail($sformatf("engine 1 computed %0d array cycles in at least %0d cycles of hits",
+                     computed, shortest));
+    wait_drain(6000, "array pace");
+  endtask
+
+  // Engine 1 has taken 15 blocks of its run, so steering brings its sixteenth,
+  // and its block slots have then all been used once. The next block must
+  // still go to engine 1 and hit on the tiles of S.
+  task automatic block_wrap_phase();
+    search_t searches [4];
+    int requests_before;
+
+    steer_to(1);
+    requests_before = u_fabric.requests;
+    searches[0] = search_at(1, 40, 20, 16*40 + 8, 16*20 + 10, THRESHOLD_ONE_ROW);
+    send_block(random.pixels(), searches, 1);
+    wait_drain(3000, "the seventeenth block of engine 1");
+    if (u_fabric.requests != requests_before)
+      fail($sformatf("the seventeenth block of engine 1 made %0d tile requests, none expected",
+                     u_fabric.requests - requests_before));
   endtask
 
   // Picture rewrites and invalidates. Every engine holds the tiles of
@@ -1295,6 +1403,7 @@ module seacliff_tb;
     int y;
     int tx;
     int offset;
+    logic [31:0] id;
 
     watchdog_cycles = 34000;
     start_up();
@@ -1450,6 +1559,46 @@ module seacliff_tb;
     end
     wait_drain(3000, "two searches on one owed tile");
     expect_single_requests("two searches on one owed tile");
+
+    // Four ways of six sets, back in the engine of the replacement order. A
+    // core reset first empties every cache and puts the run at engine 0.
+    core_reset_assert();
+    core_reset_release();
+    core_wait(8);
+    ring_read_after_core_reset(REG_ID, id);
+    run_engine = -1;
+    steer_to((first_engine + 2) % 8);
+    full_sets_case();
+  endtask
+
+  // Four ways of six sets. The row reads tile columns 225 to 227 and tile
+  // rows 59 and 60, one tile in each of sets 4, 7, 16, 19, 20 and 23. The
+  // four references of one block take the four ways of all six sets, and the
+  // same block then hits on every tile, so each of the 24 tiles is requested
+  // exactly once.
+  task automatic full_sets_case();
+    search_t searches [4];
+    logic [21:0] tiles [$];
+
+    u_fabric.latency_min = 10;
+    u_fabric.latency_max = 30;
+    u_fabric.clear_log();
+    for (int r = 0; r < 4; r++) begin
+      searches[r] = search_at(r, 225, 59, 16*225 + 12, 16*60, THRESHOLD_ONE_ROW);
+      needed_tiles(searches[r], 1, tiles);
+    end
+    send_block(random.pixels(), searches, 4);
+    wait_drain(2000, "four ways of six sets");
+    send_block(random.pixels(), searches, 4);
+    wait_drain(2000, "hits on four ways of six sets");
+
+    expect_single_requests("four ways of six sets");
+    if (tiles.size() != 24)
+      fail($sformatf("bench: the rows of four ways of six sets read %0d tiles", tiles.size()));
+    foreach (tiles[i])
+      if (u_fabric.count_requests(int'(tiles[i][21:20]), int'($signed(tiles[i][19:10])),
+                                  int'($signed(tiles[i][9:0]))) == 0)
+        fail($sformatf("tile %h was searched but never requested", tiles[i]));
   endtask
 
   // Configuration registers, while core traffic runs
