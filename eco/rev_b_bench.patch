@@ -12,7 +12,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -159,11 +162,55 @@
+@@ -166,11 +169,55 @@
         met no bank conflict on their way (never held, and behind no held beat)
     * - ``fill_latency_all_max``
       - streaming phase: ``FILL_LATENCY`` bits 7:0, the same over every beat
@@ -69,7 +69,7 @@
  
  Running
  -------
-@@ -174,5 +221,18 @@
+@@ -181,5 +228,18 @@
  simulator (see ``tools/``).
  
  The unit benches of the search queue and the bank arbitration are run by
@@ -288,7 +288,7 @@
      ring_write(REG_WEIGHTS_LO, 32'h02030405);
      ring_write(REG_RUN_LENGTH, 3);
      u_fabric.latency_min = 20;
-@@ -1629,7 +1654,7 @@
+@@ -1777,7 +1802,7 @@
      if (status !== STATUS_NO_REGISTER)
        fail($sformatf("write of missing register %h gave status %h", register, status));
      ring_access(1, REG_ID, 32'h12345678, status, value);
@@ -297,7 +297,7 @@
  
      // Packets for another node pass unchanged; the access itself checks that
      ring_access_node(1, ring_node_id + 4'd5, REG_RUN_LENGTH, 32'd9, status, value);
-@@ -1770,7 +1795,9 @@
+@@ -1918,7 +1943,9 @@
      u_fabric.seed(seed + 13);
      u_sink.seed(seed + 14);
      u_ring.seed(seed + 15);
