@@ -136,3 +136,134 @@ follows from the specification tells it from the design.
    17,all,survived,,"build/revb/rtl/me_fill_route.sv:162: bit 1 of 'held_age_q[e]' inverted in 'age == 8'hff', ..."
    26,all,survived,,"build/revb/rtl/me_cand_gen.sv:297: u_engine3.u_cand_gen.queue_head_valid stuck at 1 in 'state == IDLE && queue_head_valid', ..."
    32,all,caught,"test=bound_order,revision=b",build/revb/rtl/me_cand_gen.sv:169: u_engine1.u_cand_gen.queue_update stuck at 0
+
+Attempts for release 1.1
+------------------------
+
+Three more attempts were made on the survivors that an input might reach, and
+the control draw's survivors were each given a test or a reason. Figures are
+from revision B's flattened mutant netlist of the release 1.0 run, built with
+the new bench sources, and from revision B's RTL with a mutation applied by
+hand where a trace was needed.
+
+**Mutant 3, a stale read at the worst case.** ``test=bound_order`` now ends
+with a phase in engine 1 in which search P parks on tile T and its first step
+reads pixel rows 14 and 15 of T, which are banks (p, 2) and (p, 3) at address
+``{set, way, 3}``, the words that beat 7 writes. The fabric holds beat 7 of T
+while a steady search A runs three rows on held tiles, and releases it 30 or
+31 cycles past A's third row. A's rows start on odd pixel rows, because at 32
+units a beat conflicts with only every other step otherwise. At offset 30 the
+beat is deferred four times with A's last read in the fourth cycle. The
+scoreboard checks P's costs, and ``FILL_LATENCY`` must read 7 (three cycles on
+the fill path and four deferrals) after one release and less after the other,
+which shows that the offsets straddle the end of A's reads. The phase passes
+on both revisions and under mutant 3. Counting from the first deferral D0,
+the trace gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - ``fill_done`` under mutant 3 (D0+5 without it)
+     - D0+1
+   * - parked row chosen to leave its miss slot
+     - D0+3
+   * - row record taken, and beat 7 written at the latest
+     - D0+4
+   * - P's first step issued
+     - D0+5
+   * - P's first read of beat 7's words
+     - D0+6
+
+The first read lands two cycles after the latest write, so a stale read would
+need seven deferrals against the bound of four. A scratch RTL with mutant 3
+and an eight-deferral counter, released two and three cycles earlier, failed
+the phase on P's costs (16x16 cost 4028 against 181), so the phase does see a
+stale read where one can happen.
+
+The five cycles from ``fill_done`` to the first read come from the miss slot
+being chosen a cycle ahead, the row output register and the array path's
+record. The specification states none of them, no port shows them (a parked
+row's results leave only after its whole search, and a single deferred beat
+does not lower ``fab_fill_ready``), and an integrator has no use for a lower
+bound on that delay. No rule was added to the specification, so the engine
+bench has no new check for it either.
+
+**Mutant 3, the repeated pulse.** Under mutant 3 ``fill_done`` stays high in
+every cycle from D0+1 to D0+5 with the same tag, and a pulse that met a new
+allocation of the same slot would mark the new tile valid before its fill.
+That cannot happen. Only a parked row allocates, and it pins the way before
+``alloc_held``. The way is unpinned only after the parked row leaves its miss
+slot, which needs ``fill_done``, so the pin count first reaches zero at D0+4
+and a lookup's victim choice can take the way at D0+6 at the earliest.
+Allocation follows at least five cycles after the victim choice, at D0+11,
+six cycles after the last pulse. An invalidate cannot meet a pulse either,
+since the engine shows idle only once the parked row has gone, and
+``cfg_invalidate`` follows at D0+7. Probes in every run of the bench on the
+hand-mutated RTL agree. No way was ever pending without a pin, and a slot was
+allocated again at least 308 cycles after a pulse for it.
+
+**Mutant 26, the proof's patience.** The mutants report of the release 1.0 run
+shows the proof of mutant 26 under a CPU limit of 20 s (``prlimit --cpu=20``
+in its command), at the top's ``patience = 4``. The engine's configurations,
+at the default patience of 1, give their proofs the same 20 s. Patience
+multiplies each tool's wall-clock time-out, not this limit, so a larger
+patience cannot let the proof decide. The proof of mutant 26 printed nothing
+before the limit ended it, so it stays undecided and counts as a survivor.
+
+**Mutant 6.** The specification's search window section now states that the
+window lets at most eight searches into the 16-entry queue, so entries 8 to
+15 never hold a search in either revision, and the design review lists this as
+weakness W6 beside W3.
+
+Control survivors
+-----------------
+
+The control draw passed at 15 of 20 in the release 1.0 run. Its five
+survivors each now fail a phase added at the end of an existing run, and
+each phase passes unmutated on the RTL and the flattened netlist of both
+revisions. Revision A's draw holds the same five faults under other numbers,
+all survivors there too, and the same phases catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (B, A)
+     - Change
+     - What shows it at the ports
+     - Phase
+   * - 100, 99
+     - ``&fill_beat_q`` inverted in engine 6's ``last_beat``, so
+       ``fill_done`` follows beats 0 to 6 and not beat 7
+     - a row that waits on a tile reads words not yet written when the
+       fabric pauses inside the tile: wrong costs (16x16 cost 3003 against
+       169)
+     - ``fabric_ready``: one block in every engine, each search waiting on
+       two new tiles, with the fabric pausing 40 to 60 cycles before one
+       beat of every tile
+   * - 108, 107
+     - bit 3 of search slot 5's row counter stuck at 0 in engine 6
+     - the row counter falls back from 8 to 1, so the search never ends and
+       its results never come
+     - ``early_term``: six searches at once in every engine, the sixth
+       matching its reference at candidate row 9
+   * - 105, 104
+     - ``write_wait`` inverted in engine 1's current-block buffers
+     - pixel beats are held back and the array idles: 613 array cycles
+       between the two reads, against 1,921 unmutated
+     - ``bound_order``: eleven one-row blocks on resident tiles, over which
+       ``ARRAY_BUSY`` may fall short of the cycles between two reads only by
+       four pixel writes per block
+   * - 90, 90
+     - bit 4 of engine 1's result pointer stuck at 0
+     - the empty engine looks full after its sixteenth block, so the
+       dispatcher sends the seventeenth elsewhere, which requests tiles
+     - ``bound_order``: the block after engine 1's sixteenth must stay there
+       and make no tile request
+   * - 101, 100
+     - one compare of engine 4's pin decode stuck at 1 (set 4, way 2)
+     - a pin that is never released, so a tile is requested twice
+     - ``one_engine``: after a core reset, one block of four references that
+       fills all four ways of six sets, sent twice, with each of its 24 tiles
+       requested exactly once
