@@ -189,7 +189,7 @@ Two revisions are delivered with the same outline, pins and power grid.
 Revision B changes only the bank arbitration inside each engine. It adds
 under a hundred cells per engine and leaves the ports and their behaviour as in
 revision A, apart from the fill timing described under Fabric. Each is signed
-off on its own. In release 1.0 revision A passes at both levels and revision
+off on its own. In release 1.1 revision A passes at both levels and revision
 B's engine passes, while revision B's top is still open on the mutation check
 of its testbench (see the README), which does not touch its layout.
 
@@ -198,8 +198,8 @@ Hand-off views
 
 ``make handoff`` gathers the views of both revisions under
 ``build/handoff/rev_a`` and ``build/handoff/rev_b`` from the final databases in
-``build/``. Revision A's come from the layouts of the release 1.0 run
-(``runs/release_1_0.rst``). Revision B's engine comes from the ECO stage on
+``build/``. Revision A's come from the layouts of the release 1.1 run
+(``runs/release_1_1.rst``), which are those of release 1.0 to the byte. Revision B's engine comes from the ECO stage on
 those layouts (``runs/me_engine_eco.rst``), and its top is revision A's top
 layout with revision B's engine merged in.
 

@@ -267,3 +267,15 @@ all survivors there too, and the same phases catch them.
      - ``one_engine``: after a core reset, one block of four references that
        fills all four ways of six sets, sent twice, with each of its 24 tiles
        requested exactly once
+
+In the release 1.1 run (commit ``cd76b34``, ``runs/release_1_1.rst``) revision
+B's top caught 25 of 30 mutants, with the same five survivors, and all 20 of
+its control draw. Revision A's top caught 27 of 30 and 19 of 20, its one
+control survivor being 109 (``advance`` of the fill route stuck at 1), which
+the phases above do not reach.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 2823 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+         note: survivor 3 (all): build/revb/rtl/me_bank_arb.sv:105: '~defer' stuck at 1, in the logic of u_engine1.u_array_path.u_bank_arb.fill_write
