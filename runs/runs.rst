@@ -92,6 +92,15 @@ layout deck's markers in rules that stock blocks do not break.
      - 0
      - 7,568.2
      - Release 1.0, commit ``05d61e4``
+   * - release 1.1, commit ``cd76b34``, ``--release``
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 7,568.2
+     - Release 1.1, commit ``cd76b34``
 
 .. list-table:: Placement and the top's first clock tree (setup at SS on ideal clocks before a tree)
    :header-rows: 1
@@ -194,6 +203,24 @@ layout deck's markers in rules that stock blocks do not break.
      - 0 (deck)
      - 4,437
      - Release 1.0, commit ``05d61e4``
+   * - release 1.1, commit ``cd76b34``, ``--release``
+     - sign-off, PASS
+     - +28.1
+     - 0
+     - +12.6
+     - 0
+     - 0 (deck)
+     - 4,437
+     - Release 1.1, commit ``cd76b34``
+   * - DRC and LVS with ``--seed 2``, release 1.0's layout
+     - ``--only decks``, PASS (608 other windows)
+     - 
+     - 
+     - 
+     - 
+     - 0 (deck)
+     - 4,437
+     - Release 1.1, commit ``cd76b34``
    * - flat, both levels' final layouts
      - own flat timing check, PASS
      - +50.5
@@ -313,4 +340,16 @@ layout deck's markers in rules that stock blocks do not break.
      - +12.6
      - frozen
      - Release 1.0, commit ``05d61e4``
+   * - revision B engine, release 1.1
+     - sign-off, PASS, ``--release``
+     - +23.5
+     - +13.5
+     - 258, 10
+     - Release 1.1, commit ``cd76b34``
+   * - revision B top, release 1.1
+     - sign-off, OPEN (mutants 25 of 30, pending; control 20 of 20)
+     - +28.1
+     - +12.6
+     - frozen
+     - Release 1.1, commit ``cd76b34``
 

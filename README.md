@@ -21,9 +21,9 @@ records are in [runs/](runs/), with the table of deciding runs in
 
 ## Status
 
-Release 1.0 is declared on commit `05d61e4`. Its release run, `make signoff
+Release 1.1 is declared on commit `cd76b34`. Its release run, `make signoff
 SIGNOFF_RELEASE=--release` from a clean checkout
-([runs/release_1_0.rst](runs/release_1_0.rst)), gave:
+([runs/release_1_1.rst](runs/release_1_1.rst)), gave:
 
 | Run | Verdict |
 |---|---|
@@ -35,16 +35,24 @@ SIGNOFF_RELEASE=--release` from a clean checkout
 
 Revision A is signed off at both levels, and so is revision B's engine.
 Revision B's top is not signed off. Its mutation check catches 25 of the 30
-mutants drawn from the patched RTL, where 26 are needed. Four of the five
-survivors are reached by no input or only after millions of searches, and the
-fifth changes only when a parked row issues. This miss is listed in
-[signoff/pending](signoff/pending), with its cause and the three attempts in
-[runs/revb_mutants.rst](runs/revb_mutants.rst), so that configuration ran
-without `--release`.
+mutants drawn from the patched RTL, where 26 are needed, although its control
+draw now catches all 20. Four of the five survivors are reached by no input
+or only after millions of searches. The fifth, mutant 3, lets a parked row
+issue up to four cycles early, but the row's first read still comes two
+cycles after the tile's last beat is written, so no input can turn it into a
+wrong result. This miss is listed in [signoff/pending](signoff/pending), with
+its cause and six attempts in [runs/revb_mutants.rst](runs/revb_mutants.rst),
+so that configuration ran without `--release`.
+
+Release 1.1 keeps release 1.0's layouts, to the byte. It adds bench phases
+that catch five more control mutants in each top (all of revision B's), names
+the top flow's Liberty files by date, checks the top's DRC on a second draw of
+windows, and records the worst paths of each level. The release record lists
+the changes.
 
 ## Targets and results
 
-Figures are from the release 1.0 run of commit `05d61e4`, except where the
+Figures are from the release 1.1 run of commit `cd76b34`, except where the
 Run column says otherwise. [runs/signoff.csv](runs/signoff.csv) holds the
 recorded figures that its whole runs compared with, written from the same
 layouts by the record runs named in commit `c2108c1`. SS is 0.63 V and 100 C with
@@ -52,35 +60,35 @@ layouts by the record runs named in commit `c2108c1`. SS is 0.63 V and 100 C wit
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Sign-off verdict, engine | `SIGNOFF PASS` | PASS, 29 checks | PASS, 30 checks | release 1.0 |
-| Sign-off verdict, top | `SIGNOFF PASS` | PASS, 30 checks | OPEN, 30 checks pass, mutants open | release 1.0 |
-| Core clock, setup at SS (engine) | 1.176 ns, slack >= 0 | +41.5 ps, extracted | +23.5 ps | release 1.0 |
-| Hold at FF (engine) | slack >= 0 | +13.5 ps | +13.5 ps | release 1.0 |
-| Core clock, setup at SS (top, engine views) | 1.176 ns, slack >= 0 | +28.1 ps | +28.1 ps | release 1.0 |
-| Hold at FF (top, engine views) | slack >= 0 | +12.6 ps | +12.6 ps | release 1.0 |
-| Flat timing, eight routed engines | slack >= 0, both modes | setup +33.3 ps at SS, hold +14.3 ps at FF | not run | `check-flat-timing`, release 1.0 |
-| Engine port budgets on the routed cluster | within budget | every group, 73.4 ps at the tightest | not run | `check-port-budgets`, release 1.0 |
-| Clock skew at engine port registers | 58.8 ps | 12.3 ps | | release 1.0 |
-| Engine outline | die at most 29,100 um2 | 175.932 x 164.160 um, 28,881 um2 | frozen | release 1.0 |
-| Top outline | die at most 302,700 um2 | 753.84 x 399.06 um, 300,827 um2 | frozen | release 1.0 |
-| Engine utilization, routed | 55% (band 52 to 58%) | 55.8% | frozen | `check-utilization`, release 1.0 |
-| SLVT share | at most 35% | engine 2.5%, top 12.6% | | `check-slvt`, release 1.0 |
-| Static IR drop | engine 1%, top 2%, sum 3% | engine 0.52% (VDD), 0.62% (VSS); top 1.16% (VDD), 1.23% (VSS) | engine 0.52%, 0.62%; top 1.16%, 1.23% | release 1.0, `check-ir-split` (sum 1.85%) |
-| DRC, LVS, routing, slew and capacitance | clean | engine clean on its draw, and with seeds 7 and 4 every bank and buffer pin edge; top clean on 608 of 3,040 windows, LVS, routing, slew and capacitance clean | engine clean on its draw; top clean on 608 of 3,040 windows, LVS and routing clean | release 1.0; `runs/closure.rst` |
-| Equivalence and RTL match | proved | proved at both levels | proved at both levels | release 1.0 |
-| Scan shift, 19 chains | every chain shifts | passes on both final layouts | passes (chains of up to 5,484) | `check-scan-shift` and `make revb-checks`, release 1.0 |
-| Four-state reset, no control output unknown | none | passes on RTL, synthesized and final netlists | passes on the final netlists | `check-reset-x*` and `make revb-checks`, release 1.0 |
+| Sign-off verdict, engine | `SIGNOFF PASS` | PASS, 29 checks | PASS, 30 checks | release 1.1 |
+| Sign-off verdict, top | `SIGNOFF PASS` | PASS, 30 checks | OPEN, 30 checks pass, mutants open | release 1.1 |
+| Core clock, setup at SS (engine) | 1.176 ns, slack >= 0 | +41.5 ps, extracted | +23.5 ps | release 1.1 |
+| Hold at FF (engine) | slack >= 0 | +13.5 ps | +13.5 ps | release 1.1 |
+| Core clock, setup at SS (top, engine views) | 1.176 ns, slack >= 0 | +28.1 ps | +28.1 ps | release 1.1 |
+| Hold at FF (top, engine views) | slack >= 0 | +12.6 ps | +12.6 ps | release 1.1 |
+| Flat timing, eight routed engines | slack >= 0, both modes | setup +33.3 ps at SS, hold +14.3 ps at FF | not run | `check-flat-timing`, release 1.1 |
+| Engine port budgets on the routed cluster | within budget | every group, 73.4 ps at the tightest | not run | `check-port-budgets`, release 1.1 |
+| Clock skew at engine port registers | 58.8 ps | 12.3 ps | | release 1.1 |
+| Engine outline | die at most 29,100 um2 | 175.932 x 164.160 um, 28,881 um2 | frozen | release 1.1 |
+| Top outline | die at most 302,700 um2 | 753.84 x 399.06 um, 300,827 um2 | frozen | release 1.1 |
+| Engine utilization, routed | 55% (band 52 to 58%) | 55.8% | frozen | `check-utilization`, release 1.1 |
+| SLVT share | at most 35% | engine 2.5%, top 12.6% | | `check-slvt`, release 1.1 |
+| Static IR drop | engine 1%, top 2%, sum 3% | engine 0.52% (VDD), 0.62% (VSS); top 1.16% (VDD), 1.23% (VSS) | engine 0.52%, 0.62%; top 1.16%, 1.23% | release 1.1, `check-ir-split` (sum 1.85%) |
+| DRC, LVS, routing, slew and capacitance | clean | engine clean on its draw, and with seeds 7 and 4 every bank and buffer pin edge; top clean on 608 of 3,040 windows, and on 965 with the draw of seed 2, which hold every engine's spine edge, every channel, the fabric port region and the die's pin edges; LVS, routing, slew and capacitance clean | engine clean on its draw; top clean on 608 of 3,040 windows, LVS and routing clean | release 1.1; seed 2 of the top; `runs/closure.rst` |
+| Equivalence and RTL match | proved | proved at both levels | proved at both levels | release 1.1 |
+| Scan shift, 19 chains | every chain shifts | passes on both final layouts | passes (chains of up to 5,484) | `check-scan-shift` and `make revb-checks`, release 1.1 |
+| Four-state reset, no control output unknown | none | passes on RTL, synthesized and final netlists | passes on the final netlists | `check-reset-x*` and `make revb-checks`, release 1.1 |
 | Fill beat written after the port (conflict-free beats) | at most 5 cycles | 3 cycles | 3 cycles (19 over all beats) | cluster bench, test=workload |
 | Search rate on hits | 3.3 M/s (32 units) | 3.32 M/s | 3.32 M/s | cluster bench, test=workload |
 | Array utilization, streaming | measured | 61.97% | 59.27% | revision B bench patch, test=workload |
 | Fill-stall cycles, streaming | measured | 0 | 1,967 | revision B bench patch, test=workload |
 | Deferrals | measured | 0 | 342 cycles over 91 of 392 beats | engine bench, test=workload |
-| Engine size | plan 34,800, ceiling 52,000 cells | 34,623 synthesized, 46,027 routed | 34,657 synthesized, 46,045 routed | release 1.0 |
-| ECO cells added plus moved | at most 300 | | 268 (258 added, 10 moved; 240 removed, 22 resized, 482 nets rerouted) | release 1.0 |
-| Top size | plan 14,000, ceiling 28,000 cells | 17,297 synthesized, 32,645 routed | unchanged | release 1.0 |
-| Power | measured | engine 54.5 mW, top 443.5 mW | engine 54.5 mW, top 443.9 mW | release 1.0 |
-| Coverage | 90% lines and branches | engine 99.9% and 99.7%; top passed | engine 99.9% and 99.7%; top passed | release 1.0 |
-| Mutants caught | 85% of 30, 70% of 20 in control | engine 26 of 30, 19 of 20; top 27 of 30, 14 of 20 | engine 26 of 30, 19 of 20; top 25 of 30 (fails), 15 of 20 | release 1.0 |
+| Engine size | plan 34,800, ceiling 52,000 cells | 34,623 synthesized, 46,027 routed | 34,657 synthesized, 46,045 routed | release 1.1 |
+| ECO cells added plus moved | at most 300 | | 268 (258 added, 10 moved; 240 removed, 22 resized, 482 nets rerouted) | release 1.1 |
+| Top size | plan 14,000, ceiling 28,000 cells | 17,297 synthesized, 32,645 routed | unchanged | release 1.1 |
+| Power | measured | engine 54.5 mW, top 443.5 mW | engine 54.5 mW, top 443.9 mW | release 1.1 |
+| Coverage | 90% lines and branches | engine 99.9% and 99.7%; top passed | engine 99.9% and 99.7%; top passed | release 1.1 |
+| Mutants caught | 85% of 30, 70% of 20 in control | engine 26 of 30, 19 of 20; top 27 of 30, 19 of 20 | engine 26 of 30, 19 of 20; top 25 of 30 (fails), 20 of 20 | release 1.1 |
 
 The revision A utilization and stall figures in the table come from the
 bench of the revision B patch, which waits for every engine to be idle
@@ -94,11 +102,17 @@ first pass.
 ## Open items
 
 - Revision B's top: mutants 25 of 30 (83% against 85%), listed in
-  [signoff/pending](signoff/pending) with the cause of each survivor and
-  three attempts ([runs/revb_mutants.rst](runs/revb_mutants.rst)). Survivors
-  6, 17 and 26 are reached by no input, 16 only after 2 million searches, and
-  3 changes only the cycle in which a parked row issues, so no check at the
-  ports that follows from the specification tells it from the design.
+  [signoff/pending](signoff/pending) with the cause of each survivor and six
+  attempts ([runs/revb_mutants.rst](runs/revb_mutants.rst)). Survivors 6, 17
+  and 26 are reached by no input, 16 only after 2 million searches, and 3
+  lets a parked row issue up to four cycles early, while the row's first
+  read still comes two cycles after beat 7's latest write. Mutant 26's proof
+  ends at the check's fixed 20 s CPU limit, which no setting of patience
+  changes.
+- Weakness W6: the search window lets at most eight searches into the
+  16-entry search queue, so entries 8 to 15 never hold a search in either
+  revision, and a fault there (survivor 6) cannot be seen at the ports
+  (specification, Search window; design review, W6).
 - The top's drop check feeds an engine's power at the middle of each supply
   pin shape. With the straps in 10 um pieces this spreads it along the
   straps evenly, which is how the engine's cells draw it on average; neither
@@ -106,8 +120,8 @@ first pass.
 - The sign-off command refuses a frozen start that is the final layout itself,
   so revision B's top is held to revision A's routed top, which its final
   layout is filled from.
-- Findings W3 (the insert window is not work-conserving) and W4 (a row
-  issued after an early finish is wasted) stay as listed weaknesses.
+- Findings W3 (the insert window is not work-conserving), W4 (a row
+  issued after an early finish is wasted) and W6 stay as listed weaknesses.
 
 ## Revision B
 
@@ -135,7 +149,7 @@ The test command is
 
     make ci
 
-which CI runs through `.ci/run`. It runs the unit benches; the cluster testbench and the engine's own bench with coverage and mutants through the sign-off command; the engine's flow through placement with its floorplan and scan checks, their bad inputs, and an equivalence proof of the placed netlist; the top synthesized and placed on views written from the placed engine, with its floorplan check and its bad input; and the early constraint checks of both levels on their placed layouts. The jobs share twelve threads. A clean-clone trial of commit `625e984`, with an empty HOME, printed 8 passed, 0 failed in 18 minutes. `make model` runs the protocol
+which CI runs through `.ci/run`. It runs the unit benches; the cluster testbench and the engine's own bench with coverage and mutants through the sign-off command; the engine's flow through placement with its floorplan and scan checks, their bad inputs, and an equivalence proof of the placed netlist; the top synthesized and placed on views written from the placed engine, with its floorplan check and its bad input; and the early constraint checks of both levels on their placed layouts. The jobs share twelve threads. A clean-clone trial of commit `cd76b34`, with an empty HOME, printed 8 passed, 0 failed in 18 minutes. `make model` runs the protocol
 models (outside CI; needs Debian's `rumur`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS with the
@@ -152,9 +166,9 @@ others, and the last lines list every step that did not pass.
 compare every figure with that file and allow nothing pending. A
 configuration with a row in `signoff/pending` then runs without the flag, and
 its step is listed as open when every failure it has is pending. The two
-flags can't be given together. On this machine's 15 cores the release 1.0 run
-took 2 hours 53 minutes: 10 minutes of layouts, 30 for each engine's whole run and
-133 for each top, most of it in DRC, with both tops side by side.
+flags can't be given together. On this machine's 15 cores the release 1.1 run
+took 2 hours 58 minutes: 7 minutes of layouts, 39 for each engine's whole run and
+128 to 132 for each top, most of it in DRC, with both tops side by side.
 
 Single stages: `make DESIGN=me_engine THREADS=6 synth floorplan place cts
 route finish gds views`, `make DESIGN=seacliff_me THREADS=6 synth floorplan
@@ -168,7 +182,9 @@ repeats exactly only at the thread count it was built with, so give
 `THREADS=6` to reproduce the recorded layouts. Results go to `build/`, which
 may be a link to a cache folder; every stage reruns when the content of its
 inputs changes. `scripts/drc_windows.py` lists which DRC windows a sign-off
-run checked and which macro pin edges they held.
+run checked and which macro pin edges they held, or at the top which engine
+edges, channels, regions and die pin edges, and `scripts/worst_paths.py` gives
+a run's five worst setup and hold paths with their places.
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` counts as signed off. Synthesis, layout, simulation and
