@@ -11,8 +11,8 @@ machine with it for its first hour, so the step times are longer than
 those of release 1.0.
 
 All four layouts are those of release 1.0, to the last byte of their DEF
-files. No figure that the record holds moved, so no ``--record`` run was
-needed, and every whole run's record check compared against the figures
+files. No figure that ``runs/signoff.csv`` holds moved, so no ``--record``
+run was needed, and every whole run's record check compared against the figures
 written for release 1.0's layouts.
 
 What changed since 1.0
@@ -50,9 +50,14 @@ What changed since 1.0
    * - top, revision B: mutants, all and control
      - 25 of 30, 15 of 20
      - 25 of 30, 20 of 20
-   * - cluster bench, wall time of the twelve runs on RTL
-     - 32.8 s (revision B)
-     - 35.7 s (revision A), 34.4 s (revision B), on a loaded machine
+   * - cluster bench, wall time of the twelve runs on RTL in the release
+       run, with the machine loaded
+     - 32.2 s (revision A), 32.8 s (revision B)
+     - 40.9 s (revision A), 39.8 s (revision B)
+   * - the same, one run at a time on a quiet machine (``--only bench -j 1``
+       after the release run)
+     - 
+     - 23.1 s (revision A), 27.4 s (revision B)
    * - top DRC, distinct windows checked
      - 608
      - 965, with the draw of seed 2

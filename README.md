@@ -149,7 +149,7 @@ The test command is
 
     make ci
 
-which CI runs through `.ci/run`. It runs the unit benches; the cluster testbench and the engine's own bench with coverage and mutants through the sign-off command; the engine's flow through placement with its floorplan and scan checks, their bad inputs, and an equivalence proof of the placed netlist; the top synthesized and placed on views written from the placed engine, with its floorplan check and its bad input; and the early constraint checks of both levels on their placed layouts. The jobs share twelve threads. A clean-clone trial of commit `cd76b34`, with an empty HOME, printed 8 passed, 0 failed in 18 minutes. `make model` runs the protocol
+which CI runs through `.ci/run`. It runs the unit benches; the cluster testbench and the engine's own bench with coverage and mutants through the sign-off command; the engine's flow through placement with its floorplan and scan checks, their bad inputs, and an equivalence proof of the placed netlist; the top synthesized and placed on views written from the placed engine, with its floorplan check and its bad input; and the early constraint checks of both levels on their placed layouts. The jobs share twelve threads. Clean-clone trials of commits `cd76b34` and `f35f773`, with an empty HOME, printed 8 passed, 0 failed in 18 and 15 minutes. `make model` runs the protocol
 models (outside CI; needs Debian's `rumur`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS with the
