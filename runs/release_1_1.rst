@@ -235,7 +235,7 @@ Top DRC coverage
 The deck runs on a draw of 608 of the die's 3,040 windows of 10 um. Besides
 the default draw of the release runs, the top's ``--only decks`` ran with
 ``--seed 2`` (``build/signoff_seeds/seacliff_me_seed2``, 148 minutes at six
-threads). Its DRC passed on a draw of 608 windows, 357 of them outside the
+threads). Its DRC passed on a draw of 608 windows, 358 of them outside the
 default draw, with no marker outside the stock rules, and LVS passed. ``scripts/drc_windows.py`` matched the checked
 windows of both draws against the places where the top's wiring is densest:
 each engine's edge towards the spine, the six channels between engines, the

@@ -213,7 +213,7 @@ layout deck's markers in rules that stock blocks do not break.
      - 4,437
      - Release 1.1, commit ``cd76b34``
    * - DRC and LVS with ``--seed 2``, release 1.0's layout
-     - ``--only decks``, PASS (608 windows, 357 new)
+     - ``--only decks``, PASS (608 windows, 358 new)
      - 
      - 
      - 
