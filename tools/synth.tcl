@@ -22,7 +22,11 @@ read_liberty {*}$liberty
 # since none are inferred.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF*}
 
-read_rtl -top $top {*}$::env(RTL)
+set defines {}
+foreach define [expr {[info exists ::env(DEFINES)] ? $::env(DEFINES) : {}}] {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL)
 
 # Keep every register of the RTL under its name, with its own polarity,
 # so that the RTL and the netlist compare register by register.
