@@ -6,9 +6,18 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
+# Seacliff-ME 64's levels (me_engine_64, seacliff_me_64) take the 32-unit
+# levels' sources, constraints and flow, with SEACLIFF_ME_64 defined
+WIDTH := $(if $(filter %_64,$(DESIGN)),_64)
+LEVEL := $(patsubst %_64,%,$(DESIGN))
+ENGINE := me_engine$(WIDTH)
+TOP := seacliff_me$(WIDTH)
+DEFINES := $(if $(WIDTH),SEACLIFF_ME_64=1)
+FLOW := flow/$(LEVEL)
+
 BUILD := build/$(DESIGN)
 LOGS := $(BUILD)/logs
-SDC := constraints/$(DESIGN).sdc
+SDC := constraints/$(LEVEL).sdc
 MACROS := fakeram_256x128 fakeram7_64x256 fakeram_32x46
 MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 RESET = core_rst_n
@@ -17,7 +26,7 @@ RESET = core_rst_n
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 RTL = $(call design_files,$(DESIGN))
 
-export DESIGN THREADS PLATFORM_DIR
+export DESIGN THREADS PLATFORM_DIR DEFINES FLOW
 export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan place cts route images check-floorplan test-check-floorplan early model test clean-$(DESIGN) FORCE
@@ -33,12 +42,12 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl
+FLOW_LIB := $(wildcard flow/lib/*.tcl) $(FLOW)/setup.tcl
 LAYOUT_INPUTS =
 
 # Synthesis
 $(BUILD)/synth.sum: FORCE
-	$(call content_sum,$(RTL) $(SDC) $(MACRO_LIBS) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION) $(MACROS))
+	$(call content_sum,$(RTL) $(SDC) $(MACRO_LIBS) tools/synth.tcl tools/tools.mk,$(strip $(SYNTHESIS_VERSION) $(MACROS) $(DEFINES)))
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	@mkdir -p $(LOGS)
@@ -51,51 +60,51 @@ synth: $(BUILD)/synth.v
 
 # Floorplan, power grid and scan flops
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v FORCE
-	$(call content_sum,$(BUILD)/synth.v $(SDC) $(FLOW_LIB) $(LAYOUT_INPUTS) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl,$(LAYOUT_VERSION) $(THREADS))
+	$(call content_sum,$(BUILD)/synth.v $(SDC) $(FLOW_LIB) $(LAYOUT_INPUTS) $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl,$(LAYOUT_VERSION) $(THREADS))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 	@mkdir -p $(LOGS)
-	$(LAYOUT) flow/$(DESIGN)/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
+	$(LAYOUT) $(FLOW)/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
 	@grep -E '^(outline|floorplan )' $(LOGS)/floorplan.log
 
 floorplan: $(BUILD)/floorplan.odb
 
 # Placement with scan chains
 $(BUILD)/place.sum: $(BUILD)/floorplan.odb FORCE
-	$(call content_sum,$(BUILD)/floorplan.odb $(SDC) $(FLOW_LIB) $(LAYOUT_INPUTS) flow/$(DESIGN)/place.tcl,$(LAYOUT_VERSION) $(THREADS))
+	$(call content_sum,$(BUILD)/floorplan.odb $(SDC) $(FLOW_LIB) $(LAYOUT_INPUTS) $(FLOW)/place.tcl,$(LAYOUT_VERSION) $(THREADS))
 
 $(BUILD)/placed.odb: $(BUILD)/place.sum
 	@mkdir -p $(LOGS)
-	$(LAYOUT) flow/$(DESIGN)/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
+	$(LAYOUT) $(FLOW)/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
 	@grep -E '^(scan|placed |overflow)' $(LOGS)/place.log
 
 place: $(BUILD)/placed.odb
 
 # Clock tree with setup and hold repair
 $(BUILD)/cts.sum: $(BUILD)/placed.odb FORCE
-	$(call content_sum,$(BUILD)/placed.odb $(SDC) $(FLOW_LIB) $(LAYOUT_INPUTS) flow/$(DESIGN)/cts.tcl,$(LAYOUT_VERSION) $(THREADS))
+	$(call content_sum,$(BUILD)/placed.odb $(SDC) $(FLOW_LIB) $(LAYOUT_INPUTS) $(FLOW)/cts.tcl,$(LAYOUT_VERSION) $(THREADS))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	@mkdir -p $(LOGS)
-	$(LAYOUT) flow/$(DESIGN)/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	$(LAYOUT) $(FLOW)/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
 	@grep -E '^cts ' $(LOGS)/cts.log
 
 cts: $(BUILD)/cts.odb
 
 # Routing
 $(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
-	$(call content_sum,$(BUILD)/cts.odb $(SDC) $(FLOW_LIB) $(LAYOUT_INPUTS) flow/$(DESIGN)/route.tcl,$(LAYOUT_VERSION) $(THREADS))
+	$(call content_sum,$(BUILD)/cts.odb $(SDC) $(FLOW_LIB) $(LAYOUT_INPUTS) $(FLOW)/route.tcl,$(LAYOUT_VERSION) $(THREADS))
 
 $(BUILD)/routed.odb: $(BUILD)/route.sum
 	@mkdir -p $(LOGS)
-	$(LAYOUT) flow/$(DESIGN)/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+	$(LAYOUT) $(FLOW)/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
 	@grep -E '^routed ' $(LOGS)/route.log
 
 route: $(BUILD)/routed.odb
 
 # Pictures of the placed layout, drawn by OpenROAD from the DEF
 $(BUILD)/images.sum: $(BUILD)/placed.odb FORCE
-	$(call content_sum,$(BUILD)/placed.def flow/lib/images.tcl flow/$(DESIGN)/setup.tcl $(LAYOUT_INPUTS),)
+	$(call content_sum,$(BUILD)/placed.def flow/lib/images.tcl $(FLOW)/setup.tcl $(LAYOUT_INPUTS),)
 
 $(BUILD)/images/placed.png: $(BUILD)/images.sum
 	@mkdir -p $(@D) $(LOGS)

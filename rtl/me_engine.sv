@@ -1,6 +1,11 @@
-// Motion-estimation engine
+// Motion-estimation engine. The 64-unit derivative's engine is a cell of its
+// own name, so that its views cannot be taken for the 32-unit engine's.
 
+`ifdef SEACLIFF_ME_64
+module me_engine_64 #(
+`else
 module me_engine #(
+`endif
   parameter int ARRAY_UNITS = me_pkg::ARRAY_UNITS
 ) (
   input  logic          core_clk,

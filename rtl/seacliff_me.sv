@@ -1,5 +1,14 @@
-// Seacliff-ME cluster top: eight search engines and the spine that feeds them
+// Seacliff-ME cluster top: eight search engines and the spine that feeds them.
+// With SEACLIFF_ME_64 defined it is the 64-unit derivative's top, whose
+// engines are the 64-unit engine cell.
+
+`ifdef SEACLIFF_ME_64
+`define SEACLIFF_ME_ENGINE me_engine_64
+module seacliff_me_64 (
+`else
+`define SEACLIFF_ME_ENGINE me_engine
 module seacliff_me (
+`endif
   input  logic         core_clk,
   input  logic         core_rst_n,
 
@@ -261,7 +270,7 @@ module seacliff_me (
 
   // Engines: 0 to 3 form the top row and 4 to 7 the bottom row, west to east.
   // Their scan chains go straight to the ports.
-  me_engine u_engine0 (
+  `SEACLIFF_ME_ENGINE u_engine0 (
     .core_clk           (core_clk),
     .core_rst_n         (engine_rst_n_q[0]),
     .asg_cmd_valid      (asg_cmd_valid[0]),
@@ -293,7 +302,7 @@ module seacliff_me (
     .scan_out           (scan_out[1:0])
   );
 
-  me_engine u_engine1 (
+  `SEACLIFF_ME_ENGINE u_engine1 (
     .core_clk           (core_clk),
     .core_rst_n         (engine_rst_n_q[1]),
     .asg_cmd_valid      (asg_cmd_valid[1]),
@@ -325,7 +334,7 @@ module seacliff_me (
     .scan_out           (scan_out[3:2])
   );
 
-  me_engine u_engine2 (
+  `SEACLIFF_ME_ENGINE u_engine2 (
     .core_clk           (core_clk),
     .core_rst_n         (engine_rst_n_q[2]),
     .asg_cmd_valid      (asg_cmd_valid[2]),
@@ -357,7 +366,7 @@ module seacliff_me (
     .scan_out           (scan_out[5:4])
   );
 
-  me_engine u_engine3 (
+  `SEACLIFF_ME_ENGINE u_engine3 (
     .core_clk           (core_clk),
     .core_rst_n         (engine_rst_n_q[3]),
     .asg_cmd_valid      (asg_cmd_valid[3]),
@@ -389,7 +398,7 @@ module seacliff_me (
     .scan_out           (scan_out[7:6])
   );
 
-  me_engine u_engine4 (
+  `SEACLIFF_ME_ENGINE u_engine4 (
     .core_clk           (core_clk),
     .core_rst_n         (engine_rst_n_q[4]),
     .asg_cmd_valid      (asg_cmd_valid[4]),
@@ -421,7 +430,7 @@ module seacliff_me (
     .scan_out           (scan_out[9:8])
   );
 
-  me_engine u_engine5 (
+  `SEACLIFF_ME_ENGINE u_engine5 (
     .core_clk           (core_clk),
     .core_rst_n         (engine_rst_n_q[5]),
     .asg_cmd_valid      (asg_cmd_valid[5]),
@@ -453,7 +462,7 @@ module seacliff_me (
     .scan_out           (scan_out[11:10])
   );
 
-  me_engine u_engine6 (
+  `SEACLIFF_ME_ENGINE u_engine6 (
     .core_clk           (core_clk),
     .core_rst_n         (engine_rst_n_q[6]),
     .asg_cmd_valid      (asg_cmd_valid[6]),
@@ -485,7 +494,7 @@ module seacliff_me (
     .scan_out           (scan_out[13:12])
   );
 
-  me_engine u_engine7 (
+  `SEACLIFF_ME_ENGINE u_engine7 (
     .core_clk           (core_clk),
     .core_rst_n         (engine_rst_n_q[7]),
     .asg_cmd_valid      (asg_cmd_valid[7]),
@@ -520,3 +529,5 @@ module seacliff_me (
   assign scan_out[18:16] = 3'b000;
 
 endmodule
+
+`undef SEACLIFF_ME_ENGINE

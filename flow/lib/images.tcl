@@ -1,7 +1,7 @@
 # Pictures of the placed layout: cells and macros, placement density, and
 # the congestion of a trial global route
 
-source [file join flow $::env(DESIGN) setup.tcl]
+source [file join $::env(FLOW) setup.tcl]
 foreach lef $lef_files {
   read_lef $lef
 }

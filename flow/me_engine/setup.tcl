@@ -1,6 +1,6 @@
 # me_engine: settings shared by every stage
 
-set design me_engine
+set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set sdc_file constraints/me_engine.sdc
@@ -57,6 +57,13 @@ set target_utilization 0.55
 # sign-off run, and the target is for the routed engine.
 set routed_growth 1.147
 set pin_channel 10.0
+
+# Seacliff-ME 64's engine has wider pin channels, which carry the bank data
+# that the array reads every cycle, and which widen the engine, so that the
+# top stays near 2:1 around the taller engine
+if {$design eq "me_engine_64"} {
+  set pin_channel 13.0
+}
 set core_margin 1.08
 set macro_halo 1.0
 set macro_pin_layer M4

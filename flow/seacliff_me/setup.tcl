@@ -1,6 +1,6 @@
 # seacliff_me: settings shared by every stage
 
-set design seacliff_me
+set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set sdc_file constraints/seacliff_me.sdc
@@ -15,10 +15,10 @@ set_thread_count $::env(THREADS)
 # Libraries, slow corner. The engine's abstract comes from its own build, and
 # its slow model is the budget model, which times each engine port at the
 # budget that the engine was signed off against (mk/views.mk).
-set engine_master me_engine
-set engine_views [file join [file dirname $build] me_engine views]
-set engine_lef [file join $engine_views me_engine.lef]
-set engine_liberty [file join $engine_views me_engine_SS_budget.lib]
+set engine_master [string map {seacliff_me me_engine} $design]
+set engine_views [file join [file dirname $build] $engine_master views]
+set engine_lef [file join $engine_views $engine_master.lef]
+set engine_liberty [file join $engine_views ${engine_master}_SS_budget.lib]
 
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach flavor {R L SL} {
@@ -54,7 +54,7 @@ proc cell_liberty {corner} {
 set liberty_files [cell_liberty SS]
 lappend liberty_files $engine_liberty
 set hold_liberty_files [cell_liberty FF]
-lappend hold_liberty_files [file join $engine_views me_engine_FF.lib]
+lappend hold_liberty_files [file join $engine_views ${engine_master}_FF.lib]
 
 # Weak cells crowd pin access, and flops without a scan twin of the same
 # polarity stay out, as in synthesis.
