@@ -4,12 +4,12 @@
 
 # Fill, final checks, final database and DEF
 $(BUILD)/finish.sum: $(BUILD)/routed.odb FORCE
-	$(call content_sum,$(BUILD)/routed.odb $(SDC) $(FLOW_LIB) flow/$(DESIGN)/finish.tcl,$(LAYOUT_VERSION) $(THREADS))
+	$(call content_sum,$(BUILD)/routed.odb $(SDC) $(FLOW_LIB) $(FLOW)/finish.tcl,$(LAYOUT_VERSION) $(THREADS))
 
 $(BUILD)/final.odb: $(BUILD)/finish.sum
 	@mkdir -p $(LOGS)
 	rm -f $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds
-	$(LAYOUT) flow/$(DESIGN)/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
+	$(LAYOUT) $(FLOW)/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
 	@grep -E '^(check |final )' $(LOGS)/finish.log
 
 finish: $(BUILD)/final.odb

@@ -54,7 +54,11 @@ module seacliff_tb;
   wire [7:0] ring_out_data;
   wire ring_out_frame;
 
+`ifdef SEACLIFF_ME_64
+  seacliff_me_64 dut (
+`else
   seacliff_me dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .cmd_valid      (cmd_valid),

@@ -49,7 +49,11 @@ module me_engine_tb;
   wire [4:0] stat_free_searches;
   wire [4:0] stat_free_blocks;
 
+`ifdef SEACLIFF_ME_64
+  me_engine_64 dut (
+`else
   me_engine dut (
+`endif
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
     .asg_cmd_valid      (asg_cmd_valid),
