@@ -390,8 +390,9 @@ value; a ring reset changes none.
    * - 0x01
      - ``ARRAY_UNITS``
      - read
-     - 32
-     - absolute-difference units per engine
+     - 32, or 64 in Seacliff-ME 64
+     - absolute-difference units per engine, which tells the two designs
+       apart, since ``ID`` is the same in both
    * - 0x02
      - ``WEIGHTS_LO``
      - read, write

@@ -1569,6 +1569,509 @@ registers it once more before it registers ``cfg_invalidate``. ``cfg_invalidate`
 is therefore high four cycles after ``fill_done`` at the earliest and never
 meets it.
 
+Seacliff-ME 64
+--------------
+
+Seacliff-ME 64 is the derivative with 64 absolute-difference units per engine.
+It is built from revision A's RTL with ``SEACLIFF_ME_64`` defined, which sets
+``ARRAY_UNITS`` to 64 in ``me_pkg`` and names the levels ``me_engine_64`` and
+``seacliff_me_64``. Clocks, modes, ports and port budgets are those of the
+32-unit cluster. The goals are 6.6 million searches per second, the fill bound
+of five cycles and a ceiling of 52,000 synthesized cells per engine. Revision B
+is not built for the derivative. ``ID`` reads 0x5EAC0001 as before, and
+``ARRAY_UNITS`` reads 64, which is how software tells the two apart. Everything
+above holds for the derivative, and this section gives only what changes.
+
+The top's RTL is the same at both widths apart from the engine's cell name and
+the value that ``ARRAY_UNITS`` reads, so the spine, its logic and its tracks
+(see Spine tracks) do not change. The engine grows in the array path alone.
+
+.. list-table:: Trial synthesis of the engine, same script and settings
+   :header-rows: 1
+
+   * - Figure
+     - 64 units
+     - 32 units
+   * - cells
+     - 41,148
+     - 34,635
+   * - registers
+     - 11,970
+     - 10,960
+   * - area, macros included
+     - 20,891.5 um\ :sup:`2`
+     - 19,904.3 um\ :sup:`2`
+   * - worst slack, ideal clocks, before repair
+     - -198.6 ps
+     - -143.0 ps
+
+At both widths the worst path runs from an engine input through a net of
+large fan-out, which synthesis leaves for layout to buffer. At 64 units it is
+``asg_cmd_valid`` into the block slots of the search state (fan-out 84), and at
+32 units ``asg_pix_valid`` into the array path's row record. The trial
+placement closes it, and its ten worst paths are then all in the array
+(below). The 41,148 cells use 79% of the ceiling.
+
+Array path at 64 units
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 64 units ``ROWS`` is 4 and ``STEPS`` is 4, so a candidate takes four steps
+of four reference rows. Four consecutive rows have all four row phases, and
+each row spans both tile parities, so every step reads all eight data banks
+(see Array path). Both current-block buffers are read in every step as well,
+at address ``{slot, step}``, and give rows 4j to 4j+3 of the block. Reference
+row q of a step is the line formed by banks q and 4+q, and the rows stay in
+bank phase order. The current rows are rotated instead, by the step's
+``rotate``, because they are half as wide as the reference lines.
+
+That makes 1,536 bits into the array in every cycle, 1,024 from the banks and
+512 from the buffers. The RTL registers all eight bank outputs and both buffer
+outputs at 32 units too, so the wires from the macros to the first array
+register are the same at both widths. At 64 units all of them carry data in
+every cycle, and the shifter and the differences behind that register are
+twice as wide.
+
+.. list-table:: Array pipeline registers (bits of data)
+   :header-rows: 1
+
+   * - Register
+     - Content
+     - 64 units
+     - 32 units
+   * - A
+     - bank outputs
+     - 1,024
+     - 1,024
+   * - B
+     - reference lines after the 8- and 4-pixel shift
+     - 608
+     - 304
+   * - C
+     - aligned reference and current rows
+     - 1,024
+     - 512
+   * - D
+     - absolute differences summed in horizontal pairs
+     - 288
+     - 144
+   * - E
+     - the four quarter sums
+     - 56
+     - 56
+   * - F
+     - the nine partition costs
+     - 144
+     - 144
+
+For wiring this means that the array gathers from the whole width of the
+engine in every cycle. Banks 0 to 3 (parity 0) fill the west half of the bank
+row and banks 4 to 7 the east half, so each reference line joins two banks
+86.9 um apart, and the current rows come from buffer 0 under banks 1 and 2 and
+buffer 1 under banks 5 and 6. The bank outputs leave at the four channel feet
+and reach the array on M5 over the banks, as at 32 units. The global route of
+the trial placement shows the cost.
+
+.. list-table:: Global route after placement
+   :header-rows: 1
+
+   * - Figure
+     - 64 units (trial placement)
+     - 32 units (release 1.1 engine)
+   * - wire
+     - 635,432 um
+     - 519,274 um
+   * - tracks used, M2 to M6
+     - 24.95%
+     - 22.71%
+   * - die above routing capacity
+     - 6.3%
+     - 5.3%
+   * - tightest area
+     - 119%, at (53, 93) um
+     - 120%, at (59, 68) um
+
+The wire grows by 22%, but the taller engine gives it room, and the tightest
+spot stays where it was, near the east end of current-block buffer 0 at the
+foot of the bank row. We expect the router to close the 64-unit engine as it
+closed the 32-unit one.
+
+For each column half a step now gives 32 absolute differences instead of 16.
+The first level of the adder tree, the horizontal pair sums, stays with the
+differences between registers C and D. Between D and E the 16 pair sums and
+the running quarter form one sum of 17 operands, against 9 at 32 units, which
+is the one level more. Register E holds the quarters and register F the
+partition costs, so the six registers stand where they stood at 32 units. The
+pipeline keeps its depth, and the costs of a candidate now come every four
+cycles. The trial placement times the stages with ideal clocks at the
+slow corner against 1,176 ps, less 35 ps of uncertainty and the flip-flop's
+setup of about 42 ps.
+
+.. list-table:: Worst setup slack of the array stages after placement
+   :header-rows: 1
+
+   * - Stage
+     - Logic
+     - 64 units (trial placement)
+     - 32 units (release 1.1 engine)
+   * - C to D
+     - absolute differences and pair sums
+     - +10.9 ps
+     - above +85 ps (not among the ten worst)
+   * - D to E
+     - sum of the pairs into the quarter
+     - +44.5 ps
+     - +75.2 ps
+   * - E to F
+     - partition costs
+     - +67.8 ps
+     - above +85 ps (not among the ten worst)
+
+The extra level takes about 31 ps from the D to E stage, which keeps 44.5 ps.
+The tightest stage is C to D, whose logic does not change with the width. Its
+worst path runs through the 8-bit subtraction, the sign that selects between
+the two differences (fan-out 8, 91 ps) and the pair adder, 1,088 ps in all.
+Routing cost the 32-unit engine 32.7 ps of worst slack after placement (+65.5
+ps placed, +32.8 ps routed), and the same loss would leave this stage about 20
+ps short, for repair after routing to recover. If repair cannot, we plan to
+form the absolute value from one subtraction and a conditional inversion, with
+the inversion's +1 carried into the pair adder, which takes the second
+subtraction and the wide select off the path.
+
+Engine outline at 64 units
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's floorplan derives the outline as described in Engine outline. The
+bank row sets the width, and the routed cell area at 55% sets the height. The
+table takes the figures of the trial floorplan and placement of the 64-unit
+engine and those of the release 1.1 engine's own layout.
+
+.. list-table:: Engine outline, derived
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - 64 units
+     - 32 units (release 1.1)
+   * - core width
+     - 8 x 16.72 + 4 x 10 = 173.76 um, rounded up to whole sites
+     - 173.772 um
+     - 173.772 um
+   * - synthesized cells with scan flip-flops, *A*
+     - trial floorplan
+     - 7,598.1 um\ :sup:`2`
+     - 6,537.4 um\ :sup:`2`
+   * - routed cells
+     - *A* x 1.147
+     - 8,715.0 um\ :sup:`2`
+     - 7,498.4 um\ :sup:`2`
+   * - core height
+     - (14,484.2 + routed / 0.55) / 173.772, up to whole rows
+     - 174.54, so 174.690 um (647 rows)
+     - 161.81, so 162.000 um (600 rows)
+   * - die
+     - core plus 1.08 um at each side
+     - 175.932 x 176.850 um (31,114 um\ :sup:`2`)
+     - 175.932 x 164.160 um (28,881 um\ :sup:`2`)
+   * - utilization at the floorplan
+     - cells and taps over core less macros
+     - 48.3%
+     - 48.3%
+   * - utilization after placement
+     - placed cells and taps over core less macros
+     - 51.1%
+     - 51.1%
+   * - utilization after routing
+     - estimate, cells and taps x 1.147
+     - 55.4%
+     - 55.8% (measured)
+
+The taps (67.7 um\ :sup:`2`) are not in the routed estimate, because the first
+outline already lands within half a point of 55% and the floorplan keeps it.
+With the taps the estimate is 55.4%, inside the band of 52 to 58%. Placement
+grew the cells and taps by the same 1.058 at both widths (7,665.8 to
+8,112.4 um\ :sup:`2` at 64 units), so we expect the routed engine to follow
+the 32-unit growth as well.
+
+The macros stand as in Engine outline. The bank row spans the core along the
+far edge, the current-block buffers stand under pairs 1-2 and 5-6, and the tag
+SRAMs sit in the middle of the strip along the spine edge. The macro stack is
+still 130.8 um tall, so the whole 12.69 um of added height goes into the rows
+between the buffers and the pin edge. The foot of the bank row, where the fill
+register sits, moves from 79.1 um to 91.8 um from the pin edge.
+
+The trial placement has 47,227 cells. The 32-unit engine grew from 39,326
+placed to 46,027 routed cells, and the same growth gives about 55,300 routed
+cells at 64 units. The ceiling of 52,000 counts synthesized cells, so it is met,
+but it should not be read as a bound on the routed engine.
+
+Each engine row of the top is 12.69 um taller, so the top grows by 25.38 um.
+The fabric buses cross a top row that is 12.69 um longer, the engines' clock
+pins move 12.69 um further from the clock port, and the fill hops lengthen
+(see Fill path at 64 units).
+
+Top outline at 64 units
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps two rows of four engines on either side of the spine, with the
+top row placed R0 and the bottom row MX, and its pins on the same sides as in
+Floorplan. The floorplan builds the outline from the engine's abstract as it
+does today.
+
+.. list-table:: Top outline, derived
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - 64 units
+     - 32 units (release 1.1)
+   * - width
+     - 4 x 175.932 um of engines, three channels of 9.828 um and the side
+       margins, on the 0.432 um column grid
+     - 753.84 um
+     - 753.84 um
+   * - height
+     - 10.26 + engine + 50.22 + engine + 10.26 um, the engine rows from the
+       abstract
+     - 10.26 + 176.85 + 50.22 + 176.85 + 10.26 = 424.44 um
+     - 399.06 um
+   * - area
+     -
+     - 319,960 um\ :sup:`2`
+     - 300,827 um\ :sup:`2`
+   * - aspect
+     - width over height
+     - 1.78:1
+     - 1.89:1
+
+The channels stay at 9.828 um, under the 10 um limit, because the engine's
+width does not change. The aspect falls to 1.78:1, since the bank row fixes the
+width and only the height grows. The engine's outline is what would move it.
+An engine core 12 um wider than the bank row (185.76 um) is 11.34 um shorter at
+the same 55% (163.35 um), which makes the engine 187.92 x 165.51 um and the top
+802.22 x 401.76 um, or 2.00:1, with 0.7% more area. That needs rows beside
+the bank row and a floorplan that no longer takes its width from the bank row,
+and it lengthens the spine by 48 um, which puts 24 um more wire on every path
+from the middle of the spine to the outer engines. The tightest engine port
+group keeps 73.4 ps on those paths (Engine port budgets). We therefore keep the
+engine at the bank row's width and take 1.78:1. If the package needs 2:1, the
+wider engine is the way to reach it.
+
+Fill path at 64 units
+~~~~~~~~~~~~~~~~~~~~~
+
+The hop from the port stage to the spine stage becomes 10 + 177 + 25 = 212 um,
+and the hop from the spine stage into the outer engines 278 + 25 + 92 = 395 um.
+At 50 ps per 100 um that is about 200 ps of repeated wire on the long hop, well
+inside a cycle. The path keeps its registers, so a beat is still written three
+edges after it transfers at the port. The trial run of the cluster testbench's
+workload at 64 units measured ``fill_latency_max`` = 3 against the bound of
+five. The engine port budgets must be measured again on the 64-unit cluster,
+since the fill register now stands 12.7 um further inside the engine.
+
+Clock tree on the larger die
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the release 1.1 layout the top's tree (13 levels, 215 buffers) brings
+``core_clk`` to the top's registers at 513.6 ps on average at the slow corner,
+and feeds the engines' clock pins 209.8 to 217.1 ps ahead of them to allow for
+the engine's own insertion. The 32-unit engine's tree has five levels and brings
+the clock to its 10,960 registers in 178.7 to 196.7 ps. The run record *Top:
+first clock tree and global route* gives the same picture for the first tree
+(511 to 536 ps).
+
+The top's registers are balanced to the engines, so the engines set the mean.
+The path from the clock port to the far engines is about 500 um (root at the
+middle of the south edge, clock pins of ``u_engine0`` and ``u_engine3`` at the
+middle of their spine edges), plus the engine's own tree. The north strip lies
+about 390 um from the root and is padded up to the mean. At 64 units both
+parts grow.
+
+.. list-table:: Clock tree at the slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Today (release 1.1)
+     - 64 units (estimate)
+     - Basis of the estimate
+   * - engine clock pins
+     - about 300 ps
+     - about 306 ps
+     - pins 12.69 um further from the root, at 50 ps per 100 um
+   * - engine's own tree
+     - 178.7 to 196.7 ps
+     - about 6 ps longer
+     - the far rows 12.69 um further from the pin, and 9% more sinks at the
+       same five levels
+   * - top registers, mean
+     - 513.6 ps
+     - about 526 ps
+     - the two above
+   * - trunk to the north strip
+     - about 370 um
+     - about 395 um
+     - the die 25.38 um taller
+   * - share lost to on-chip variation at the port registers
+     - about 51 ps
+     - about 53 ps
+     - a tenth of the mean, as the record above finds (50 ps of 500 ps)
+
+The larger die lengthens the tree by about 12 ps, or 2.5%, and the taller
+engines cause all of it. The trunk to the north strip grows more, but it lies
+under the mean and only loses padding. These figures are estimates until the
+first 64-unit top has its tree.
+
+Fabric port stage
+~~~~~~~~~~~~~~~~~
+
+The fabric port stage is the placement region in the north strip, 45.8 um
+wide, over the middle channel (see Floorplan). It holds the top's worst setup
+path, ``fab_fill_data[236]`` into ``u_fill_route.capture_data_q[236]`` at
++28.1 ps, and its worst hold path, from ``u_refill_arb.fab_req_data[12]`` to
+``fab_req_data[52]`` at +12.6 ps, which is the margin that hold repair keeps
+(run record *Release 1.1, commit cd76b34*).
+
+The fabric inputs have a minimum delay of 0 from the mean clock arrival.
+On-chip variation takes about a tenth of the capture register's clock latency
+from hold, some 50 ps, and hold repair makes it up with about five delay cells
+on every fabric input, which then sit in the setup path as well. In the kit's
+Liberty the smallest buffer that repair uses takes, at light load, about 14 ps
+at the fast corner and about 28 ps at the slow one. With the derates, five
+cells give some 65 ps of hold and cost some 145 ps of setup at the slow corner,
+out of the 358 ps that the fabric budget leaves inside. Every picosecond of
+variation therefore costs the input paths about 3 ps of setup, one directly and
+about two through the added delay cells. The release 1.1 layout has 1,720 hold
+buffers in the region (138 um\ :sup:`2`), against the 94 um\ :sup:`2` that its
+width allows for them.
+
+Left as it is, the 64-unit tree (about 53 ps of variation, 1.3 ps more) would
+take about 4 ps of setup, leaving about +24 ps, and would need slightly more
+delay cells in a region that is already fuller than planned. We plan the stage
+differently instead. This plan has not been built or measured.
+
+#. The capture registers stay pure flip-flops in the region, at the north edge
+   over the middle channel, with the fabric pins above them. The region keeps
+   its width and the 10.26 um strip.
+#. The region's registers get a clock branch of their own. It leaves the trunk
+   where the trunk reaches the north strip at the top of the middle channel,
+   and feeds the region through a short local tree with one leaf level for the
+   capture registers and one for the rest, so that no register of the stage
+   hangs on a long branch of the general tree.
+#. The capture registers of ``fab_fill_valid`` and ``fab_fill_data`` (257
+   flip-flops) are clocked about 65 ps ahead of the core mean, which is what
+   their five delay cells give today. Hold repair then needs no delay cells on
+   those inputs. The request register (``fab_req_valid``, ``fab_req_data``)
+   and ``fab_fill_ready`` stay at the mean, because they drive outputs, whose
+   hold an early clock would shorten. ``fab_req_ready`` keeps its delay cells,
+   on one input.
+#. The capture registers are stitched as one run of their scan chain, so that
+   only the two ends of the run meet registers on the mean.
+
+.. list-table:: Fabric input budget at the slow corner
+   :header-rows: 1
+
+   * - Item
+     - Today
+     - 64 units, as today
+     - 64 units, with the plan
+   * - variation at the capture register
+     - about 51 ps
+     - about 53 ps
+     - about 53 ps
+   * - delay cells per input
+     - about 5 (about 145 ps)
+     - about 5
+     - none
+   * - capture clock against the mean
+     - 0
+     - 0
+     - about 65 ps early
+   * - worst setup slack
+     - +28.1 ps (measured)
+     - about +24 ps
+     - about 28.1 + 145 - 65 - 1 = +107 ps
+   * - hold
+     - repaired to +12.6 ps
+     - repaired, a few more cells
+     - met by the early clock, repaired to the same margin
+
+The early clock moves 65 ps onto the next hop, from the capture registers to
+the fill skid and the spine stage. That hop gains 65 ps of setup and loses 65 ps
+of hold, and it runs 212 um across the top row, so most of the hold comes from
+the wire. What hold repair still adds there is placed in the spine and the
+middle channel's rows, where there is room, and not in the region. With the
+plan a longer tree costs the inputs about 1 ps of setup per picosecond of
+variation, and the
+region holds the port stage's 129 um\ :sup:`2` with room for the repair of the
+other paths.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The release 1.1 engine draws 54.5 mW, 13.4 mW of it in the macros, which are
+counted at fixed figures per macro (see Power). We scale the logic's 41.1 mW
+with the routed cell area, 8,793 against 7,629 um\ :sup:`2`, which gives
+47.4 mW, and the 64-unit engine about 60.8 mW. With the top's own 7.5 mW
+(443.5 mW less eight engines) the cluster draws about 494 mW, against
+443.5 mW today. The figure is an estimate until the 64-unit engine has its own
+power run. Note that every bank and both buffers are read in every cycle at
+64 units, so the macros' real power rises even though the fixed figures do
+not.
+
+The engine's drop of 0.52% on VDD and 0.62% on VSS lies mostly in the macro
+grids and the via stacks. Scaling it by the whole power ratio, 1.12, gives at
+most 0.69%, inside the engine's 1%.
+
+The top's drop is 1.16% on VDD and 1.23% on VSS, and the worst place is in the
+north strip, 10 um from the die edge (run record *Top: static drop under the
+engines*). The current density over the die rises by 4.7% (494 mW on
+319,960 um\ :sup:`2` against 443.5 mW on 300,827 um\ :sup:`2`). The bump sites
+stay at five rows of each net at 75 um, because 424.44 / 75 still rounds down
+to 5, so the band between the outer rows and the north and south edges grows
+from 49.5 um to 62.2 um. A point 10 um from the north edge and midway between
+two sites of its net then lies 64.3 um from the nearest one instead of
+54.5 um. Taking the drop as growing with the square
+of that distance, the top would read about 1.7% on VDD and 1.8% on VSS, close
+to its 2%.
+
+For the derivative we therefore plan the bump sites at 70 um. That gives six
+rows and ten columns of each net, edge bands of 37.2 um at the north and south
+and 44.4 um at the west and east, and no point further than 49.5 um from a site
+of its net. The same scaling then gives about 1.0% on VDD and 1.1% on VSS.
+Both top figures are estimates for the first 64-unit top's drop check to
+replace. The sum with the engine's share stays under 3% in either case.
+
+Throughput at 64 units
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Search rate of Seacliff-ME 64
+   :header-rows: 1
+
+   * - Figure
+     - Cycles per search
+     - Searches per second
+   * - candidates alone, 8 x 850 MHz / 1,024
+     - 1,024
+     - 6.641 million
+   * - with the budgeted 6 cycles of overhead (see Throughput)
+     - 1,030
+     - 6.602 million
+   * - allowed by the goal, 8 x 850 MHz / 6.6 million
+     - 1,030.3
+     - 6.6 million
+   * - measured, trial run of the cluster testbench's workload
+     - 1,024
+     - 6.641 million
+
+The trial run reached the rate of the candidates alone, so the pixel writes of
+the hit phase found cycles without a buffer read and cost nothing. The goal is
+met with 0.6% to spare. The arrays were busy 51.64% of the cycles of the trial
+run, against 61.97% at 32 units in the release 1.1 figures. We take the
+difference to be the streaming phase, where an array that finishes its hits
+twice as fast spends more of its time waiting for fills. While the array
+computes, every fill beat meets a bank read at 64 units, and in revision A it
+costs one repeated step. At the 36 beats per search estimated in Throughput
+that is 36 cycles in 1,024, or 3.5% of the array.
+
 References
 ----------
 
