@@ -1741,9 +1741,13 @@ Engine outline at 64 units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engine's floorplan derives the outline as described in Engine outline. The
-bank row sets the width, and the routed cell area at 55% sets the height. The
-table takes the figures of the trial floorplan and placement of the 64-unit
-engine and those of the release 1.1 engine's own layout.
+bank row and its four pin channels set the width, and the routed cell area at
+55% sets the height. At 64 units the pin channels are 13 um wide instead of
+10 um. That gives the bank data that the array reads in every cycle more room
+at the channel feet, and it makes the engine wider and shorter, so that the
+top stays near 2:1 (see Top outline at 64 units). The table takes the figures
+of the trial floorplan and placement of the 64-unit engine with 13 um channels
+and those of the release 1.1 engine's own layout.
 
 .. list-table:: Engine outline, derived
    :header-rows: 1
@@ -1753,8 +1757,9 @@ engine and those of the release 1.1 engine's own layout.
      - 64 units
      - 32 units (release 1.1)
    * - core width
-     - 8 x 16.72 + 4 x 10 = 173.76 um, rounded up to whole sites
-     - 173.772 um
+     - 8 x 16.72 um of banks and four pin channels (13 um at 64 units, 10 um
+       at 32), rounded up to whole sites
+     - 185.760 um
      - 173.772 um
    * - synthesized cells with scan flip-flops, *A*
      - trial floorplan
@@ -1765,49 +1770,40 @@ engine and those of the release 1.1 engine's own layout.
      - 8,715.0 um\ :sup:`2`
      - 7,498.4 um\ :sup:`2`
    * - core height
-     - (14,484.2 + routed / 0.55) / 173.772, up to whole rows
-     - 174.54, so 174.690 um (647 rows)
-     - 161.81, so 162.000 um (600 rows)
+     - (14,484.2 + routed / 0.55) / core width, up to whole rows
+     - 163.27, so 163.350 um
+     - 161.81, so 162.000 um
    * - die
      - core plus 1.08 um at each side
-     - 175.932 x 176.850 um (31,114 um\ :sup:`2`)
+     - 187.920 x 165.510 um (31,103 um\ :sup:`2`)
      - 175.932 x 164.160 um (28,881 um\ :sup:`2`)
    * - utilization at the floorplan
      - cells and taps over core less macros
      - 48.3%
      - 48.3%
-   * - utilization after placement
-     - placed cells and taps over core less macros
-     - 51.1%
-     - 51.1%
    * - utilization after routing
      - estimate, cells and taps x 1.147
-     - 55.4%
+     - 55.0%
      - 55.8% (measured)
 
-The taps (67.7 um\ :sup:`2`) are not in the routed estimate, because the first
-outline already lands within half a point of 55% and the floorplan keeps it.
-With the taps the estimate is 55.4%, inside the band of 52 to 58%. Placement
-grew the cells and taps by the same 1.058 at both widths (7,665.8 to
-8,112.4 um\ :sup:`2` at 64 units), so we expect the routed engine to follow
-the 32-unit growth as well.
+The floorplan aims the routed estimate at 55% and stops once it is within half
+a point, so the taps' share shifts the result by a few tenths. The measured
+utilization of the first routed 64-unit engine is in the run record *Seacliff-ME
+64, first full pass*.
 
 The macros stand as in Engine outline. The bank row spans the core along the
 far edge, the current-block buffers stand under pairs 1-2 and 5-6, and the tag
 SRAMs sit in the middle of the strip along the spine edge. The macro stack is
-still 130.8 um tall, so the whole 12.69 um of added height goes into the rows
-between the buffers and the pin edge. The foot of the bank row, where the fill
-register sits, moves from 79.1 um to 91.8 um from the pin edge.
+still 130.8 um tall, and the core is only 1.35 um taller than the 32-unit one,
+so the rows between the buffers and the pin edge keep their height and grow in
+width. The wider channels move each bank pair 3 um further from its neighbour,
+so a reference line, which joins banks q and 4+q, spans about 99 um instead of
+86.9 um.
 
-The trial placement has 47,227 cells. The 32-unit engine grew from 39,326
-placed to 46,027 routed cells, and the same growth gives about 55,300 routed
+The trial placement has 47,181 cells. The 32-unit engine grew from 39,326
+placed to 46,027 routed cells, and the same growth gives about 55,200 routed
 cells at 64 units. The ceiling of 52,000 counts synthesized cells, so it is met,
 but it should not be read as a bound on the routed engine.
-
-Each engine row of the top is 12.69 um taller, so the top grows by 25.38 um.
-The fabric buses cross a top row that is 12.69 um longer, the engines' clock
-pins move 12.69 um further from the clock port, and the fill hops lengthen
-(see Fill path at 64 units).
 
 Top outline at 64 units
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1825,48 +1821,44 @@ does today.
      - 64 units
      - 32 units (release 1.1)
    * - width
-     - 4 x 175.932 um of engines, three channels of 9.828 um and the side
-       margins, on the 0.432 um column grid
-     - 753.84 um
+     - 4 engines, three channels and the side margins, on the 0.432 um
+       column grid
+     - 4 x 187.92 + 3 x 9.936 + margins = 802.224 um
      - 753.84 um
    * - height
      - 10.26 + engine + 50.22 + engine + 10.26 um, the engine rows from the
-       abstract
-     - 10.26 + 176.85 + 50.22 + 176.85 + 10.26 = 424.44 um
+       abstract, up to whole rows
+     - 401.76 um
      - 399.06 um
    * - area
      -
-     - 319,960 um\ :sup:`2`
+     - 322,302 um\ :sup:`2`
      - 300,827 um\ :sup:`2`
    * - aspect
      - width over height
-     - 1.78:1
+     - 2.00:1
      - 1.89:1
 
-The channels stay at 9.828 um, under the 10 um limit, because the engine's
-width does not change. The aspect falls to 1.78:1, since the bank row fixes the
-width and only the height grows. The engine's outline is what would move it.
-An engine core 12 um wider than the bank row (185.76 um) is 11.34 um shorter at
-the same 55% (163.35 um), which makes the engine 187.92 x 165.51 um and the top
-802.22 x 401.76 um, or 2.00:1, with 0.7% more area. That needs rows beside
-the bank row and a floorplan that no longer takes its width from the bank row,
-and it lengthens the spine by 48 um, which puts 24 um more wire on every path
-from the middle of the spine to the outer engines. The tightest engine port
-group keeps 73.4 ps on those paths (Engine port budgets). We therefore keep the
-engine at the bank row's width and take 1.78:1. If the package needs 2:1, the
-wider engine is the way to reach it.
+The channels are 9.936 um, under the 10 um limit, and the aspect is 2.00:1.
+With the 32-unit engine's 10 um pin channels the 64-unit engine would be
+175.93 x 176.85 um and the top 753.84 x 424.44 um, or 1.78:1. The wider engine
+costs 0.7% of area and lengthens the spine by 48 um, which puts about 24 um
+more wire on every path from the middle of the spine to the outer engines. The
+tightest engine port group keeps 73.4 ps on those paths (Engine port budgets),
+and the port budgets are measured again on the 64-unit cluster.
 
 Fill path at 64 units
 ~~~~~~~~~~~~~~~~~~~~~
 
-The hop from the port stage to the spine stage becomes 10 + 177 + 25 = 212 um,
-and the hop from the spine stage into the outer engines 278 + 25 + 92 = 395 um.
+The hop from the port stage to the spine stage becomes 10 + 166 + 25 = 201 um,
+and the hop from the spine stage into the outer engines about 302 + 25 + 80 =
+407 um, since the outer engines stand 24 um further out.
 At 50 ps per 100 um that is about 200 ps of repeated wire on the long hop, well
 inside a cycle. The path keeps its registers, so a beat is still written three
 edges after it transfers at the port. The trial run of the cluster testbench's
 workload at 64 units measured ``fill_latency_max`` = 3 against the bound of
 five. The engine port budgets must be measured again on the 64-unit cluster,
-since the fill register now stands 12.7 um further inside the engine.
+since the outer engines stand further from the spine's middle.
 
 Clock tree on the larger die
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1895,30 +1887,31 @@ parts grow.
      - Basis of the estimate
    * - engine clock pins
      - about 300 ps
-     - about 306 ps
-     - pins 12.69 um further from the root, at 50 ps per 100 um
+     - about 309 ps
+     - the outer engines' pins about 18 um further from the root, at 50 ps
+       per 100 um
    * - engine's own tree
      - 178.7 to 196.7 ps
      - about 6 ps longer
-     - the far rows 12.69 um further from the pin, and 9% more sinks at the
-       same five levels
+     - the engine 12 um wider, and 9% more sinks at the same five levels
    * - top registers, mean
      - 513.6 ps
-     - about 526 ps
+     - about 528 ps
      - the two above
    * - trunk to the north strip
      - about 370 um
-     - about 395 um
-     - the die 25.38 um taller
+     - about 373 um
+     - the die 2.7 um taller
    * - share lost to on-chip variation at the port registers
      - about 51 ps
      - about 53 ps
      - a tenth of the mean, as the record above finds (50 ps of 500 ps)
 
-The larger die lengthens the tree by about 12 ps, or 2.5%, and the taller
-engines cause all of it. The trunk to the north strip grows more, but it lies
-under the mean and only loses padding. These figures are estimates until the
-first 64-unit top has its tree.
+The larger die lengthens the tree by about 15 ps, or 3%, from the wider die and
+the wider engines. The trunk to the north strip hardly grows, and it lies under
+the mean, where it only loses padding. These figures are estimates, and the
+first 64-unit top's tree is in the run record *Seacliff-ME 64, first full
+pass*.
 
 Fabric port stage
 ~~~~~~~~~~~~~~~~~
@@ -2023,22 +2016,22 @@ most 0.69%, inside the engine's 1%.
 
 The top's drop is 1.16% on VDD and 1.23% on VSS, and the worst place is in the
 north strip, 10 um from the die edge (run record *Top: static drop under the
-engines*). The current density over the die rises by 4.7% (494 mW on
-319,960 um\ :sup:`2` against 443.5 mW on 300,827 um\ :sup:`2`). The bump sites
-stay at five rows of each net at 75 um, because 424.44 / 75 still rounds down
+engines*). The current density over the die rises by 4.0% (494 mW on
+322,302 um\ :sup:`2` against 443.5 mW on 300,827 um\ :sup:`2`). The bump sites
+stay at five rows of each net at 75 um, because 401.76 / 75 still rounds down
 to 5, so the band between the outer rows and the north and south edges grows
-from 49.5 um to 62.2 um. A point 10 um from the north edge and midway between
-two sites of its net then lies 64.3 um from the nearest one instead of
-54.5 um. Taking the drop as growing with the square
-of that distance, the top would read about 1.7% on VDD and 1.8% on VSS, close
-to its 2%.
+from 49.5 um to about 50.9 um, and the wider die gains a column. Taking the
+drop as growing with the square of the distance to the nearest site, the top
+would read about 1.2% on VDD and 1.3% on VSS, inside its 2%. Had the top kept
+the 10 um pin channels, its 424.44 um height would have left the bands at
+62.2 um and the drop near 1.7% and 1.8%.
 
-For the derivative we therefore plan the bump sites at 70 um. That gives six
-rows and ten columns of each net, edge bands of 37.2 um at the north and south
-and 44.4 um at the west and east, and no point further than 49.5 um from a site
-of its net. The same scaling then gives about 1.0% on VDD and 1.1% on VSS.
-Both top figures are estimates for the first 64-unit top's drop check to
-replace. The sum with the engine's share stays under 3% in either case.
+The first 64-unit top therefore keeps the bump sites at 75 um. If its drop
+check reads more than planned, bump sites at 70 um give six rows and ten
+columns of each net and no point further than 49.5 um from a site of its net.
+Both top figures are estimates, and the drop of the first 64-unit top is in
+the run record *Seacliff-ME 64, first full pass*. The sum with the engine's
+share stays under 3% in either case.
 
 Throughput at 64 units
 ~~~~~~~~~~~~~~~~~~~~~~
