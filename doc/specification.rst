@@ -1578,7 +1578,11 @@ It is built from revision A's RTL with ``SEACLIFF_ME_64`` defined, which sets
 ``seacliff_me_64``. Clocks, modes, ports and port budgets are those of the
 32-unit cluster. The goals are 6.6 million searches per second, the fill bound
 of five cycles and a ceiling of 52,000 synthesized cells per engine. Revision B
-is not built for the derivative. ``ID`` reads 0x5EAC0001 as before, and
+is not built for the derivative, because its deferral rule gains nothing when
+every step reads every bank: each fill beat for a busy engine would defer, and
+the cluster would carry about 1,024 / 5 = 205 beats per 1,024 cycles against
+the 8 x 36 = 288 that the streaming phase needs. ``ID`` reads 0x5EAC0001 as
+before, and
 ``ARRAY_UNITS`` reads 64, which is how software tells the two apart. Everything
 above holds for the derivative, and this section gives only what changes.
 
@@ -1797,8 +1801,8 @@ SRAMs sit in the middle of the strip along the spine edge. The macro stack is
 still 130.8 um tall, and the core is only 1.35 um taller than the 32-unit one,
 so the rows between the buffers and the pin edge keep their height and grow in
 width. The wider channels move each bank pair 3 um further from its neighbour,
-so a reference line, which joins banks q and 4+q, spans about 99 um instead of
-86.9 um.
+so a reference line, which joins banks q and 4+q, spans 4 x 16.72 + 2 x 13 =
+92.9 um instead of 86.9 um.
 
 The trial placement has 47,181 cells. The 32-unit engine grew from 39,326
 placed to 46,027 routed cells, and the same growth gives about 55,200 routed
@@ -1977,11 +1981,11 @@ differently instead. This plan has not been built or measured.
    * - capture clock against the mean
      - 0
      - 0
-     - about 65 ps early
+     - about 65 ps early at FF, about 115 ps at SS
    * - worst setup slack
      - +28.1 ps (measured)
      - about +24 ps
-     - about 28.1 + 145 - 65 - 1 = +107 ps
+     - about 28.1 + 145 - 115 - 1 = +57 ps
    * - hold
      - repaired to +12.6 ps
      - repaired, a few more cells
@@ -1989,13 +1993,27 @@ differently instead. This plan has not been built or measured.
 
 The early clock moves 65 ps onto the next hop, from the capture registers to
 the fill skid and the spine stage. That hop gains 65 ps of setup and loses 65 ps
-of hold, and it runs 212 um across the top row, so most of the hold comes from
+of hold, and it runs about 201 um across the top row, so most of the hold comes from
 the wire. What hold repair still adds there is placed in the spine and the
 middle channel's rows, where there is room, and not in the region. With the
 plan a longer tree costs the inputs about 1 ps of setup per picosecond of
 variation, and the
 region holds the port stage's 129 um\ :sup:`2` with room for the repair of the
 other paths.
+
+Hold binds at the fast corner, where the five delay cells give about 65 ps. A
+clock branch is built from the same kit's buffers and is about 0.56 times as
+fast at FF as at SS, so an advance of 65 ps at FF is about 115 ps at SS, and
+the setup estimate above uses that figure. The early branch also splits the
+fabric group in two. Port budgets count from the mean clock arrival at a
+group's port registers, and 257 of the group's 324 port registers would stand
+65 ps or more ahead of the other 67, which no skew window around one mean
+holds. The fill inputs would therefore become a budget group of their own,
+referenced to their branch, with the request and ready ports on the core mean.
+That changes the constraints at the fabric ports, and it holds only if the
+fabric's 765 ps is agreed to count from the capture registers' own clock. Until
+that is agreed, the first 64-unit top keeps the delay cells and today's fabric
+stage, and the plan stays a plan for the derivative's closure.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -2010,8 +2028,9 @@ power run. Note that every bank and both buffers are read in every cycle at
 64 units, so the macros' real power rises even though the fixed figures do
 not.
 
-The engine's drop of 0.52% on VDD and 0.62% on VSS lies mostly in the macro
-grids and the via stacks. Scaling it by the whole power ratio, 1.12, gives at
+The engine's drop in the release 1.1 run, 0.52% on VDD and 0.62% on VSS (the
+0.91% in Power is from an earlier run), lies mostly in the macro grids and the
+via stacks. Scaling it by the whole power ratio, 1.12, gives at
 most 0.69%, inside the engine's 1%.
 
 The top's drop is 1.16% on VDD and 1.23% on VSS, and the worst place is in the
@@ -2022,13 +2041,15 @@ stay at five rows of each net at 75 um, because 401.76 / 75 still rounds down
 to 5, so the band between the outer rows and the north and south edges grows
 from 49.5 um to about 50.9 um, and the wider die gains a column. Taking the
 drop as growing with the square of the distance to the nearest site, the top
-would read about 1.2% on VDD and 1.3% on VSS, inside its 2%. Had the top kept
+would read about 1.3% on VDD and 1.4% on VSS with the 4.0% rise in current
+density, inside its 2%. Had the top kept
 the 10 um pin channels, its 424.44 um height would have left the bands at
 62.2 um and the drop near 1.7% and 1.8%.
 
 The first 64-unit top therefore keeps the bump sites at 75 um. If its drop
-check reads more than planned, bump sites at 70 um give six rows and ten
-columns of each net and no point further than 49.5 um from a site of its net.
+check reads more than planned, bump sites at 70 um give six rows and twelve
+columns of each net on the 802 um die, so that no point lies further than about
+50 um from a site of its net.
 Both top figures are estimates, and the drop of the first 64-unit top is in
 the run record *Seacliff-ME 64, first full pass*. The sum with the engine's
 share stays under 3% in either case.
