@@ -15,7 +15,10 @@ and the row headed Checked was checked and needed no change. B1 to B11 are
 gaps in the plan of revision B found by reading, each given as the case that
 the plan left open. B12.1 to B12.11 come from a review of a later change to
 revision B, which drives ``fill_ready`` from a flip-flop, by a reviewer who had
-the requirements, the specification and the change description only. The fixes are part of the specification, and for revision
+the requirements, the specification and the change description only. G1 to
+G10, and the rows headed Checked after them, come from a review of the
+specification's section Seacliff-ME 64 by a reviewer who had only the
+requirements and the specification and had no part in the section. The fixes are part of the specification, and for revision
 B also of the interface document. Revision B's own bench runs are those of its
 bench patch (``eco/rev_b_bench.patch``).
 
@@ -480,3 +483,322 @@ bench patch (``eco/rev_b_bench.patch``).
        registers, so the trunk's delay cancels. What binds is that the port
        registers stay within the clock skew window around that mean.
      - port timing of the first placed top in ``runs/``
+   * - G1
+     - The C to D stage of the 64-unit array probably fails setup once it is
+       routed and derated. The Seacliff-ME specification, Array path at 64
+       units, gives a 1,088 ps path against 1,176 - 35 - 42 = 1,099 ps, which
+       is where the +10.9 ps comes from. That sum has no term for the 5% derate
+       that the document applies everywhere else (Port budgets divides by
+       1.05). If the 1,088 ps is underated, the derated path is 1,088 x 1.05 =
+       1,142 ps. The stage is then 43 ps short at placement, and about 76 ps
+       short after the 32.7 ps that routing cost the 32-unit engine. The
+       section also says that this stage's logic does not change with the
+       width, yet its slack fell from above +85 ps to +10.9 ps. The loss is
+       therefore in placement and wire, and routing adds to it, so the 32-unit
+       routing loss does not bound it. The miss would cover the paths of all
+       64 units, not a few paths that repair can pick off.
+     - high
+     - No RTL change. The flow times the trial placement with the constraints'
+       5% derates, so the +10.9 ps is derated. The routed 64-unit engine has
+       +46.0 ps of setup at sign-off (SS, 5% derates, propagated clocks), so
+       routing did not cost this stage what it cost the 32-unit engine. The
+       single subtraction stays the fallback.
+     - 64-unit engine sign-off, slack at SS and FF (run record *Seacliff-ME 64,
+       first full pass*)
+   * - G2
+     - The early clock's setup cost and its hold gain are taken at different
+       corners. The Fabric input budget table in the Seacliff-ME
+       specification, Fabric port stage, charges the advance as 65 ps at the
+       slow corner (28.1 + 145 - 65 - 1 = +107 ps). It also counts the same
+       65 ps as the hold that five delay cells give, and that is a fast-corner
+       figure (5 x 14 ps x 0.95 = 66.5 ps). A clock branch is built from the
+       same kit's buffers, and it shrinks with the corner in the same way. In
+       the kit's RVT Liberty at light load, BUFx4 takes 35.2 ps at SS and
+       19.5 ps at FF, and BUFx12f takes 22.8 ps and 13.3 ps, a ratio of 0.55
+       to 0.58. An advance of 65 ps at SS is therefore only 36 to 38 ps at FF,
+       about 28 ps less than the five cells give today. Hold repair would then
+       put two or three cells back on each of the 257 inputs. If the advance
+       is sized to give 65 ps at FF instead, it is about 65 / 0.565 = 115 ps
+       at SS, and the setup slack is about 28.1 + 145 - 115 - 1 = +57 ps, not
+       +107 ps.
+     - medium
+     - Accepted. The specification, Fabric port stage, sizes the advance at the
+       fast corner (65 ps at FF, about 115 ps at SS) and gives setup as about
+       +57 ps. The first 64-unit top keeps today's stage and its delay cells.
+     - 64-unit top sign-off, slack at SS and FF, with the fabric paths among the
+       five worst of each
+   * - G3
+     - The early clock breaks the port budget rule of the fabric group. The
+       Seacliff-ME specification, Port budgets, counts every budget from the
+       mean clock arrival at the group's port registers. It also requires the
+       group's registers to stay within the clock skew window around that
+       mean, and sign-off checks skew at port registers. The fabric group has
+       324 port registers (257 fill captures, ``fab_fill_ready``,
+       ``fab_req_valid``, 64 request data bits and the ``fab_req_ready``
+       capture). Moving 257 of them 65 ps early spreads the group by at least
+       65 ps plus the tree's own skew. That fails the window unless the window
+       is wider than 65 ps, and the document gives no figure for it. If
+       sign-off instead takes the mean over the group, the mean moves about
+       257 / 324 x 65 = 52 ps early. The request and ready outputs then
+       launch 52 ps late against it and lose that much of their 358 ps. The
+       fabric's 765 ps is then also counted from a reference that is no longer
+       the core mean that the section's own arithmetic uses.
+     - high
+     - Accepted. The plan is not built in the first pass. The specification
+       now says that the early branch splits the fabric budget group and
+       needs the fabric's reference for its 765 ps agreed first.
+     - 64-unit top sign-off, clocks (port registers within the window) and
+       port budgets
+   * - G4
+     - The throughput margin is smaller than the section claims, and the
+       measurement does not show a sustained rate. The Seacliff-ME
+       specification, Throughput at 64 units, takes a margin of 0.6% from a
+       trial run at exactly 1,024 cycles per search. At 64 units every step
+       reads both current-block buffers, and a pixel write needs a cycle with
+       no buffer read (Current-block buffers). So in a hit phase with every
+       array busy and no fills, each block costs four stall cycles. A
+       sustained hit phase with one reference per block takes 1,024 + 4 =
+       1,028 cycles, which gives 8 x 850 MHz / 1,028 = 6.615 million searches
+       per second, a margin of 0.2%. The section's own budget of 1,030 cycles
+       leaves 0.03%. The trial's zero cost would follow if its pixels had been
+       written ahead into the 16 block slots during idle streaming cycles,
+       which lasts for at most 16 blocks per engine. The 32-unit figure shows
+       the same pattern, since 2,052 cycles would give 3.314 million against
+       the measured 3.320.
+     - medium
+     - Open. The goal is judged on the workload's figure, which measured
+       6.641 M/s at 64 units. Whether the workload's hit phase outlasts the
+       16 block slots of each engine was not checked in this job, so the
+       margin is taken as 0.2% to 0.6% until it is.
+     - cluster bench workload at 64 units (``search_rate_mps``), in the
+       derivative's closure
+   * - G5
+     - The routability argument for the 64-unit engine rests on a wrong
+       premise. The Seacliff-ME specification, Array path at 64 units, says
+       that the taller engine gives the 22% more wire room. The 64-unit engine
+       is only 1.35 um taller (165.51 against 164.16 um). Its core area grows
+       7.8% (185.76 x 163.35 = 30,344 against 173.772 x 162.0 = 28,151 square
+       micrometres), so wire per core area rises 13.5% (20.9 against 18.4 um
+       per square micrometre), and the die area above capacity grows from 5.3%
+       to 6.3%. The tightest spot has also moved. Taking the coordinates in the
+       engine's own frame with the bank row along the far edge, (59, 68) at 32
+       units lies 10 um below the bank row (which starts at y = 78) at the
+       east end of buffer 0. At 64 units, (53, 93) lies 13.7 um inside the
+       bank row (which starts at y = 79.35), over bank 2. That is the M5 path
+       from the bank pins to the array, which the plan relies on. From the
+       kit's LEF, each channel foot already takes 536 bank signals (268 pins a
+       bank) at both widths, and the foot that a buffer faces takes another
+       521.
+     - medium
+     - No change. The routed 64-unit engine has no overflow after global
+       route and no DRC marker after detailed route (sign-off drc and
+       routing pass). The tightest spot of the trial global route moved with
+       the wider channels and stays at 119%.
+     - 64-unit engine sign-off, routing and drc
+   * - G6
+     - The derivative has no revision B, and one built the same way would be
+       fill-limited. The Seacliff-ME requirements deliver both revisions while
+       the customer decides on the ECO. The Seacliff-ME 64 section builds
+       revision A only and gives no reason. At 64 units every step reads all
+       eight banks, so every fill beat meets a lasting conflict while the array
+       computes. Revision B shows that such a beat costs five cycles and still
+       one repeated step. A deferral also holds the fills of every engine
+       behind it. The cluster's fill rate would therefore fall to 1,024 / 5 =
+       205 beats per 1,024 cycles against the 8 x 36 = 288 beats that the
+       streaming phase needs, which is 71% and matches the section's 70%. A
+       customer who approves the ECO would have no 64-unit cluster that
+       carries it.
+     - medium
+     - Accepted. The derivative is built in revision A only, as the job that
+       ordered it states, and the specification now gives the reason with
+       the 205 against 288 beats.
+     - specification, Seacliff-ME 64, and the README's derivative section
+   * - G7
+     - The IR drop figures leave out a factor that the section computes
+       itself. The Seacliff-ME specification, Power and IR drop, computes a
+       4.0% rise in current density and then drops it. By the section's own
+       rule the top reads 1.16 x (50.88 / 49.53)^2 x 1.040 = 1.27% on VDD and
+       1.23 x 1.055 x 1.040 = 1.35% on VSS, not 1.2% and 1.3%. For the
+       alternative with 10 um channels, the same rule gives 1.16 x (62.22 /
+       49.53)^2 x 1.047 = 1.92% and 2.03%, not 1.7% and 1.8%. The density
+       factor there uses 494 mW on 753.84 x 424.44 um, and the VSS figure is
+       over the top's 2%. The engine figure also starts from 0.52% and 0.62%,
+       while Power gives 0.91% and 0.86% for the engine's fifth run, and
+       0.91 x 1.12 = 1.02% would exceed the engine's 1%.
+     - low
+     - Accepted. The specification carries the density factor (about 1.3%
+       and 1.4%) and names the engine run that the scaling starts from. The
+       13 um channels are kept.
+     - static drop checks (ir) of the 64-unit engine and top, and the own IR
+       split check
+   * - G8
+     - The fallback bump array at 70 um does not give the spacing it claims.
+       In the Seacliff-ME specification, Power and IR drop, the fallback puts
+       bump sites at 70 um in six rows and ten columns of each net, and says
+       that no point is further than 49.5 um from a site of its net. Ten
+       columns at 70 um span 630 um, which leaves (802.224 - 630) / 2 = 86.1 um
+       at the east and west edges. A point on the edge midway between two rows
+       is then sqrt(86.1^2 + 35^2) = 93 um from its nearest site. The 49.5 um
+       (70 / sqrt 2) holds only in the interior. With eleven columns the same
+       point is still 62 um away.
+     - low
+     - Accepted. The fallback now has twelve columns at 70 um.
+     - 64-unit top static drop check, if the fallback is used
+   * - G9
+     - Three figures in the section do not follow from the new floorplan. A
+       reference line joins banks q and 4+q across four banks and two
+       channels, which is 4 x 16.72 + 2 x 13 = 92.9 um and not 99 um. The
+       fence coordinates in Floorplan (x 353.8 to 399.6 um) are centred on the
+       32-unit die (753.84 / 2 = 376.9 um). The 64-unit middle channel spans
+       396.1 to 406.1 um, so a fence kept at those coordinates would sit
+       almost entirely over ``u_engine1``. The Fabric port stage gives the
+       next hop as 212 um, while Fill path at 64 units gives 10 + 166 + 25 =
+       201 um.
+     - low
+     - Accepted. The line spans 92.9 um, and the hop is 201 um in both places.
+       The fence is derived from the die width by the floorplan, which put it
+       at 378.432 to 423.792 um on the first 64-unit top.
+     - own top floorplan check on the 64-unit top (fence over the middle
+       channel)
+   * - G10
+     - The section says two different things about the engine port budgets. It
+       says that the budgets are those of the 32-unit cluster, and also that
+       they are measured again on the 64-unit cluster. If ``make
+       port-budgets`` regenerates them by its rule (worst figure plus 10% or
+       30 ps), the 24 um of extra spine adds about 12 ps (at 50 ps per 100 um)
+       to the measured figure. For the asg group, if its 730 ps came from the
+       10% rule, the measured figure becomes 663.6 + 12 = 675.6 ps and the
+       budget 743 ps. The engine's inside time then falls from 391 to
+       (1,176 - 743 - 35) / 1.05 = 379 ps after the engine abstract has been
+       signed off. That is the group whose path (``asg_cmd_valid``, fan-out
+       84) was the 64-unit engine's worst at synthesis.
+     - low
+     - Accepted. The 32-unit budgets stay fixed for the derivative, and the
+       measurement on the 64-unit cluster only shows whether the top meets
+       them.
+     - own port budgets check on the 64-unit cluster
+   * - Checked
+     - The engine outline arithmetic holds. The core width is 8 x 16.72 +
+       4 x 13 = 185.76 um (3,440 sites of 0.054 um). The core height is
+       (14,484.2 + 8,715.0 / 0.55) / 185.76 = 163.27 um, which rounds up to
+       605 rows of 0.27 um, or 163.35 um. The free core is 30,344 - 14,484 =
+       15,860 square micrometres, so 8,715 / 15,860 = 55.0% after routing.
+       The 10 um alternative gives 647 rows and 175.93 x 176.85 um, as the
+       section states.
+     - none
+     - No change needed.
+     - Engine utilization check on the first 64-unit layout.
+   * - Checked
+     - The top outline holds. 4 x 187.92 + 3 x 9.936 = 781.49 um, plus
+       10.37 um at each side, is 802.224 um, or 1,857 steps of 0.432 um. The
+       height is 2 x 10.26 + 50.22 + 2 x 165.51 = 401.76 um (1,488 rows), and
+       the aspect is 802.224 / 401.76 = 2.00. The channels of 9.936 um are
+       under the 10 um limit. The area of 322,302 square micrometres is 0.7%
+       above the 10 um alternative's 753.84 x 424.44 = 319,960.
+     - none
+     - No change needed.
+     - Floorplan check in CI on the 64-unit top.
+   * - Checked
+     - The engine's pins fit its pin edge. The Engine ports table lists 816
+       signal and clock pins. The 185.76 um spine edge offers 3,870 M5 tracks
+       (0.048 um pitch) and 5,160 M3 tracks (0.036 um), so the pins use about
+       21% of M5 alone.
+     - none
+     - No change needed.
+     - Engine abstract pin check in the first full pass.
+   * - Checked
+     - The spine tracks do not change. The cut between columns 2 and 3 keeps
+       its 837 wires, because the top's RTL is the same and the merged chains
+       still carry one result bus and one request bus. 50 / 0.048 + 50 / 0.064
+       = 1,822 M4 and M6 tracks, so the cut uses 46%. A longer spine adds
+       length, not wires at the cut. The fabric buses still need 330 x 0.064 =
+       21.1 um of M7 over ``u_engine1`` and ``u_engine2``, which route only up
+       to M6.
+     - none
+     - No change needed.
+     - Global route overflow of the 64-unit top.
+   * - Checked
+     - The bank and buffer wires into register A fit at the new width. From
+       the kit's LEF, a 256x128 bank has 268 signal pins on M4 along one 84 um
+       edge. A facing pair therefore puts 536 signals into its channel. The
+       channel and the two banks offer (13 + 2 x 16.72) / 0.048 = 967 M5
+       tracks at 13 um, which is 55% used, against 904 tracks and 59% at
+       10 um. The 1,024 plus 512 bits into register A are the same wires at
+       both widths. How many of those M5 tracks the macro grid's straps take
+       is not given in the document.
+     - none
+     - No change needed. See G5 for the logic that now sits at the feet.
+     - Routed 64-unit engine, DRC count.
+   * - Checked
+     - The fill path keeps its timing and its bound. The port stage to the
+       spine stage is 201 um, and the spine stage to the outer engines is
+       302 + 25 + 80 = 407 um, about 204 ps at 50 ps per 100 um, against
+       (1,176 - 35) / 1.05 = 1,087 ps. The 302 um lands at the middle of
+       engine 3 (401.1 + 302 = 703.1 um, and engine 3 spans 603.9 to
+       791.9 um). The registers are unchanged, so beats are still written
+       three edges after the port, inside the bound of five. Fill demand is
+       8 x 36 = 288 beats per 1,024 cycles, 28% of the channel.
+     - none
+     - No change needed.
+     - Cluster bench workload at 64 units (``fill_latency_max``).
+   * - Checked
+     - The clock tree estimate holds. From the root at (401.1, 0) to the
+       middle of ``u_engine0``'s spine edge at (104.3, 226.0) is
+       296.8 + 226.0 = 522.8 um, against 278.6 + 224.6 = 503.3 um at 32
+       units. That is 19.5 um more (the section says 18 um), or about 10 ps.
+       The mean of about 528 ps and a variation share of 53 ps follow, and the
+       growth is 15 / 513.6 = 2.9%.
+     - none
+     - No change needed.
+     - Top clock tree report on the 64-unit top.
+   * - Checked
+     - The top side of the engine ports holds at the new width. The extra
+       24 um to the outer engines is about 12 ps. The budget rule leaves at
+       least 30 ps over the measured figure in every group, so the top still
+       meets the unchanged budgets, and hold at FF only gains from the longer
+       wires. The 73.4 ps that the section quotes comes from a generated table
+       that is not in the document, and it could not be checked.
+     - none
+     - No change needed.
+     - Port budget measurement on the 64-unit cluster.
+   * - Checked
+     - The other paths that the early clock touches hold. The hop from the
+       capture registers to the skid and spine stage loses the advance in hold
+       (36 to 38 ps at FF), but it runs 201 um. That is about 55 ps of wire at
+       FF (0.5 ps per um at SS times 0.55), plus clock to output. The exit of
+       the scan run, from an early register to one on the mean, loses the same
+       hold on one short path, and two or three hold cells cover it. The
+       request outputs stay on the mean, so their hold is unchanged.
+     - none
+     - No change needed beyond G2 and G3.
+     - Top sign-off hold at FF in both modes.
+   * - Checked
+     - The array pipeline widths and spacing are consistent. Register B is
+       4 lines x 19 pixels x 8 bits = 608 bits, C is 4 x 16 x 8 x 2 = 1,024,
+       D is 32 pair sums x 9 bits = 288, E is 4 x 14 = 56, and F is 9 x 16 =
+       144. The 17 operands of the D to E stage need ceil(log2 17) = 5 adder
+       levels against ceil(log2 9) = 4, which is one level more and fits the
+       30.7 ps loss. Costs every four cycles meet ``me_best``'s minimum of
+       three.
+     - none
+     - No change needed.
+     - Engine bench at 64 units, with the spacing assertion.
+   * - Checked
+     - The power estimate and the engine's IR drop hold. 41.1 x 8,793 / 7,629
+       = 47.4 mW, plus 13.4 mW of macros, is 60.8 mW per engine, and
+       8 x 60.8 + 7.5 = 494 mW for the cluster. The engine drop of
+       0.62 x 1.12 = 0.69% is inside its 1%. The requirements fix the macro
+       power for the IR target, so reading every bank every cycle does not
+       enter the check. The bump formula at 75 um gives 2.1 x 1.6 x 75^2 /
+       (2 pi) x (ln 15 - 1.07) x 1.08 = 5.3 mV, as stated.
+     - none
+     - No change needed. Note that the cluster's real power is higher than
+       494 mW.
+     - Engine static IR drop check and the 64-unit power run.
+   * - Checked
+     - The cell counts are consistent with the ceiling. 41,148 / 52,000 = 79%.
+       The routed estimate of 47,181 x 46,027 / 39,326 = 55,221 cells agrees
+       with the section's 55,200, and the ceiling counts synthesized cells.
+     - none
+     - No change needed.
+     - Synthesis report of the 64-unit engine.
