@@ -54,7 +54,11 @@ module seacliff_tb;
   wire [7:0] ring_out_data;
   wire ring_out_frame;
 
+`ifdef SEACLIFF_ME_64
+  seacliff_me_64 dut (
+`else
   seacliff_me dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .cmd_valid      (cmd_valid),
@@ -153,9 +157,19 @@ module seacliff_tb;
   int block_number = 0;
   int ref_version [4] = '{0, 0, 0, 0};
   int searches_sent = 0;
-  int array_units = 64;
   bit revision_a = 1;
   longint busy_rows = 0;
+
+  // Array pace, from the width that the design is built with
+  localparam int ARRAY_UNITS = me_pkg::ARRAY_UNITS;
+  localparam int CYCLES_PER_ROW = 16 * 256 / ARRAY_UNITS;
+
+  // Watchdogs and wait limits are written for 32 units. Half of each is taken
+  // as array time, which scales with the row, and half as ring and fabric
+  // time, which does not.
+  function automatic longint paced(longint cycles);
+    return cycles / 2 + cycles / 2 * CYCLES_PER_ROW / (16 * 256 / 32);
+  endfunction
 
   // Common steps
 
@@ -171,9 +185,9 @@ module seacliff_tb;
   endtask
 
   always @(posedge core_clk) begin
-    if (core_cycle > watchdog_cycles) begin
+    if (core_cycle > paced(watchdog_cycles)) begin
       fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name,
-                     watchdog_cycles));
+                     paced(watchdog_cycles)));
       finish_bench();
     end
     if (errors > error_limit) begin
@@ -276,10 +290,8 @@ module seacliff_tb;
   task automatic read_array_units();
     logic [31:0] units;
     ring_read(REG_ARRAY_UNITS, units);
-    if (units != 64 && units != 32)
-      fail($sformatf("ARRAY_UNITS reads %0d", units));
-    else
-      array_units = int'(units);
+    if (units != 32'(ARRAY_UNITS))
+      fail($sformatf("ARRAY_UNITS reads %0d, the design has %0d", units, ARRAY_UNITS));
   endtask
 
   // Model results and pixel beats of a block whose commands are queued
@@ -429,9 +441,9 @@ module seacliff_tb;
     start = core_cycle;
     while (u_sink.outstanding() != 0 || !u_cmd.idle() || !u_pix.idle()) begin
       core_wait(1);
-      if (core_cycle - start > longint'(limit)) begin
+      if (core_cycle - start > paced(limit)) begin
         fail($sformatf("%s: %0d result beats still missing after %0d cycles", what,
-                       u_sink.outstanding(), limit));
+                       u_sink.outstanding(), paced(limit)));
         finish_bench();
       end
     end
@@ -576,8 +588,8 @@ module seacliff_tb;
     watchdog_cycles = 40000;
     start_up();
     read_array_units();
-    cycles_per_search = 256 * 256 / array_units;
-    cycles_per_row = cycles_per_search / 16;
+    cycles_per_row = CYCLES_PER_ROW;
+    cycles_per_search = 16 * cycles_per_row;
     u_sink.stall_percent = 10;
     u_fabric.latency_min = 20;
     u_fabric.latency_max = 60;
@@ -704,11 +716,11 @@ module seacliff_tb;
     // Results come out of the first blocks while later ones still miss
     for (int i = 0; i < 5; i++)
       send_random_block(random.range(1, 4), 2 + i, 6, 16*(2 + i) + 8, 16*6 + 8, 2, 100, 3, 50);
-    while (u_sink.searches < 1 && core_cycle < 6000)
+    while (u_sink.searches < 1 && core_cycle < paced(6000))
       core_wait(1);
     for (int i = 0; i < 3; i++)
       send_random_block(random.range(1, 4), 2 + i, 20, 16*(2 + i) + 8, 16*20 + 8, 2, 100, 3, 50);
-    while (u_fabric.owed_tiles() < 1 && core_cycle < 6000)
+    while (u_fabric.owed_tiles() < 1 && core_cycle < paced(6000))
       core_wait(1);
     if (u_sink.searches < 1 || u_fabric.owed_tiles() < 1) begin
       fail("reset_core: traffic never reached a point with results out and fills owed");
@@ -750,7 +762,7 @@ module seacliff_tb;
       send_random_block(random.range(1, 4), 20 + i, 12, 16*(20 + i) + 8, 16*12 + 8, 2, 100, 3,
                         50);
     started = core_cycle;
-    while (!(fab_fill_valid && u_sink.outstanding() > 0) && core_cycle - started < 3000)
+    while (!(fab_fill_valid && u_sink.outstanding() > 0) && core_cycle - started < paced(3000))
       core_wait(1);
     if (!fab_fill_valid)
       fail("reset_core: no fill beat was on the port for the second reset");
@@ -998,7 +1010,7 @@ module seacliff_tb;
     send_block(pixels, searches, 3);
 
     started = core_cycle;
-    while (!u_fabric.hold_taken && core_cycle - started < 2000)
+    while (!u_fabric.hold_taken && core_cycle - started < paced(2000))
       core_wait(4);
     if (!u_fabric.hold_taken)
       fail("no tile was requested for the search that matched on its second row");
@@ -1018,7 +1030,7 @@ module seacliff_tb;
     // Once block B is done the engine idles for want of the tile, and STATUS says so
     started = core_cycle;
     status = '0;
-    while (status[15:8] == 8'd0 && core_cycle - started < 2000)
+    while (status[15:8] == 8'd0 && core_cycle - started < paced(2000))
       ring_read(REG_STATUS, status);
     if (status[15:8] == 8'd0 || (status[15:8] & ~status[7:0]) != 8'd0)
       fail($sformatf("STATUS %h while a search waited for its only missing tile", status));
@@ -1097,7 +1109,6 @@ module seacliff_tb;
     search_result_t steady_result;
     search_result_t falling_result;
     logic [21:0] tile;
-    int row_cycles;
     int offset;
     int falling_index;
     int steady_index;
@@ -1106,7 +1117,6 @@ module seacliff_tb;
     watchdog_cycles = 24000;
     start_up();
     read_array_units();
-    row_cycles = 16 * 256 / array_units;
     u_fabric.latency_min = 10;
     u_fabric.latency_max = 40;
     steer_to(1);
@@ -1138,7 +1148,7 @@ module seacliff_tb;
     send_block(falling_pixels, searches, 1);
 
     started = core_cycle;
-    while (!u_fabric.hold_taken && core_cycle - started < 2000)
+    while (!u_fabric.hold_taken && core_cycle - started < paced(2000))
       core_wait(4);
     if (!u_fabric.hold_taken)
       fail("no tile was requested for the first row of the matching search");
@@ -1148,7 +1158,7 @@ module seacliff_tb;
 
     // Four rows give S time to re-enter the queue with a finite bound, and
     // leave it about ten rows short of its last
-    core_wait(4 * row_cycles);
+    core_wait(4 * CYCLES_PER_ROW);
     u_fabric.hold_release = 1;
     wait_drain(8000, "bound order");
 
@@ -1175,13 +1185,22 @@ module seacliff_tb;
   endtask
 
   // Array pace in engine 1. Every block is one search of reference 1 on the
-  // tiles that S left there, ended after its first row, so the array has a
+  // tiles that S left there, ended after PACE_ROWS rows, so the array has a
   // row to compute in every cycle of the window. ARRAY_BUSY may then fall
   // short of the cycles between the two reads only by the pixel writes, four
   // per block. Rows issued after a search's last are discarded and still
   // count as busy.
+  //
+  // The ring reads take as long at either width, so the blocks must keep the
+  // array busy as long as at 32 units. At 64 units each block runs three rows
+  // and copies the reference at candidate row 2. The window counts the rows
+  // and one discarded row per block, which gives 1,760 cycles at both widths.
+  localparam int PACE_ROWS = 2 * ARRAY_UNITS / 32 - 1;
+
   task automatic pace_phase(int blocks);
     search_t searches [4];
+    block_t pixels;
+    int dx;
     logic [31:0] busy_before;
     logic [31:0] busy_after;
     longint first_started;
@@ -1193,15 +1212,27 @@ module seacliff_tb;
 
     for (int b = 0; b < blocks; b++) begin
       searches[0] = search_at(1, 40, 20, 16*40 + 8, 16*20 + 10, THRESHOLD_ONE_ROW);
-      send_block(random.pixels(), searches, 1);
+      if (PACE_ROWS == 1)
+        send_block(random.pixels(), searches, 1);
+      else begin
+        dx = random.range(-8, 7);
+        searches[0].threshold = 16'd0;
+        pixels = random.matched_pixels(1, ref_version[1], origin_x(searches[0]) + dx,
+                                       origin_y(searches[0]) + PACE_ROWS - 9, 0);
+        if (me_ref_model::search(pixels, 1, ref_version[1], origin_x(searches[0]),
+                                 origin_y(searches[0]), 0, 0, 0).rows != 5'(PACE_ROWS))
+          fail($sformatf("bench: a block of the array pace does not end after row %0d",
+                         PACE_ROWS - 1));
+        send_block(pixels, searches, 1);
+      end
     end
     while (!u_pix.idle())
       core_wait(1);
 
-    // The window takes a row and a quarter per block. Each block also
-    // computes a discarded second row, so the rows outlast both reads.
+    // The window takes five eighths of the blocks' array time, counted with
+    // one discarded row each, so the rows outlast both reads
     timed_read(REG_ARRAY_BUSY, busy_before, first_started, first_ended);
-    core_wait(blocks * 16 * 256 / array_units * 5 / 4);
+    core_wait(blocks * (PACE_ROWS + 1) * CYCLES_PER_ROW * 5 / 8);
     timed_read(REG_ARRAY_BUSY, busy_after, second_started, second_ended);
     if (u_sink.outstanding() < 3)
       fail("the last block of the array pace was out before the window closed");
@@ -1285,7 +1316,7 @@ module seacliff_tb;
       pixels = random.matched_pixels(0, ref_version[0], left, 16*ty + 14, 1);
       send_block(pixels, searches, 1);
       started = core_cycle;
-      while (!u_fabric.stop_reached && core_cycle - started < 2000)
+      while (!u_fabric.stop_reached && core_cycle - started < paced(2000))
         core_wait(1);
       if (!u_fabric.stop_reached) begin
         fail($sformatf("beat 7 of tile (%0d, %0d) never came up for the stop", tx - i, ty));
@@ -1297,7 +1328,8 @@ module seacliff_tb;
       send_block(random.pixels(), searches, 1);
       while (!u_cmd.idle() || !u_pix.idle())
         core_wait(1);
-      core_wait(3 * 16 * 256 / array_units + release_offsets[i]);
+      // A's three rows scale with the width, the offset past them does not
+      core_wait(3 * CYCLES_PER_ROW + release_offsets[i]);
       u_fabric.stop_release = 1;
       wait_idle("deferred last beat");
 

@@ -49,7 +49,11 @@ module me_engine_tb;
   wire [4:0] stat_free_searches;
   wire [4:0] stat_free_blocks;
 
+`ifdef SEACLIFF_ME_64
+  me_engine_64 dut (
+`else
   me_engine dut (
+`endif
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
     .asg_cmd_valid      (asg_cmd_valid),
@@ -153,6 +157,13 @@ module me_engine_tb;
 
   localparam int CYCLES_PER_ROW = 16 * 256 / me_pkg::ARRAY_UNITS;
 
+  // Watchdogs and wait limits are written for 32 units. Half of each is taken
+  // as array time, which scales with the row, and half as fabric time, which
+  // does not.
+  function automatic longint paced(longint cycles);
+    return cycles / 2 + cycles / 2 * CYCLES_PER_ROW / (16 * 256 / 32);
+  endfunction
+
   // Common steps
 
   task automatic finish_bench();
@@ -167,9 +178,9 @@ module me_engine_tb;
   endtask
 
   always @(posedge core_clk) begin
-    if (core_cycle > watchdog_cycles) begin
+    if (core_cycle > paced(watchdog_cycles)) begin
       fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name,
-                     watchdog_cycles));
+                     paced(watchdog_cycles)));
       finish_bench();
     end
     if (errors > error_limit) begin
@@ -344,9 +355,9 @@ module me_engine_tb;
     start = core_cycle;
     while (u_sink.outstanding() != 0 || !u_cmd.idle() || !u_pix.idle()) begin
       core_wait(1);
-      if (core_cycle - start > longint'(limit)) begin
+      if (core_cycle - start > paced(limit)) begin
         fail($sformatf("%s: %0d result beats still missing after %0d cycles", what,
-                       u_sink.outstanding(), limit));
+                       u_sink.outstanding(), paced(limit)));
         finish_bench();
       end
     end
@@ -360,7 +371,7 @@ module me_engine_tb;
     @(negedge core_clk);
     while (!(stat_idle && u_fabric.owed_tiles() == 0)) begin
       @(negedge core_clk);
-      if (core_cycle - start > 1500) begin
+      if (core_cycle - start > paced(1500)) begin
         fail($sformatf("%s: stat_idle still low %0d cycles after the last result", what,
                        core_cycle - start));
         finish_bench();
@@ -435,6 +446,13 @@ module me_engine_tb;
 
   // Tests
 
+  // Cycles at which engine 0 takes the first command of the hit and streaming
+  // phases in the cluster workload, and the end of that run. They come from a
+  // trace of engine 0's command port in the cluster run at each width.
+  localparam longint HIT_PHASE_CYCLE = me_pkg::ARRAY_UNITS == 64 ? 2381 : 2670;
+  localparam longint STREAM_PHASE_CYCLE = me_pkg::ARRAY_UNITS == 64 ? 8483 : 12650;
+  localparam longint WORKLOAD_END_CYCLE = me_pkg::ARRAY_UNITS == 64 ? 13500 : 20800;
+
   // Engine 0's share of the cluster workload: a warm-up block of four
   // one-row searches that loads the 2x2 tiles of every reference, a hit phase
   // of a one-search and a three-search block, then four streaming blocks in
@@ -470,7 +488,7 @@ module me_engine_tb;
     wait_idle("warm-up");
 
     // Hit phase
-    wait_until(2670);
+    wait_until(HIT_PHASE_CYCLE);
     requests_before = u_fabric.requests;
     busy_before = u_monitor.busy_cycles;
     busy_rows = 0;
@@ -491,7 +509,7 @@ module me_engine_tb;
         last_busy = core_cycle;
         busy_seen = u_monitor.busy_cycles;
       end
-      if (core_cycle > 16000) begin
+      if (core_cycle > paced(16000)) begin
         fail("hit phase: results still missing");
         finish_bench();
       end
@@ -511,7 +529,7 @@ module me_engine_tb;
                / real'(last_busy - first_busy + 1));
 
     // Streaming phase
-    wait_until(12650);
+    wait_until(STREAM_PHASE_CYCLE);
     u_fabric.ready_percent = 90;
     u_fabric.gap_percent = 5;
     u_sink.stall_percent = 20;
@@ -532,7 +550,7 @@ module me_engine_tb;
                      stream_busy, busy_rows * CYCLES_PER_ROW));
     if (u_fabric.fill_beats - beats_before != 8 * (u_fabric.requests - requests_before))
       fail("streaming: fill beats do not match the requests");
-    wait_until(20800);
+    wait_until(WORKLOAD_END_CYCLE);
 
     $display("FIGURE hit_searches %0d", hit_searches);
     $display("FIGURE stream_searches %0d", stream_searches);
@@ -597,7 +615,7 @@ module me_engine_tb;
       expect_results(blocks[b], singles[b], 1);
     end
     start = core_cycle;
-    while (!u_cmd.idle() && core_cycle - start < 400)
+    while (!u_cmd.idle() && core_cycle - start < paced(400))
       core_wait(1);
     core_wait(150);
     for (int b = 0; b < 16; b++)
@@ -645,7 +663,7 @@ module me_engine_tb;
       send_block(random.pixels(), searches, 1);
       if (b < 16) begin
         start = core_cycle;
-        while (u_monitor.commands != longint'(b + 1) && core_cycle - start < 200)
+        while (u_monitor.commands != longint'(b + 1) && core_cycle - start < paced(200))
           core_wait(1);
         core_wait(4);
         expect_free(15 - b, 15 - b, $sformatf("after block %0d of sixteen", b));
@@ -697,12 +715,12 @@ module me_engine_tb;
     pixels = random.pixels();
     u_cmd.push(search_command(searches[0], 1));
     start = core_cycle;
-    while (u_monitor.commands < commands_before + 16 && core_cycle - start < 400)
+    while (u_monitor.commands < commands_before + 16 && core_cycle - start < paced(400))
       core_wait(1);
     core_wait(6);
     expect_free(0, 11, "with a command waiting on a full engine");
     start = core_cycle;
-    while (u_monitor.commands < commands_before + 17 && core_cycle - start < 2000)
+    while (u_monitor.commands < commands_before + 17 && core_cycle - start < paced(2000))
       core_wait(1);
     if (u_monitor.commands != commands_before + 17)
       fail("the waiting command was not taken when a slot came free");
@@ -997,7 +1015,7 @@ module me_engine_tb;
     for (int i = 0; i < 5; i++)
       send_random_block(random.range(1, 4), 2 + i, 6, 16*(2 + i) + 8, 16*6 + 8, 2, 100, 3, 50);
     start = core_cycle;
-    while ((u_sink.searches < 1 || u_fabric.owed_tiles() < 1) && core_cycle - start < 6000)
+    while ((u_sink.searches < 1 || u_fabric.owed_tiles() < 1) && core_cycle - start < paced(6000))
       core_wait(1);
     if (u_sink.searches < 1 || u_fabric.owed_tiles() < 1)
       fail("reset_core: traffic never reached results out with fills owed");
@@ -1013,7 +1031,7 @@ module me_engine_tb;
       send_random_block(random.range(1, 4), 20 + i, 12, 16*(20 + i) + 8, 16*12 + 8, 2, 100, 3,
                         50);
     start = core_cycle;
-    while (!(fill_valid && u_sink.outstanding() > 0) && core_cycle - start < 3000)
+    while (!(fill_valid && u_sink.outstanding() > 0) && core_cycle - start < paced(3000))
       core_wait(1);
     if (!fill_valid)
       fail("reset_core: no fill beat was on the port for the second reset");
