@@ -64,28 +64,62 @@ $(STEP_DIR)/revb-top-signoff.status: $(STEP_DIR)/revb-engine-signoff.status
 
 # A step's status file holds pass or fail. The sign-off command exits 0 on
 # OPEN, so its verdict line decides.
-$(STEP_DIR)/%.status:
-	@mkdir -p $(STEP_DIR)
+define step_status
+	@mkdir -p $(@D)
 	@echo "signoff: $* started $$(date +%H:%M:%S)"
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-step STEP=$* > $(STEP_DIR)/$*.log 2>&1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-step STEP=$* > $(@D)/$*.log 2>&1; \
 	status=$$?; \
 	result=$$([ $$status -eq 0 ] && echo pass || echo fail); \
-	case $* in *-signoff) result=fail; grep -q '^SIGNOFF PASS' $(STEP_DIR)/$*.log && result=pass; \
-	  grep -q '^SIGNOFF OPEN' $(STEP_DIR)/$*.log && result=open ;; esac; \
+	case $* in *-signoff) result=fail; grep -q '^SIGNOFF PASS' $(@D)/$*.log && result=pass; \
+	  grep -q '^SIGNOFF OPEN' $(@D)/$*.log && result=open ;; esac; \
 	echo "$$result $$(( $$(date +%s) - start )) s" > $@; \
-	echo "signoff: $* $$result after $$(( $$(date +%s) - start )) s"; tail -3 $(STEP_DIR)/$*.log
+	echo "signoff: $* $$result after $$(( $$(date +%s) - start )) s"; tail -3 $(@D)/$*.log
+endef
+
+$(STEP_DIR)/%.status:
+	$(step_status)
+
+# $(call step_summary,DIR,STEPS) lists each step's status and fails unless all passed
+step_summary = failed=""; open=""; for step in $(2); do \
+	  grep -q '^pass' $(1)/$$step.status || failed="$$failed $$step"; \
+	  grep -q '^open' $(1)/$$step.status && open="$$open $$step"; \
+	  echo "$$step: $$(cat $(1)/$$step.status)"; \
+	done; \
+	if [ -n "$$open" ]; then echo "signoff: open, with every failure listed in signoff/pending:$$open"; fi; \
+	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 signoff:
 	@rm -rf $(STEP_DIR)
 	@$(MAKE) --no-print-directory -j 6 $(foreach step,$(SIGNOFF_STEPS),$(STEP_DIR)/$(step).status)
-	@failed=""; open=""; for step in $(SIGNOFF_STEPS); do \
-	  grep -q '^pass' $(STEP_DIR)/$$step.status || failed="$$failed $$step"; \
-	  grep -q '^open' $(STEP_DIR)/$$step.status && open="$$open $$step"; \
-	  echo "$$step: $$(cat $(STEP_DIR)/$$step.status)"; \
-	done; \
-	if [ -n "$$open" ]; then echo "signoff: open, with every failure listed in signoff/pending:$$open"; fi; \
-	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+	@$(call step_summary,$(STEP_DIR),$(SIGNOFF_STEPS))
+
+# Seacliff-ME 64: both levels from a clean checkout to GDS, their sign-off
+# runs and the own checks on them. It is a target of its own because the
+# whole with make signoff would not end within four hours on 15 cores; a
+# release runs it beside make signoff.
+STEP_DIR_64 := build/signoff_steps_64
+CHECK_DIR_64 := build/checks_64
+SIGNOFF_64_STEPS := engine-64-layout engine-64-signoff top-64-layout top-64-signoff own-64-checks
+
+signoff-step-engine-64-layout = $(MAKE) --no-print-directory DESIGN=me_engine_64 THREADS=$(SIGNOFF_LAYOUT_THREADS) synth floorplan place cts route finish gds views
+signoff-step-engine-64-signoff = signoff run signoff/me_engine_64.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD) $(call release_flag,me_engine_64)
+signoff-step-top-64-layout = $(MAKE) --no-print-directory DESIGN=seacliff_me_64 THREADS=$(SIGNOFF_LAYOUT_THREADS) synth floorplan place cts route finish gds
+signoff-step-top-64-signoff = signoff run signoff/seacliff_me_64.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(call release_flag,seacliff_me_64)
+signoff-step-own-64-checks = $(MAKE) --no-print-directory DESIGN=seacliff_me_64 CHECK_DIR=$(CHECK_DIR_64) own-checks-64
+
+$(STEP_DIR_64)/engine-64-signoff.status $(STEP_DIR_64)/top-64-layout.status: $(STEP_DIR_64)/engine-64-layout.status
+$(STEP_DIR_64)/top-64-signoff.status: $(STEP_DIR_64)/top-64-layout.status $(STEP_DIR_64)/engine-64-signoff.status
+$(STEP_DIR_64)/own-64-checks.status: $(STEP_DIR_64)/top-64-signoff.status
+
+$(STEP_DIR_64)/%.status:
+	$(step_status)
+
+.PHONY: signoff-64
+signoff-64:
+	@rm -rf $(STEP_DIR_64)
+	@$(MAKE) --no-print-directory -j 3 $(foreach step,$(SIGNOFF_64_STEPS),$(STEP_DIR_64)/$(step).status)
+	@$(call step_summary,$(STEP_DIR_64),$(SIGNOFF_64_STEPS))
 
 signoff-step:
 	$(signoff-step-$(STEP))

@@ -1,6 +1,6 @@
 # Picture of the finished layout, routing included
 
-source [file join flow $::env(DESIGN) setup.tcl]
+source [file join $::env(FLOW) setup.tcl]
 foreach lef $lef_files {
   read_lef $lef
 }
