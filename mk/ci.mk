@@ -3,18 +3,19 @@
 CI_OUT := build/ci
 CI_LAYOUT := $(CI_OUT)/layout
 CI_JOBS := ci-units ci-function-engine ci-function-top ci-engine-layout ci-engine-checks ci-engine-early \
-  ci-top-layout ci-top-early
+  ci-top-layout ci-top-early ci-function-64 ci-engine-64-layout ci-engine-64-early ci-top-64-layout ci-top-64-early
 
-.PHONY: ci ci-engine-lanes ci-layout $(CI_JOBS)
+.PHONY: ci ci-engine-lanes ci-layout ci-64-lane $(CI_JOBS)
 
-# Twelve threads in all. A sign-off run keeps its share to the end, so the
+# Fifteen threads in all. A sign-off run keeps its share to the end, so the
 # top's function run, whose mutants take longest, gets eight from the start.
-# The other four first run the unit benches and place the engine, then hold
-# the engine's function run and the layout lane, two each.
+# Four more first run the unit benches and place the engine, then hold the
+# engine's function run and the layout lane, two each. The last three take
+# Seacliff-ME 64's function runs, its engine's placement and early runs.
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/*.ok
-	@$(MAKE) --no-print-directory -k -j 2 ci-function-top ci-engine-lanes; status=$$?; \
+	@$(MAKE) --no-print-directory -k -j 3 ci-function-top ci-engine-lanes ci-64-lane; status=$$?; \
 	  passed=0; failed=0; \
 	  for job in $(CI_JOBS); do \
 	    if [ -f $(CI_OUT)/$$job.ok ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$job failed"; fi; \
@@ -94,4 +95,46 @@ ci-top-layout:
 ci-top-early: ci-top-layout
 	@rm -f $(CI_OUT)/$@.ok
 	signoff run signoff/seacliff_me.toml --early $(CI_LAYOUT)/seacliff_me/placed.def -j 1 --out $(CI_OUT)/early/seacliff_me
+	@touch $(CI_OUT)/$@.ok
+
+# Seacliff-ME 64: lock, design and bench of both levels, the engine placed on
+# its own flow, and both levels' early runs. The top is placed on views of the
+# placed engine, as for the 32-unit top.
+CI_LAYOUT_64 := $(CI_OUT)/layout_64
+CI_TOP_64_MAKE = $(MAKE) --no-print-directory DESIGN=seacliff_me_64 THREADS=1 ENGINE_BUILD=$(CI_LAYOUT_64)/me_engine_64 \
+  BUILD=$(CI_LAYOUT_64)/seacliff_me_64
+
+ci-64-lane:
+	-@$(MAKE) --no-print-directory ci-function-64
+	-@$(MAKE) --no-print-directory ci-engine-64-layout
+	@$(MAKE) --no-print-directory -k -j 2 ci-engine-64-early ci-top-64-early
+
+ci-function-64:
+	@rm -f $(CI_OUT)/$@.ok
+	signoff run signoff/me_engine_64.toml --only lock,design,bench -j 2 --out $(CI_OUT)/function/me_engine_64
+	signoff run signoff/seacliff_me_64.toml --only lock,design,bench -j 2 --out $(CI_OUT)/function/seacliff_me_64
+	@touch $(CI_OUT)/$@.ok
+
+ci-engine-64-layout:
+	@rm -f $(CI_OUT)/$@.ok
+	$(MAKE) --no-print-directory DESIGN=me_engine_64 THREADS=3 place
+	@touch $(CI_OUT)/$@.ok
+
+ci-engine-64-early:
+	@rm -f $(CI_OUT)/$@.ok
+	@test -f $(CI_OUT)/ci-engine-64-layout.ok || { echo "ci: no placed engine of Seacliff-ME 64"; exit 1; }
+	signoff run signoff/me_engine_64.toml --early build/me_engine_64/placed.def -j 1 --out $(CI_OUT)/early/me_engine_64
+	@touch $(CI_OUT)/$@.ok
+
+ci-top-64-layout:
+	@rm -f $(CI_OUT)/$@.ok
+	@test -f $(CI_OUT)/ci-engine-64-layout.ok || { echo "ci: no placed engine of Seacliff-ME 64"; exit 1; }
+	@mkdir -p $(CI_LAYOUT_64)/me_engine_64
+	ln -sfn ../../../me_engine_64/placed.odb $(CI_LAYOUT_64)/me_engine_64/routed.odb
+	$(CI_TOP_64_MAKE) place
+	@touch $(CI_OUT)/$@.ok
+
+ci-top-64-early: ci-top-64-layout
+	@rm -f $(CI_OUT)/$@.ok
+	signoff run signoff/seacliff_me_64.toml --early $(CI_LAYOUT_64)/seacliff_me_64/placed.def -j 1 --out $(CI_OUT)/early/seacliff_me_64
 	@touch $(CI_OUT)/$@.ok
