@@ -1,25 +1,25 @@
 # Floorplan and scan targets of the placed top
 
-TOP_BUILD := build/seacliff_me
+TOP_BUILD := build/$(TOP)
 TOP_CHECK_DIR ?= $(TOP_BUILD)/logs
 TOP_ROTATED_LOG = $(TOP_CHECK_DIR)/check_top_rotated_engine.log
 
 .PHONY: check-top-floorplan test-check-top-floorplan
 
 # The top is placed by a make call of its own
-ifneq ($(DESIGN),seacliff_me)
+ifneq ($(DESIGN),$(TOP))
 $(TOP_BUILD)/placed.odb:
-	@echo "no placed top: run make DESIGN=seacliff_me place first"; exit 1
+	@echo "no placed top: run make DESIGN=$(TOP) place first"; exit 1
 endif
 
 check-top-floorplan: $(TOP_BUILD)/placed.odb
-	BUILD_DIR=$(TOP_BUILD) openroad -no_splash -exit scripts/check_top_floorplan.tcl
+	DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) openroad -no_splash -exit scripts/check_top_floorplan.tcl
 
 # The check must refuse a bottom-row engine turned R0, on its orientation and
 # on its pins, which then face the south strip
 test-check-top-floorplan: $(TOP_BUILD)/placed.odb
 	@mkdir -p $(TOP_CHECK_DIR)
-	@if BUILD_DIR=$(TOP_BUILD) CHECK_EDIT=tests/cases/top_floorplan_rotated_engine.tcl \
+	@if DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) CHECK_EDIT=tests/cases/top_floorplan_rotated_engine.tcl \
 	    openroad -no_splash -exit scripts/check_top_floorplan.tcl > $(TOP_ROTATED_LOG) 2>&1; then \
 	  echo "check_top_floorplan passed a rotated engine"; exit 1; \
 	fi

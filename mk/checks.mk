@@ -11,16 +11,23 @@ CASE_DIR := $(CHECK_DIR)/cases
 SUBMAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: check-reset-x check-reset-x-netlist check-reset-x-layout check-utilization check-slvt check-ir-split check-scan-shift \
-  check-flat-timing test-own-checks test-reset-x test-utilization test-slvt test-ir-split test-scan-shift \
+  check-flat-timing test-own-checks test-reset-x test-reset-x-defines test-utilization test-slvt test-ir-split test-scan-shift \
   test-flat-timing test-flat-timing-slack
 
 # Latest layout of a level: final, routed, after the clock tree or placed
 latest_def = $(firstword $(wildcard $(foreach stage,final routed cts placed,$(LAYOUT_OF_$(1))/$(stage).def)))
 
+# Levels of DESIGN: me_engine and seacliff_me, or Seacliff-ME 64's
+# me_engine_64 and seacliff_me_64. BUILD_ROOT holds each level's build and
+# its sign-off run.
+BUILD_ROOT ?= build
+synth_netlist = $(BUILD_ROOT)/$(1)/synth.v
+signoff_report = $(BUILD_ROOT)/signoff/$(1)/report.json
+
 # Build folder of each level's layout. Revision B's checks name the ECO's
 # engine here; its top is revision A's layout.
-LAYOUT_OF_me_engine ?= build/me_engine
-LAYOUT_OF_seacliff_me ?= build/seacliff_me
+LAYOUT_OF_$(ENGINE) ?= $(BUILD_ROOT)/$(ENGINE)
+LAYOUT_OF_$(TOP) ?= $(BUILD_ROOT)/$(TOP)
 
 # $(call verdict,NAME,LOG,STATUS) prints the check's verdict line from its log,
 # and fails unless the run ended cleanly on a PASS
@@ -29,9 +36,12 @@ verdict = grep -h -E '^$(1) (PASS|FAIL)' $(2) || echo "$(1) FAIL: no verdict (se
 
 # $(call netlist_of,DEF,NETLIST,EDIT) writes a layout as Verilog. The top's
 # DEF needs the engine's abstract to be read.
-ENGINE_LEF = $(LAYOUT_OF_me_engine)/views/me_engine.lef
+ENGINE_LEF = $(LAYOUT_OF_$(ENGINE))/views/$(ENGINE).lef
 netlist_of = CHECK_DEF="$(1)" CHECK_LEFS="$(wildcard $(ENGINE_LEF))" CHECK_NETLIST=$(2) CHECK_EDIT=$(3) \
   $(OPENROAD) scripts/layout_copy.tcl > $(2:.v=.log) 2>&1
+
+# The benches take the top's RTL and its macros, which name the cells
+sim_design = --design $(TOP) $(addprefix --define ,$(DEFINES))
 
 # Four-state reset simulation of the cluster, on RTL or on netlists
 RESET_X_DIR = $(CHECK_DIR)/reset_x
@@ -39,27 +49,27 @@ RESET_X_NETLISTS ?=
 
 check-reset-x:
 	@mkdir -p $(RESET_X_DIR)
-	@$(PYTHON) scripts/sim_files.py --out $(RESET_X_DIR)/files.f $(if $(RESET_X_NETLISTS),--netlist $(RESET_X_NETLISTS)) \
-	  --bench tests/reset_x/reset_x_tb.sv || { echo "reset_x FAIL: no file list"; exit 1; }
-	@$(call SIMULATE,$(RESET_X_DIR)/files.f,reset_x_tb) $(if $(RESET_X_NETLISTS),$(SIMULATE_NETLIST)) \
+	@refusal=$$($(PYTHON) scripts/sim_files.py --out $(RESET_X_DIR)/files.f $(if $(RESET_X_NETLISTS),--netlist $(RESET_X_NETLISTS)) \
+	  $(sim_design) --bench tests/reset_x/reset_x_tb.sv 2>&1) || { echo "reset_x FAIL: no file list ($$refusal)"; exit 1; }
+	@$(call SIMULATE,$(RESET_X_DIR)/files.f,reset_x_tb,$(DEFINES)) $(if $(RESET_X_NETLISTS),$(SIMULATE_NETLIST)) \
 	  > $(RESET_X_DIR)/sim.log 2>&1; status=$$?; $(call verdict,reset_x,$(RESET_X_DIR)/sim.log,$$status)
 
 check-reset-x-netlist:
 	@$(SUBMAKE) check-reset-x RESET_X_DIR=$(CHECK_DIR)/reset_x_netlist \
-	  RESET_X_NETLISTS="build/seacliff_me/synth.v build/me_engine/synth.v"
+	  RESET_X_NETLISTS="$(call synth_netlist,$(TOP)) $(call synth_netlist,$(ENGINE))"
 
 # The same on both levels' latest layouts, where the scan chains drive scan_out
 check-reset-x-layout:
 	@mkdir -p $(CHECK_DIR)/reset_x_layout
-	@$(call netlist_of,$(call latest_def,me_engine),$(CHECK_DIR)/reset_x_layout/me_engine.v,) \
-	  || { echo "reset_x FAIL: no netlist of me_engine (see $(CHECK_DIR)/reset_x_layout/me_engine.log)"; exit 1; }
-	@$(call netlist_of,$(call latest_def,seacliff_me),$(CHECK_DIR)/reset_x_layout/seacliff_me.v,) \
-	  || { echo "reset_x FAIL: no netlist of seacliff_me (see $(CHECK_DIR)/reset_x_layout/seacliff_me.log)"; exit 1; }
+	@$(call netlist_of,$(call latest_def,$(ENGINE)),$(CHECK_DIR)/reset_x_layout/$(ENGINE).v,) \
+	  || { echo "reset_x FAIL: no netlist of $(ENGINE) (see $(CHECK_DIR)/reset_x_layout/$(ENGINE).log)"; exit 1; }
+	@$(call netlist_of,$(call latest_def,$(TOP)),$(CHECK_DIR)/reset_x_layout/$(TOP).v,) \
+	  || { echo "reset_x FAIL: no netlist of $(TOP) (see $(CHECK_DIR)/reset_x_layout/$(TOP).log)"; exit 1; }
 	@$(SUBMAKE) check-reset-x RESET_X_DIR=$(CHECK_DIR)/reset_x_layout \
-	  RESET_X_NETLISTS="$(CHECK_DIR)/reset_x_layout/seacliff_me.v $(CHECK_DIR)/reset_x_layout/me_engine.v"
+	  RESET_X_NETLISTS="$(CHECK_DIR)/reset_x_layout/$(TOP).v $(CHECK_DIR)/reset_x_layout/$(ENGINE).v"
 
 # Engine utilization of the latest layout
-UTILIZATION_DEF ?= $(call latest_def,me_engine)
+UTILIZATION_DEF ?= $(call latest_def,$(ENGINE))
 
 check-utilization:
 	@mkdir -p $(CHECK_DIR)
@@ -67,51 +77,53 @@ check-utilization:
 	  status=$$?; $(call verdict,utilization,$(CHECK_DIR)/utilization.log,$$status)
 
 # SLVT share of each level, from its latest layout or else its synthesized netlist
-slvt_source = $(or $(call latest_def,$(1)),build/$(1)/synth.v)
+slvt_source = $(or $(call latest_def,$(1)),$(call synth_netlist,$(1)))
 
 check-slvt:
-	@$(PYTHON) scripts/check_slvt.py me_engine=$(call slvt_source,me_engine) seacliff_me=$(call slvt_source,seacliff_me)
+	@$(PYTHON) scripts/check_slvt.py $(ENGINE)=$(call slvt_source,$(ENGINE)) $(TOP)=$(call slvt_source,$(TOP))
 
 # Static IR drop of both levels against their shares
 check-ir-split:
-	@$(PYTHON) scripts/check_ir_split.py build/signoff/me_engine/report.json build/signoff/seacliff_me/report.json
+	@$(PYTHON) scripts/check_ir_split.py $(ENGINE)=$(call signoff_report,$(ENGINE)) $(TOP)=$(call signoff_report,$(TOP))
 
 # Scan shift through every chain of $(DESIGN), on the netlist of its latest
 # layout. The top runs with the engine's netlist.
 SCAN_DIR = $(CHECK_DIR)/scan_shift/$(DESIGN)
-scan_netlists = $(SCAN_DIR)/$(DESIGN).v $(if $(filter seacliff_me,$(DESIGN)),$(SCAN_DIR)/me_engine.v)
+scan_netlists = $(SCAN_DIR)/$(DESIGN).v $(if $(filter $(TOP),$(DESIGN)),$(SCAN_DIR)/$(ENGINE).v)
 
 check-scan-shift:
 	@mkdir -p $(SCAN_DIR)
 	@$(PYTHON) scripts/scan_chains.py --level $(DESIGN) --record $(LAYOUT_OF_$(DESIGN))/scan_chains.txt \
-	  --engine-record $(LAYOUT_OF_me_engine)/scan_chains.txt --out $(SCAN_DIR)/scan_chains_pkg.sv
-	@$(call netlist_of,$(call latest_def,me_engine),$(SCAN_DIR)/me_engine.v,$(SCAN_EDIT)) \
-	  || { echo "scan_shift FAIL: no netlist of me_engine (see $(SCAN_DIR)/me_engine.log)"; exit 1; }
-	@$(if $(filter seacliff_me,$(DESIGN)),$(call netlist_of,$(call latest_def,seacliff_me),$(SCAN_DIR)/seacliff_me.v,) \
-	  || { echo "scan_shift FAIL: no netlist of seacliff_me (see $(SCAN_DIR)/seacliff_me.log)"; exit 1; },true)
-	@$(PYTHON) scripts/sim_files.py --out $(SCAN_DIR)/files.f --netlist $(scan_netlists) \
-	  --bench $(SCAN_DIR)/scan_chains_pkg.sv tests/scan_shift/scan_shift_tb.sv
-	@$(call SIMULATE,$(SCAN_DIR)/files.f,scan_shift_tb) $(SIMULATE_NETLIST) > $(SCAN_DIR)/sim.log 2>&1; \
+	  --engine-record $(LAYOUT_OF_$(ENGINE))/scan_chains.txt --out $(SCAN_DIR)/scan_chains_pkg.sv
+	@$(call netlist_of,$(call latest_def,$(ENGINE)),$(SCAN_DIR)/$(ENGINE).v,$(SCAN_EDIT)) \
+	  || { echo "scan_shift FAIL: no netlist of $(ENGINE) (see $(SCAN_DIR)/$(ENGINE).log)"; exit 1; }
+	@$(if $(filter $(TOP),$(DESIGN)),$(call netlist_of,$(call latest_def,$(TOP)),$(SCAN_DIR)/$(TOP).v,) \
+	  || { echo "scan_shift FAIL: no netlist of $(TOP) (see $(SCAN_DIR)/$(TOP).log)"; exit 1; },true)
+	@refusal=$$($(PYTHON) scripts/sim_files.py --out $(SCAN_DIR)/files.f --netlist $(scan_netlists) \
+	  $(sim_design) --bench $(SCAN_DIR)/scan_chains_pkg.sv tests/scan_shift/scan_shift_tb.sv 2>&1) \
+	  || { echo "scan_shift FAIL: no file list ($$refusal)"; exit 1; }
+	@$(call SIMULATE,$(SCAN_DIR)/files.f,scan_shift_tb,$(DEFINES)) $(SIMULATE_NETLIST) > $(SCAN_DIR)/sim.log 2>&1; \
 	  status=$$?; $(call verdict,scan_shift,$(SCAN_DIR)/sim.log,$$status)
 
 # Flat timing of the final cluster in both modes, on netlists written from
 # the final layouts
 FLAT_DIR = $(CHECK_DIR)/flat_timing
-FLAT_TOP_SPEF ?= build/seacliff_me/final.spef
-FLAT_ENGINE_SPEF ?= build/me_engine/final.spef
+FLAT_TOP_SPEF ?= $(LAYOUT_OF_$(TOP))/final.spef
+FLAT_ENGINE_SPEF ?= $(LAYOUT_OF_$(ENGINE))/final.spef
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_SDC ?= constraints/seacliff_me.sdc
 
+final_netlist = $(call netlist_of,$(LAYOUT_OF_$(1))/final.def,$(FLAT_DIR)/$(1).v,) \
+  || { echo "flat_timing FAIL: no final netlist of $(1) (see $(FLAT_DIR)/$(1).log)"; exit 1; }
+
 check-flat-timing:
 	@mkdir -p $(FLAT_DIR)
-	@for level in me_engine seacliff_me; do \
-	  $(call netlist_of,build/$$level/final.def,$(FLAT_DIR)/$$level.v,) \
-	  || { echo "flat_timing FAIL: no final netlist of $$level (see $(FLAT_DIR)/$$level.log)"; exit 1; }; \
-	done
+	@$(call final_netlist,$(ENGINE))
+	@$(call final_netlist,$(TOP))
 	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC) \
-	    FLAT_TOP_NETLIST=$(FLAT_DIR)/seacliff_me.v FLAT_ENGINE_NETLIST=$(FLAT_DIR)/me_engine.v \
+	  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC) FLAT_TOP=$(TOP) FLAT_ENGINE=$(ENGINE) \
+	    FLAT_TOP_NETLIST=$(FLAT_DIR)/$(TOP).v FLAT_ENGINE_NETLIST=$(FLAT_DIR)/$(ENGINE).v \
 	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) FLAT_REPORT=$(FLAT_DIR)/$${mode}_$$corner.rpt \
 	    $(TIMING) scripts/check_flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1; \
 	  status=$$?; $(call verdict,flat_timing,$(FLAT_DIR)/$${mode}_$$corner.log,$$status) || failed=1; \
@@ -124,7 +136,7 @@ refused = if [ $(4) -eq 0 ]; then echo "$(1): the check passed a bad input"; exi
   grep -h -m1 '^$(2) FAIL' $(3) | grep -E '$(5)' | sed 's/^/$(1) refused: /' | grep . \
   || { echo "$(1): the check failed for another reason or without a verdict (see $(3))"; exit 1; }
 
-OWN_CHECK_CASES = reset-x utilization slvt ir-split scan-shift flat-timing flat-timing-slack port-budgets
+OWN_CHECK_CASES = reset-x reset-x-defines utilization slvt ir-split scan-shift flat-timing flat-timing-slack port-budgets
 
 test-own-checks:
 	@failed=0; for case in $(OWN_CHECK_CASES); do \
@@ -136,13 +148,20 @@ test-reset-x:
 	@cp -r rtl $(CASE_DIR)/reset_x/rtl
 	@patch -s -p1 -d $(CASE_DIR)/reset_x < tests/cases/reset_x_cmd_ready_no_reset.patch
 	@$(PYTHON) scripts/sim_files.py --out $(CASE_DIR)/reset_x/files.f --root $(CASE_DIR)/reset_x \
-	  --bench tests/reset_x/reset_x_tb.sv
-	@$(call SIMULATE,$(CASE_DIR)/reset_x/files.f,reset_x_tb) > $(CASE_DIR)/reset_x/sim.log 2>&1; \
+	  $(sim_design) --bench tests/reset_x/reset_x_tb.sv
+	@$(call SIMULATE,$(CASE_DIR)/reset_x/files.f,reset_x_tb,$(DEFINES)) > $(CASE_DIR)/reset_x/sim.log 2>&1; \
 	  status=$$?; $(call refused,reset_x_cmd_ready_no_reset,reset_x,$(CASE_DIR)/reset_x/sim.log,$$status,[1-9][0-9]* unknown samples)
+
+# Seacliff-ME 64's RTL without its macros would build the 32-unit cells
+test-reset-x-defines:
+	@mkdir -p $(CASE_DIR)
+	@$(SUBMAKE) check-reset-x DESIGN=seacliff_me_64 DEFINES= RESET_X_DIR=$(CASE_DIR)/reset_x_defines \
+	  > $(CASE_DIR)/reset_x_defines.log 2>&1; \
+	  status=$$?; $(call refused,reset_x_no_defines,reset_x,$(CASE_DIR)/reset_x_defines.log,$$status,defines SEACLIFF_ME_64=1. the simulation nothing)
 
 test-utilization:
 	@mkdir -p $(CASE_DIR)
-	@CHECK_DEF="$(call latest_def,me_engine)" CHECK_EDIT=tests/cases/utilization_enlarged_core.tcl \
+	@CHECK_DEF="$(call latest_def,$(ENGINE))" CHECK_EDIT=tests/cases/utilization_enlarged_core.tcl \
 	  CHECK_COPY=$(CASE_DIR)/enlarged_core.def $(OPENROAD) scripts/layout_copy.tcl > $(CASE_DIR)/enlarged_core_copy.log 2>&1 \
 	  || { echo "utilization_enlarged_core: no engine layout to enlarge (see $(CASE_DIR)/enlarged_core_copy.log)"; exit 1; }
 	@CHECK_DEF=$(CASE_DIR)/enlarged_core.def $(OPENROAD) scripts/check_utilization.tcl > $(CASE_DIR)/enlarged_core.log 2>&1; \
@@ -155,13 +174,14 @@ test-slvt:
 
 test-ir-split:
 	@mkdir -p $(CASE_DIR)
-	@$(PYTHON) scripts/check_ir_split.py tests/cases/ir_split_high/me_engine.json tests/cases/ir_split_high/seacliff_me.json \
+	@$(PYTHON) scripts/check_ir_split.py me_engine=tests/cases/ir_split_high/me_engine.json \
+	  seacliff_me=tests/cases/ir_split_high/seacliff_me.json \
 	  > $(CASE_DIR)/ir_split_high.log 2>&1; \
 	  status=$$?; $(call refused,ir_split_high,ir_split,$(CASE_DIR)/ir_split_high.log,$$status,me_engine 1\.40% over 1%)
 
 test-scan-shift:
 	@mkdir -p $(CASE_DIR)
-	@$(SUBMAKE) check-scan-shift DESIGN=me_engine SCAN_DIR=$(CASE_DIR)/scan_cut_link \
+	@$(SUBMAKE) check-scan-shift DESIGN=$(ENGINE) SCAN_DIR=$(CASE_DIR)/scan_cut_link \
 	  SCAN_EDIT=tests/cases/scan_cut_link.tcl > $(CASE_DIR)/scan_cut_link.log 2>&1; \
 	  status=$$?; $(call refused,scan_cut_link,scan_shift,$(CASE_DIR)/scan_cut_link.log,$$status,1 of 2 chains lost)
 

@@ -5,6 +5,8 @@ set top_netlist $::env(FLAT_TOP_NETLIST)
 set engine_netlist $::env(FLAT_ENGINE_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
 set engine_spef $::env(FLAT_ENGINE_SPEF)
+set top_cell $::env(FLAT_TOP)
+set engine_cell $::env(FLAT_ENGINE)
 set sdc_file constraints/seacliff_me.sdc
 if {[info exists ::env(FLAT_SDC)]} {
   set sdc_file $::env(FLAT_SDC)
@@ -66,12 +68,12 @@ foreach liberty $libraries {
 if {[catch {
   read_verilog $engine_netlist
   read_verilog $top_netlist
-  link_design seacliff_me
+  link_design $top_cell
 } message]} {
   verdict FAIL "netlists do not link: $message"
 }
 
-set engines [get_cells -hierarchical -filter "ref_name == me_engine"]
+set engines [get_cells -hierarchical -filter "ref_name == $engine_cell"]
 if {[llength $engines] != $engine_count} {
   verdict FAIL "[llength $engines] engine instances linked, not $engine_count"
 }
@@ -88,13 +90,13 @@ proc unannotated_drivers {} {
 
 # Parasitics: the top's own nets, then each engine's at its instance path.
 # One extraction serves both corners, as in the sign-off command.
-set parasitics [list seacliff_me $top_spef]
+set parasitics [list $top_cell $top_spef]
 foreach engine $engines {
   lappend parasitics [get_full_name $engine] $engine_spef
 }
 set before [unannotated_drivers]
 foreach {path spef} $parasitics {
-  if {$path eq "seacliff_me"} {
+  if {$path eq $top_cell} {
     set status [catch {read_spef $spef} message]
   } else {
     set status [catch {read_spef -path $path $spef} message]

@@ -1,6 +1,6 @@
 # Holds the placed engine and the flow's settings to the floorplan and scan targets
 
-source [file join flow $::env(DESIGN) setup.tcl]
+source [file join $::env(FLOW) setup.tcl]
 foreach lef $lef_files {
   read_lef $lef
 }

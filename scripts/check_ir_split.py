@@ -28,14 +28,21 @@ def ir_drop_pct(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("engine_report", type=Path)
-    parser.add_argument("top_report", type=Path)
+    parser.add_argument("engine", metavar="ENGINE=REPORT", help="the engine's name and sign-off report")
+    parser.add_argument("top", metavar="TOP=REPORT", help="the top's name and sign-off report")
     args = parser.parse_args()
+
+    levels = []
+    for entry, limit in ((args.engine, ENGINE_LIMIT_PCT), (args.top, TOP_LIMIT_PCT)):
+        level, _, name = entry.partition("=")
+        if not level or not name:
+            print(f"ir_split FAIL: {entry} is not LEVEL=REPORT")
+            return 1
+        levels.append((level, Path(name), limit))
 
     drops = {}
     problems = []
-    for level, path, limit in (("me_engine", args.engine_report, ENGINE_LIMIT_PCT),
-                               ("seacliff_me", args.top_report, TOP_LIMIT_PCT)):
+    for level, path, limit in levels:
         try:
             drops[level] = ir_drop_pct(path)
         except OSError as error:

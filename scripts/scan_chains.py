@@ -8,6 +8,8 @@ from pathlib import Path
 ENGINES = 8
 ENGINE_CHAINS = 2
 TOP_CHAINS = 19
+ENGINE_LEVELS = ("me_engine", "me_engine_64")
+TOP_LEVELS = ("seacliff_me", "seacliff_me_64")
 
 
 def read_record(path):
@@ -38,7 +40,7 @@ def read_record(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, choices=["me_engine", "seacliff_me"])
+    parser.add_argument("--level", required=True, choices=ENGINE_LEVELS + TOP_LEVELS)
     parser.add_argument("--record", required=True, type=Path, help="the level's chain record")
     parser.add_argument("--engine-record", type=Path, help="the engine's chain record, for the top")
     parser.add_argument("--out", required=True, type=Path)
@@ -46,7 +48,8 @@ def main():
 
     try:
         chains = read_record(args.record)
-        if args.level == "seacliff_me":
+        top = args.level in TOP_LEVELS
+        if top:
             if args.engine_record is None:
                 raise ValueError("the top needs the engine's chain record")
             engine = read_record(args.engine_record)
@@ -72,7 +75,7 @@ def main():
         f"// Written by scripts/scan_chains.py from {args.record}\n"
         "package scan_chains_pkg;\n"
         f"  localparam string LEVEL = \"{args.level}\";\n"
-        f"  localparam bit TOP_LEVEL = {int(args.level == 'seacliff_me')};\n"
+        f"  localparam bit TOP_LEVEL = {int(top)};\n"
         f"  localparam int CHAINS = {count};\n"
         f"  localparam int LENGTH [CHAINS] = '{{{lengths}}};\n"
         f"  localparam bit INVERTED [CHAINS] = '{{{inverted}}};\n"

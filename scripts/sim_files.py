@@ -22,9 +22,23 @@ NETLIST_CELLS = [
 FLAVORS = ["R", "L", "SL"]
 
 
+def design_config(design):
+    return json.loads((ROOT / "designs" / f"{design}.json").read_text())
+
+
 def design_files(design, root):
-    config = json.loads((ROOT / "designs" / f"{design}.json").read_text())
-    return [root / name for name in config["files"]]
+    return [root / name for name in design_config(design)["files"]]
+
+
+# The macros reach the RTL and the benches from the simulator's command line,
+# and must be exactly those of the level's design file. Without
+# SEACLIFF_ME_64, a check of Seacliff-ME 64 would pass on the 32-unit cells.
+def defines_differ(design, defines):
+    wanted = {f"{name}={value}" for name, value in design_config(design).get("defines", {}).items()}
+    given = set(defines)
+    if wanted == given:
+        return ""
+    return f"designs/{design}.json defines {' '.join(sorted(wanted)) or 'nothing'}, the simulation {' '.join(sorted(given)) or 'nothing'}"
 
 
 def sram_models():
@@ -58,10 +72,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, type=Path, help="file list to write")
     parser.add_argument("--design", default="seacliff_me", help="level whose RTL is listed")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a macro that the simulator sets, once each")
     parser.add_argument("--root", default=ROOT, type=Path, help="where the RTL is read, for a patched copy")
     parser.add_argument("--netlist", nargs="+", type=Path, help="netlists that replace the RTL")
     parser.add_argument("--bench", nargs="+", type=Path, default=[], help="bench files, listed last")
     args = parser.parse_args()
+
+    mismatch = defines_differ(args.design, args.define)
+    if mismatch:
+        print(f"sim_files: {mismatch}", file=sys.stderr)
+        return 1
 
     work = args.out.parent / "cells"
     if args.netlist:

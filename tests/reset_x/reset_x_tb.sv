@@ -39,7 +39,11 @@ module reset_x_tb;
   wire ring_out_frame;
   wire [18:0] scan_out;
 
+`ifdef SEACLIFF_ME_64
+  seacliff_me_64 dut (
+`else
   seacliff_me dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .cmd_valid      (1'b0),

@@ -16,7 +16,11 @@ module scan_shift_tb;
   always #5 clk = ~clk;
 
   if (TOP_LEVEL) begin : g_top
+`ifdef SEACLIFF_ME_64
+    seacliff_me_64 dut (
+`else
     seacliff_me dut (
+`endif
       .core_clk       (clk),
       .core_rst_n     (1'b0),
       .cmd_valid      (1'b0),
@@ -47,7 +51,11 @@ module scan_shift_tb;
       .scan_out       (scan_out)
     );
   end else begin : g_engine
+`ifdef SEACLIFF_ME_64
+    me_engine_64 dut (
+`else
     me_engine dut (
+`endif
       .core_clk           (clk),
       .core_rst_n         (1'b0),
       .asg_cmd_valid      (1'b0),
