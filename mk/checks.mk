@@ -129,6 +129,51 @@ check-flat-timing:
 	  status=$$?; $(call verdict,flat_timing,$(FLAT_DIR)/$${mode}_$$corner.log,$$status) || failed=1; \
 	done; done; exit $$failed
 
+# Every own check of DESIGN's two levels, each with a log of its own, and
+# their verdicts. The floorplan checks take the placed layouts as they stand
+# (-o), so that no check starts a layout stage in a build that it only reads.
+OWN_CHECKS = floorplan top-floorplan utilization slvt ir-split scan-shift-engine scan-shift-top \
+  reset-x reset-x-netlist reset-x-layout flat-timing port-budgets
+OWN_DIR = $(CHECK_DIR)/own
+
+own-check-floorplan = DESIGN=$(ENGINE) BUILD=$(LAYOUT_OF_$(ENGINE)) -o $(LAYOUT_OF_$(ENGINE))/placed.odb check-floorplan
+own-check-top-floorplan = DESIGN=$(TOP) BUILD=$(LAYOUT_OF_$(TOP)) TOP_BUILD=$(LAYOUT_OF_$(TOP)) \
+  -o $(LAYOUT_OF_$(TOP))/placed.odb check-top-floorplan
+own-check-utilization = check-utilization
+own-check-slvt = check-slvt
+own-check-ir-split = check-ir-split
+own-check-scan-shift-engine = DESIGN=$(ENGINE) check-scan-shift
+own-check-scan-shift-top = DESIGN=$(TOP) check-scan-shift
+own-check-reset-x = check-reset-x
+own-check-reset-x-netlist = check-reset-x-netlist
+own-check-reset-x-layout = check-reset-x-layout
+own-check-flat-timing = check-flat-timing
+own-check-port-budgets = check-port-budgets
+
+own_verdicts = ^(FAIL  |check_(top_)?floorplan: |[a-z_]+ (PASS|FAIL))
+
+# $(call own_check,NAME) runs one check and prints its verdict lines under
+# its name. It passes only on a clean exit with a verdict.
+own_check = result=pass; $(SUBMAKE) $(own-check-$(1)) > $(OWN_DIR)/$(1).log 2>&1 || result=fail; \
+  lines=$$(grep -h -E '$(own_verdicts)' $(OWN_DIR)/$(1).log); \
+  if [ -z "$$lines" ]; then lines="no verdict (see $(OWN_DIR)/$(1).log)"; result=fail; fi; \
+  echo "$$lines" | sed 's/^/$(1): /'; \
+  [ $$result = pass ] || failed="$$failed $(1)";
+
+.PHONY: own-checks own-checks-64
+
+own-checks:
+	@mkdir -p $(OWN_DIR)
+	@failed=""; $(foreach check,$(OWN_CHECKS),$(call own_check,$(check))) \
+	  if [ -n "$$failed" ]; then echo "own checks of $(TOP) and $(ENGINE) failed:$$failed"; exit 1; fi; \
+	  echo "own checks of $(TOP) and $(ENGINE): all $(words $(OWN_CHECKS)) passed"
+
+# Seacliff-ME 64's levels, into a folder of their own
+CHECK_DIR_64 ?= build/checks_64
+
+own-checks-64:
+	@$(SUBMAKE) DESIGN=seacliff_me_64 CHECK_DIR=$(CHECK_DIR_64) own-checks
+
 # Bad inputs. Each must end in its check's own FAIL verdict, for the reason
 # that the case was made for, and not in a crash.
 # $(call refused,CASE,NAME,LOG,STATUS,REASON)

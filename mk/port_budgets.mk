@@ -5,7 +5,11 @@ PORT_TOP_DEF ?= $(LAYOUT_OF_$(TOP))/final.def
 PORT_ENGINE_DEF ?= $(LAYOUT_OF_$(ENGINE))/final.def
 PORT_TOP_SPEF ?= $(LAYOUT_OF_$(TOP))/final.spef
 PORT_ENGINE_SPEF ?= $(LAYOUT_OF_$(ENGINE))/final.spef
-PORT_DOC ?= doc/port_budgets.rst
+
+# Seacliff-ME 64 has a document of its own
+PORT_DOC ?= doc/port_budgets$(WIDTH).rst
+PORT_COMMAND := make $(if $(WIDTH),DESIGN=$(TOP) )port-budgets
+PORT_TITLE := Engine port budgets on the final cluster$(if $(WIDTH), of Seacliff-ME 64)
 
 .PHONY: port-budgets test-port-budgets
 
@@ -27,6 +31,7 @@ $(PORT_DIR)/$(TOP).v: $(PORT_DIR)/$(TOP).sum
 port_budgets = PORT_TOP=$(TOP) PORT_ENGINE=$(ENGINE) PORT_TOP_NETLIST=$(PORT_DIR)/$(TOP).v PORT_ENGINE_NETLIST=$(PORT_DIR)/$(ENGINE).v \
   PORT_TOP_SPEF=$(PORT_TOP_SPEF) PORT_ENGINE_SPEF=$(PORT_ENGINE_SPEF) \
   PORT_SOURCE="$(PORT_TOP_DEF) and $(PORT_ENGINE_DEF), with $(PORT_TOP_SPEF) and $(PORT_ENGINE_SPEF)" \
+  PORT_COMMAND="$(PORT_COMMAND)" PORT_TITLE="$(PORT_TITLE)" \
   PORT_DOC=$(2) PORT_EDIT=$(3) $(TIMING) scripts/port_budgets.tcl > $(1) 2>&1
 
 port-budgets: $(PORT_DIR)/$(ENGINE).v $(PORT_DIR)/$(TOP).v

@@ -15,6 +15,11 @@ set utilization_below 7.0
 set utilization_above 2.0
 set spec_channel 10.0
 set channel_allowance 0.5
+# Seacliff-ME 64's engine: 13 um pin channels, from the specification's
+# section "Seacliff-ME 64"
+if {$design eq "me_engine_64"} {
+  set spec_channel 13.0
+}
 set spec_top_layer 6
 set spec_chains 2
 set spec_slvt_share 35.0

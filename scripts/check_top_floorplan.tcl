@@ -12,6 +12,12 @@ if {[info exists ::env(CHECK_EDIT)]} {
 # Targets
 set spec_die_width 750.0
 set spec_die_height 380.0
+# Seacliff-ME 64's top: about 802 x 402 um, from the specification's
+# section "Seacliff-ME 64"
+if {$design eq "seacliff_me_64"} {
+  set spec_die_width 802.0
+  set spec_die_height 402.0
+}
 set spec_aspect 2.0
 set outline_tolerance 0.10
 set spec_engines 8
