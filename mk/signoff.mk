@@ -99,14 +99,13 @@ signoff:
 # whole with make signoff would not end within four hours on 15 cores; a
 # release runs it beside make signoff.
 STEP_DIR_64 := build/signoff_steps_64
-CHECK_DIR_64 := build/checks_64
 SIGNOFF_64_STEPS := engine-64-layout engine-64-signoff top-64-layout top-64-signoff own-64-checks
 
 signoff-step-engine-64-layout = $(MAKE) --no-print-directory DESIGN=me_engine_64 THREADS=$(SIGNOFF_LAYOUT_THREADS) synth floorplan place cts route finish gds views
 signoff-step-engine-64-signoff = signoff run signoff/me_engine_64.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD) $(call release_flag,me_engine_64)
 signoff-step-top-64-layout = $(MAKE) --no-print-directory DESIGN=seacliff_me_64 THREADS=$(SIGNOFF_LAYOUT_THREADS) synth floorplan place cts route finish gds
 signoff-step-top-64-signoff = signoff run signoff/seacliff_me_64.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(call release_flag,seacliff_me_64)
-signoff-step-own-64-checks = $(MAKE) --no-print-directory DESIGN=seacliff_me_64 CHECK_DIR=$(CHECK_DIR_64) own-checks-64
+signoff-step-own-64-checks = $(MAKE) --no-print-directory own-checks-64
 
 $(STEP_DIR_64)/engine-64-signoff.status $(STEP_DIR_64)/top-64-layout.status: $(STEP_DIR_64)/engine-64-layout.status
 $(STEP_DIR_64)/top-64-signoff.status: $(STEP_DIR_64)/top-64-layout.status $(STEP_DIR_64)/engine-64-signoff.status
