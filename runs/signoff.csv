@@ -20,6 +20,27 @@ me_engine,setup_slack_ns,0.041545
 me_engine,synth_cells,34623
 me_engine,timed_endpoints,47936
 me_engine,wire_length_um,435481
+me_engine_64,bench_array_busy_cycles,6976
+me_engine_64,bench_array_util_pct,86.87
+me_engine_64,bench_cycles,13500
+me_engine_64,bench_engine_search_rate_mps,0.83
+me_engine_64,bench_fill_beats,392
+me_engine_64,bench_hit_searches,4
+me_engine_64,bench_searches,15
+me_engine_64,bench_stream_searches,7
+me_engine_64,bench_tile_requests,49
+me_engine_64,cell_area_um2,8632.09
+me_engine_64,core_area_um2,14695.5
+me_engine_64,die_area_um2,31102.6
+me_engine_64,excepted_endpoints,0
+me_engine_64,exceptions,2
+me_engine_64,hold_slack_ns,0.012314
+me_engine_64,period_ns,1.176
+me_engine_64,power_mw,56.0415
+me_engine_64,setup_slack_ns,0.04598
+me_engine_64,synth_cells,41136
+me_engine_64,timed_endpoints,51888
+me_engine_64,wire_length_um,511119
 me_engine_revb,bench_array_busy_cycles,13952
 me_engine_revb,bench_array_util_pct,95.41
 me_engine_revb,bench_cycles,20800
