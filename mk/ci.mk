@@ -99,7 +99,8 @@ ci-top-early: ci-top-layout
 
 # Seacliff-ME 64: lock, design and bench of both levels, the engine placed on
 # its own flow, and both levels' early runs. The top is placed on views of the
-# placed engine, as for the 32-unit top.
+# placed engine, as for the 32-unit top. The engine's early run ends the
+# lane, so it takes two of the lane's three threads.
 CI_LAYOUT_64 := $(CI_OUT)/layout_64
 CI_TOP_64_MAKE = $(MAKE) --no-print-directory DESIGN=seacliff_me_64 THREADS=1 ENGINE_BUILD=$(CI_LAYOUT_64)/me_engine_64 \
   BUILD=$(CI_LAYOUT_64)/seacliff_me_64
@@ -123,7 +124,7 @@ ci-engine-64-layout:
 ci-engine-64-early:
 	@rm -f $(CI_OUT)/$@.ok
 	@test -f $(CI_OUT)/ci-engine-64-layout.ok || { echo "ci: no placed engine of Seacliff-ME 64"; exit 1; }
-	signoff run signoff/me_engine_64.toml --early build/me_engine_64/placed.def -j 1 --out $(CI_OUT)/early/me_engine_64
+	signoff run signoff/me_engine_64.toml --early build/me_engine_64/placed.def -j 2 --out $(CI_OUT)/early/me_engine_64
 	@touch $(CI_OUT)/$@.ok
 
 ci-top-64-layout:
