@@ -353,3 +353,63 @@ layout deck's markers in rules that stock blocks do not break.
      - frozen
      - Release 1.1, commit ``cd76b34``
 
+
+.. list-table:: Seacliff-ME 64 (record: Seacliff-ME 64, first full pass)
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - engine, trial placement, 10 um pin channels
+     - global route after placement
+     - +13.1
+     - 
+     - tightest spot 119%, 6.3% of the die above capacity
+     - not run
+     - 
+   * - engine, trial placement, 13 um pin channels (kept)
+     - global route after placement
+     - +10.9
+     - +14.5
+     - none after the global route's passes; tightest spot 119%
+     - not run
+     - 8,053.7
+   * - engine, run 1, tree ``7fa30e9``
+     - sign-off, FAIL (record: no row yet)
+     - +46.0
+     - +12.3
+     - 0
+     - 0
+     - 8,632.1
+   * - engine, run 2 with ``--record``, tree ``9e81b59``
+     - sign-off, PASS
+     - +46.0
+     - +12.3
+     - 0
+     - 0
+     - 8,632.1
+   * - top, run 1 with ``--record``, tree ``9e81b59``
+     - sign-off, FAIL (levels: the engine's folder emptied by its run 2)
+     - +56.3
+     - +11.1
+     - 0
+     - 0 on 665 of 3,321 windows
+     - 4,648.4
+   * - engine, ``make signoff-64``, tree ``04e47a3``
+     - sign-off, PASS
+     - +46.0
+     - +12.3
+     - 0
+     - 0 on 65 of 323 windows
+     - 8,632.1
+   * - top, ``make signoff-64``, tree ``04e47a3``
+     - sign-off, PASS, levels and goals included
+     - +56.3
+     - +11.1
+     - 0
+     - 0 on 665 of 3,321 windows
+     - 4,648.4

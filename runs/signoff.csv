@@ -85,6 +85,25 @@ seacliff_me,setup_slack_ns,0.02807
 seacliff_me,synth_cells,17297
 seacliff_me,timed_endpoints,31147
 seacliff_me,wire_length_um,859138
+seacliff_me_64,bench_array_util_pct,51.64
+seacliff_me_64,bench_cycles,13540
+seacliff_me_64,bench_fill_latency_all_max,3
+seacliff_me_64,bench_fill_latency_max,3
+seacliff_me_64,bench_fill_stall_cycles,0
+seacliff_me_64,bench_search_rate_mps,6.641
+seacliff_me_64,cell_area_um2,4648.44
+seacliff_me_64,core_area_um2,319706
+seacliff_me_64,die_area_um2,322302
+seacliff_me_64,excepted_endpoints,591
+seacliff_me_64,exceptions,14
+seacliff_me_64,hold_slack_ns,0.011126
+seacliff_me_64,max_delays_ns,11.176
+seacliff_me_64,period_ns,1.176
+seacliff_me_64,power_mw,457.011
+seacliff_me_64,setup_slack_ns,0.056293
+seacliff_me_64,synth_cells,17086
+seacliff_me_64,timed_endpoints,31147
+seacliff_me_64,wire_length_um,870193
 seacliff_me_revb,bench_array_util_pct,59.27
 seacliff_me_revb,bench_cycles,21593
 seacliff_me_revb,bench_fill_beat_rate,259.8
