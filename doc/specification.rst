@@ -1917,6 +1917,11 @@ the mean, where it only loses padding. These figures are estimates, and the
 first 64-unit top's tree is in the run record *Seacliff-ME 64, first full
 pass*.
 
+Measured in that pass: the sign-off run gives the 64-unit top a clock
+latency of 459 ps at the slow corner, against 477 ps for the release 1.1 top
+in the same check, so the tree came out about 18 ps shorter rather than 15 ps
+longer. The port registers lie within 19.5 ps of their mean (limit 58.8 ps).
+
 Fabric port stage
 ~~~~~~~~~~~~~~~~~
 
@@ -2015,6 +2020,13 @@ fabric's 765 ps is agreed to count from the capture registers' own clock. Until
 that is agreed, the first 64-unit top keeps the delay cells and today's fabric
 stage, and the plan stays a plan for the derivative's closure.
 
+Measured in the first full pass (run record *Seacliff-ME 64, first full
+pass*), with today's stage: the top's worst setup path is still a fill input,
+``fab_fill_data[89]`` into ``u_fill_route.capture_data_q[89]``, at +56.3 ps,
+and its worst hold path at the fast corner a scan hop between two capture
+registers, at +11.1 ps. The shorter tree gave the setup margin; hold is
+1.5 ps thinner than in release 1.1.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
@@ -2053,6 +2065,12 @@ columns of each net on the 802 um die, so that no point lies further than about
 Both top figures are estimates, and the drop of the first 64-unit top is in
 the run record *Seacliff-ME 64, first full pass*. The sum with the engine's
 share stays under 3% in either case.
+
+Measured in that pass: the engine draws 56.04 mW (estimate 60.8 mW) and the
+cluster 457.0 mW (estimate 494 mW). The engine's drop is 0.47% on VDD and
+0.77% on VSS, above the 0.69% estimated here but inside its 1%. The top's is
+1.52% on VDD and 1.44% on VSS, with the bump sites at 75 um, and the split
+sums to 2.29% of 3%.
 
 Throughput at 64 units
 ~~~~~~~~~~~~~~~~~~~~~~
