@@ -50,6 +50,14 @@ the top flow's Liberty files by date, checks the top's DRC on a second draw of
 windows, and records the worst paths of each level. The release record lists
 the changes.
 
+Seacliff-ME 64, the derivative with 64 array units per engine, has been
+through its first full pass: both levels are routed to GDS, and `make
+signoff-64` from an empty build folder gave `SIGNOFF PASS` for `me_engine_64`
+(27 checks) and `seacliff_me_64` (29 checks, its throughput goal of 6.6 M/s
+among them, at 6.641), and all twelve own checks passed, on the tree of
+commit `04e47a3`. It is not yet released; its closure and release follow.
+The section [Seacliff-ME 64](#seacliff-me-64) below gives its figures.
+
 ## Targets and results
 
 Figures are from the release 1.1 run of commit `cd76b34`, except where the
@@ -143,13 +151,86 @@ while the fill channel stalls 1,967 cycles: most held beats meet a read
 again in every one of their four cycles, so the read is still repeated and
 the fill waits as well.
 
+## Seacliff-ME 64
+
+Seacliff-ME 64 is the derivative for the SoC's larger configuration: the same
+cluster with 64 array units in each engine, which the specification's 6.6
+million searches per second needs. It is built from revision A's RTL with
+`SEACLIFF_ME_64` defined, which sets `ARRAY_UNITS` to 64 in `me_pkg` and names
+the levels `me_engine_64` and `seacliff_me_64`, so that their netlist, LEF
+and Liberty views cannot be mixed up with the 32-unit engine's. Clocks, modes,
+ports and port budgets are those of the 32-unit design, and the engine's pin
+channels are 13 um wide, which keeps the top at 2:1 around the taller array
+(specification, Seacliff-ME 64). Revision B is not built for the derivative.
+The derivative's RTL is frozen after its first full pass, with the RTL files
+as they stand since commit `04c17b1`.
+
+`make signoff-64` builds both derivative levels from a clean checkout, runs
+the sign-off command whole on each and then the own checks on the derivative
+(`make own-checks-64`). It is a target of its own because, beside `make
+signoff`, the whole would no longer end within about four hours on 15 cores,
+and a release runs it beside `make signoff`. Single stages take
+`DESIGN=me_engine_64` or `DESIGN=seacliff_me_64`.
+
+Figures are from `make signoff-64 SIGNOFF_RECORD=--record` on the tree of
+commit `04e47a3` from an empty build folder
+([runs/seacliff_me_64_first_pass.rst](runs/seacliff_me_64_first_pass.rst)),
+which took 1 hour 48 minutes on 15 cores: 5 minutes of layouts, 25 for the
+engine's whole run, 76 for the top's and 5 for the own checks. The recorded
+figures are the derivative's rows of [runs/signoff.csv](runs/signoff.csv).
+
+![Finished Seacliff-ME 64 cluster, 802.224 x 401.760 um](runs/seacliff_me_64_final.png)
+
+| Target | Limit | Seacliff-ME 64 | Run |
+|---|---|---|---|
+| Sign-off verdict, engine | `SIGNOFF PASS` | PASS, 27 checks | `make signoff-64` |
+| Sign-off verdict, top | `SIGNOFF PASS` | PASS, 29 checks (levels and goals among them) | `make signoff-64` |
+| Core clock, setup at SS (engine) | 1.176 ns, slack >= 0 | +46.0 ps, extracted | `make signoff-64` |
+| Hold at FF (engine) | slack >= 0 | +12.3 ps | `make signoff-64` |
+| Core clock, setup at SS (top, engine views) | 1.176 ns, slack >= 0 | +56.3 ps | `make signoff-64` |
+| Hold at FF (top, engine views) | slack >= 0 | +11.1 ps | `make signoff-64` |
+| Flat timing, eight routed engines | slack >= 0, both modes | setup +30.5 ps at SS, hold +13.6 ps at FF | `check-flat-timing`, `make signoff-64` |
+| Engine port budgets on the routed cluster | within budget | every group, 140.9 ps at the tightest ([doc/port_budgets_64.rst](doc/port_budgets_64.rst)) | `check-port-budgets`, `make signoff-64` |
+| Clock skew at port registers | 58.8 ps | engine 15.6 ps, top 19.5 ps; top tree latency 459 ps at SS | `make signoff-64` |
+| Engine outline | 55% utilization; goal to come | 187.92 x 165.51 um, 31,102.6 um2 (core 185.760 x 163.350 um) | `make signoff-64` |
+| Top outline | two rows of four, channels, about 2:1; goal to come | 802.224 x 401.760 um, 322,301.5 um2, 2.00:1, 13 um engine pin channels | `make signoff-64` |
+| Engine utilization, routed | 55% (band 52 to 58%) | 54.8% | `check-utilization`, `make signoff-64` |
+| SLVT share | at most 35% | engine 1.7%, top 17.3% | `check-slvt`, `make signoff-64` |
+| Static IR drop | engine 1%, top 2%, sum 3% | engine 0.47% (VDD), 0.77% (VSS); top 1.52% (VDD), 1.44% (VSS); sum 2.29% | `make signoff-64`, `check-ir-split` |
+| DRC, LVS, routing, slew and capacitance | clean | engine clean on 65 of 323 windows, top on 665 of 3,321; LVS, routing, slew and capacitance clean | `make signoff-64` |
+| Equivalence and RTL match | proved | proved at both levels | `make signoff-64` |
+| Scan shift, 19 chains | every chain shifts | passes on both final layouts (chains of up to 5,985) | `check-scan-shift`, `make signoff-64` |
+| Four-state reset, no control output unknown | none | passes on RTL, synthesized and final netlists | `check-reset-x*`, `make signoff-64` |
+| Search rate on hits | 6.6 M/s | 6.641 M/s | cluster bench, test=workload |
+| Fill beat written after the port | at most 5 cycles | 3 cycles | cluster bench, test=workload |
+| Engine size | ceiling 52,000 cells | 41,136 synthesized, 52,880 routed | `make signoff-64` |
+| Top size | ceiling 28,000 cells | 17,086 synthesized, 35,087 routed | `make signoff-64` |
+| Power | measured | engine 56.04 mW, top 457.0 mW | `make signoff-64` |
+| Coverage | 90% lines and branches | engine 99.9% and 99.7%; top 99.0% and 98.5% | `make signoff-64` |
+| Mutants caught | 85% of 30, 70% of 20 in control | engine 27 of 30, 19 of 20; top 27 of 30, 19 of 20 | `make signoff-64` |
+
+The testbench runs at both widths from one source ([tb/README.rst](tb/README.rst)),
+and the design review holds the derivative's findings G1 to G10
+([doc/design_review.rst](doc/design_review.rst)). The 32-unit levels
+synthesize to the same netlists and build the same DEF files, views and GDS
+as before, from the tree of commit `04c17b1`.
+
+What is open: nothing is pending. The thin figures and weaknesses
+left for the derivative's closure are listed in the record: the throughput
+margin of 0.6% (0.2% sustained by design review finding G4, not measured),
+the engine's VSS drop at 0.77% of 1%, the top's hold of +11.1 ps, DRC on
+the default draw of windows only, 660 port nets timed on wire load in the
+flat run, the mutant survivors (top control 109 with a written reason), and
+the testbench's watchdogs, which are sized for 32 units and not derived from
+the width. The outline goals are not yet in the derivative's limits.
+
 ## Using the repository
 
 The test command is
 
     make ci
 
-which CI runs through `.ci/run`. It runs the unit benches; the cluster testbench and the engine's own bench with coverage and mutants through the sign-off command; the engine's flow through placement with its floorplan and scan checks, their bad inputs, and an equivalence proof of the placed netlist; the top synthesized and placed on views written from the placed engine, with its floorplan check and its bad input; and the early constraint checks of both levels on their placed layouts. The jobs share twelve threads. Clean-clone trials of commits `cd76b34` and `f35f773`, with an empty HOME, printed 8 passed, 0 failed in 18 and 15 minutes. `make model` runs the protocol
+which CI runs through `.ci/run`. It runs the unit benches; the cluster testbench and the engine's own bench with coverage and mutants through the sign-off command; the engine's flow through placement with its floorplan and scan checks, their bad inputs, and an equivalence proof of the placed netlist; the top synthesized and placed on views written from the placed engine, with its floorplan check and its bad input; and the early constraint checks of both levels on their placed layouts. For Seacliff-ME 64 it runs the lock, design and bench checks of both levels, places the engine on its flow, and runs the early checks of both levels, the top placed on views of the placed engine. The jobs share fifteen threads. A clean-clone trial of commit `04e47a3` with an empty HOME printed 13 passed, 0 failed in 19 minutes, beside a whole sign-off run at eight jobs; one of `6a66c16` took 25 minutes beside the top's run at twelve. `make model` runs the protocol
 models (outside CI; needs Debian's `rumur`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS with the
