@@ -397,6 +397,15 @@ release 1.1 run's build:
    views/me_engine_SS_budget.lib identical
    final.gds of both levels: strmcmp finds no difference (exit 0)
 
+The same comparison was made again on the tree of commit ``6275e6a``, which
+holds this record's runs and documents, against a build of release 1.1's
+commit ``cd76b34``, both from empty build folders at six threads: all twelve
+netlists and DEF files and all the engine's views are identical; the
+engine's GDS is identical to the byte, and the top's GDS, whose bytes differ,
+has no difference that strmcmp finds (exit 0). Only ``views.sum``, the stamp of
+the content of the view stage's inputs, differs, since the flow's setup and
+picture scripts gained the derivative's names.
+
 The benches print the same lines at 32 units as before for all twelve cluster
 and twelve engine runs (``tb/README.rst``), and the own checks give the same
 verdicts on the release layouts, with the same flat timing reports and port
