@@ -30,3 +30,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: 55% utilization of the core less macros by the routed
+# cell area, with 13 um pin channels in the bank row (187.92 x 165.51 um).
+[[goal]]
+figure = "die_area_um2"
+max = 31350

@@ -95,3 +95,9 @@ min = 6.6
 [[goal]]
 figure = "bench_fill_latency_max"
 max = 5
+
+# Outline at RTL freeze: the 64-unit engine outline at 55% utilization, two
+# rows of four engines, the spine and the edge strips (802.224 x 401.760 um).
+[[goal]]
+figure = "die_area_um2"
+max = 324300
