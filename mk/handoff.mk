@@ -1,44 +1,70 @@
-# Hand-off views of both revisions, gathered under build/handoff
+# Hand-off views of both revisions at both widths, gathered under build/handoff
 
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
 
-.PHONY: handoff handoff-a handoff-b
+.PHONY: handoff handoff-a handoff-b handoff-a-64 handoff-b-64
 
-# $(call handoff_level,LEVEL,BUILD,OUT) writes a level's netlist and resolved SDC
-handoff_level = mkdir -p $(3) && HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(3) BUILD_DIR=$(2) DESIGN=$(1) \
+# $(call handoff_level,LEVEL,BUILD,OUT) writes a level's netlist and resolved
+# SDC. Seacliff-ME 64's levels take the 32-unit levels' flow folders.
+handoff_level = mkdir -p $(3) && HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(3) BUILD_DIR=$(2) DESIGN=$(1) FLOW=flow/$(patsubst %_64,%,$(1)) \
   $(LAYOUT) scripts/handoff.tcl > $(3)/$(1)_handoff.log 2>&1 || { tail -20 $(3)/$(1)_handoff.log; exit 1; }
 
 # One extraction serves every corner (the kit has one set of RC rules), so
 # each corner's SPEF is that extraction under the corner's name.
 handoff_spef = for corner in $(HANDOFF_CORNERS); do cp $(1) $(2)_$$corner.spef; done
 
+# $(call handoff_inputs,FILES,MESSAGE) stops with the message and the missing files
+handoff_inputs = missing=; for file in $(1); do test -s $$file || missing="$$missing $$file"; done; \
+  test -z "$$missing" || { echo "handoff: $(2)"; echo "handoff: missing$$missing"; exit 1; }
+
+# Revision A: $(call handoff_a,ENGINE,TOP,OUT)
+handoff_a_inputs = $(foreach level,$(1) $(2),$(addprefix build/$(level)/,final.odb final.gds final.spef)) \
+  $(addprefix build/$(1)/views/,$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib))
+
+define handoff_a
+	@$(call handoff_inputs,$(call handoff_a_inputs,$(1),$(2)),build both levels first)
+	@mkdir -p $(3)
+	@$(call handoff_level,$(1),build/$(1),$(3))
+	@$(call handoff_level,$(2),build/$(2),$(3))
+	cp build/$(1)/final.gds $(3)/$(1).gds
+	cp build/$(2)/final.gds $(3)/$(2).gds
+	cp build/$(1)/views/$(1).lef $(3)/$(1).lef
+	@for corner in $(HANDOFF_CORNERS); do cp build/$(1)/views/$(1)_$$corner.lib $(3)/; done
+	@$(call handoff_spef,build/$(1)/final.spef,$(3)/$(1))
+	@$(call handoff_spef,build/$(2)/final.spef,$(3)/$(2))
+endef
+
+# Revision B: the ECO's engine and the frozen top merged with it. The top's
+# netlist, constraints and parasitics are revision A's.
+# $(call handoff_b,ENGINE,TOP,OUT,REVISION_A_OUT,MESSAGE)
+handoff_b_inputs = $(addprefix build/revb/$(1)/,final.odb final.gds final.spef views/$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),views/$(1)_$(corner).lib)) build/revb/$(2)/final.gds
+
+define handoff_b
+	@$(call handoff_inputs,$(call handoff_b_inputs,$(1),$(2)),$(5))
+	@mkdir -p $(3)
+	@$(call handoff_level,$(1),build/revb/$(1),$(3))
+	cp build/revb/$(1)/final.gds $(3)/$(1).gds
+	cp build/revb/$(2)/final.gds $(3)/$(2).gds
+	cp build/revb/$(1)/views/$(1).lef $(3)/$(1).lef
+	@for corner in $(HANDOFF_CORNERS); do cp build/revb/$(1)/views/$(1)_$$corner.lib $(3)/; done
+	@$(call handoff_spef,build/revb/$(1)/final.spef,$(3)/$(1))
+	cp $(4)/$(2).v $(4)/$(2)_func.sdc $(4)/$(2)_shift.sdc $(3)/
+	@$(call handoff_spef,build/$(2)/final.spef,$(3)/$(2))
+endef
+
 handoff-a:
-	@test -f build/me_engine/final.gds -a -f build/seacliff_me/final.gds || { echo "handoff: build both levels first"; exit 1; }
-	@mkdir -p $(HANDOFF)/rev_a
-	@$(call handoff_level,me_engine,build/me_engine,$(HANDOFF)/rev_a)
-	@$(call handoff_level,seacliff_me,build/seacliff_me,$(HANDOFF)/rev_a)
-	cp build/me_engine/final.gds $(HANDOFF)/rev_a/me_engine.gds
-	cp build/seacliff_me/final.gds $(HANDOFF)/rev_a/seacliff_me.gds
-	cp build/me_engine/views/me_engine.lef $(HANDOFF)/rev_a/me_engine.lef
-	@for corner in $(HANDOFF_CORNERS); do cp build/me_engine/views/me_engine_$$corner.lib $(HANDOFF)/rev_a/; done
-	@$(call handoff_spef,build/me_engine/final.spef,$(HANDOFF)/rev_a/me_engine)
-	@$(call handoff_spef,build/seacliff_me/final.spef,$(HANDOFF)/rev_a/seacliff_me)
-	@ls $(HANDOFF)/rev_a
+	$(call handoff_a,me_engine,seacliff_me,$(HANDOFF)/rev_a)
 
-# Revision B: the ECO's engine and the frozen top merged with it
-handoff-b:
-	@test -f build/revb/me_engine/final.gds -a -f build/revb/seacliff_me/final.gds -a -f build/revb/me_engine/views/me_engine.lef \
-	  || { echo "handoff: run make DESIGN=me_engine revb-eco revb-views revb-top-gds first"; exit 1; }
-	@mkdir -p $(HANDOFF)/rev_b
-	@$(call handoff_level,me_engine,build/revb/me_engine,$(HANDOFF)/rev_b)
-	cp build/revb/me_engine/final.gds $(HANDOFF)/rev_b/me_engine.gds
-	cp build/revb/seacliff_me/final.gds $(HANDOFF)/rev_b/seacliff_me.gds
-	cp build/revb/me_engine/views/me_engine.lef $(HANDOFF)/rev_b/me_engine.lef
-	@for corner in $(HANDOFF_CORNERS); do cp build/revb/me_engine/views/me_engine_$$corner.lib $(HANDOFF)/rev_b/; done
-	@$(call handoff_spef,build/revb/me_engine/final.spef,$(HANDOFF)/rev_b/me_engine)
-	cp $(HANDOFF)/rev_a/seacliff_me.v $(HANDOFF)/rev_a/seacliff_me_func.sdc $(HANDOFF)/rev_a/seacliff_me_shift.sdc $(HANDOFF)/rev_b/
-	@$(call handoff_spef,build/seacliff_me/final.spef,$(HANDOFF)/rev_b/seacliff_me)
-	@ls $(HANDOFF)/rev_b
+handoff-b: handoff-a
+	$(call handoff_b,me_engine,seacliff_me,$(HANDOFF)/rev_b,$(HANDOFF)/rev_a,run make DESIGN=me_engine revb-eco revb-views revb-top-gds first)
 
-handoff: handoff-a handoff-b
+# Seacliff-ME 64
+handoff-a-64:
+	$(call handoff_a,me_engine_64,seacliff_me_64,$(HANDOFF)/rev_a_64)
+
+handoff-b-64: handoff-a-64
+	$(call handoff_b,me_engine_64,seacliff_me_64,$(HANDOFF)/rev_b_64,$(HANDOFF)/rev_a_64,revision B of Seacliff-ME 64 is not built yet)
+
+handoff: handoff-a handoff-b handoff-a-64 handoff-b-64

@@ -4,7 +4,7 @@
 
 set level $::env(HANDOFF_LEVEL)
 set out $::env(HANDOFF_DIR)
-source [file join flow $level setup.tcl]
+source [file join $::env(FLOW) setup.tcl]
 
 set clock_tree_built 1
 read_libraries
