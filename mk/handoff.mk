@@ -3,7 +3,7 @@
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
 
-.PHONY: handoff handoff-a handoff-b handoff-a-64 handoff-b-64
+.PHONY: handoff handoff-a handoff-b handoff-a-64 handoff-b-64 test-check-handoff
 
 # $(call handoff_level,LEVEL,BUILD,OUT) writes a level's netlist and resolved
 # SDC. Seacliff-ME 64's levels take the 32-unit levels' flow folders.
@@ -17,6 +17,12 @@ handoff_spef = for corner in $(HANDOFF_CORNERS); do cp $(1) $(2)_$$corner.spef; 
 # $(call handoff_inputs,FILES,MESSAGE) stops with the message and the missing files
 handoff_inputs = missing=; for file in $(1); do test -s $$file || missing="$$missing $$file"; done; \
   test -z "$$missing" || { echo "handoff: $(2)"; echo "handoff: missing$$missing"; exit 1; }
+
+# $(call handoff_check,OUT,ENGINE,TOP) holds every view of a folder to its
+# cell names. It reads the GDS files with KLayout's Python module.
+HANDOFF_PYTHON ?= python3
+handoff_check = $(HANDOFF_PYTHON) scripts/check_handoff.py $(1) --engine $(2) --top $(3) --corners $(HANDOFF_CORNERS) \
+  > $(1)_check.log 2>&1; status=$$?; cat $(1)_check.log; exit $$status
 
 # Revision A: $(call handoff_a,ENGINE,TOP,OUT)
 handoff_a_inputs = $(foreach level,$(1) $(2),$(addprefix build/$(level)/,final.odb final.gds final.spef)) \
@@ -33,6 +39,7 @@ define handoff_a
 	@for corner in $(HANDOFF_CORNERS); do cp build/$(1)/views/$(1)_$$corner.lib $(3)/; done
 	@$(call handoff_spef,build/$(1)/final.spef,$(3)/$(1))
 	@$(call handoff_spef,build/$(2)/final.spef,$(3)/$(2))
+	@$(call handoff_check,$(3),$(1),$(2))
 endef
 
 # Revision B: the ECO's engine and the frozen top merged with it. The top's
@@ -52,6 +59,7 @@ define handoff_b
 	@$(call handoff_spef,build/revb/$(1)/final.spef,$(3)/$(1))
 	cp $(4)/$(2).v $(4)/$(2)_func.sdc $(4)/$(2)_shift.sdc $(3)/
 	@$(call handoff_spef,build/$(2)/final.spef,$(3)/$(2))
+	@$(call handoff_check,$(3),$(1),$(2))
 endef
 
 handoff-a:
@@ -68,3 +76,25 @@ handoff-b-64: handoff-a-64
 	$(call handoff_b,me_engine_64,seacliff_me_64,$(HANDOFF)/rev_b_64,$(HANDOFF)/rev_a_64,revision B of Seacliff-ME 64 is not built yet)
 
 handoff: handoff-a handoff-b handoff-a-64 handoff-b-64
+
+# The check must refuse a derivative hand-off with 32-unit views, a
+# mislabelled corner, a missing and an empty file mixed in, for those reasons
+# and no others
+HANDOFF_CASE := $(HANDOFF)/cases/mixed_widths
+HANDOFF_CASE_FAULTS := me_engine_64.lef:MACRO.me_engine,.not seacliff_me_64.gds:top.cells.seacliff_me,.not \
+  seacliff_me_64.v:modules.seacliff_me,.not me_engine_64_FF.lib:library.me_engine_64_SS,.not.*nom_voltage.0.63 \
+  me_engine_64_TT.spef:missing seacliff_me_64_shift.sdc:empty
+
+test-check-handoff: handoff-a handoff-a-64
+	@sh tests/cases/handoff_mixed_widths.sh $(HANDOFF_CASE) $(HANDOFF)/rev_a_64 $(HANDOFF)/rev_a
+	@if $(HANDOFF_PYTHON) scripts/check_handoff.py $(HANDOFF_CASE) --engine me_engine_64 --top seacliff_me_64 \
+	    --corners $(HANDOFF_CORNERS) > $(HANDOFF_CASE)_check.log 2>&1; then \
+	  echo "check_handoff passed the mixed hand-off"; exit 1; \
+	fi
+	@grep -E '^(FAIL|handoff)' $(HANDOFF_CASE)_check.log
+	@grep -q '^handoff FAIL: .*, $(words $(HANDOFF_CASE_FAULTS)) of 18 views wrong' $(HANDOFF_CASE)_check.log \
+	  || { echo "check_handoff gave another verdict"; exit 1; }
+	@for fault in $(HANDOFF_CASE_FAULTS); do \
+	  grep -q "^FAIL  $${fault%%:*}: $${fault#*:}" $(HANDOFF_CASE)_check.log || { echo "check_handoff missed $${fault%%:*}"; exit 1; }; \
+	done
+	@echo "check_handoff refused the mixed hand-off"
