@@ -6,7 +6,9 @@ hardened ``me_engine`` partitions and the spine logic between them. The SoC
 carries two such clusters on one register ring. This page lists what the SoC has
 to provide around each cluster. With 32 absolute-difference units per engine, a
 cluster completes at most 3.32 million block-reference searches per second on
-cache hits. The beat formats, registers and reset behaviour are in the
+cache hits. Seacliff-ME 64, the derivative with 64 units per engine, is built
+for 6.6 million and is integrated in the same way, apart from the points in its
+own section below. The beat formats, registers and reset behaviour are in the
 Seacliff-ME interface document, and the derivations behind the figures below are
 in the Seacliff-ME specification.
 
@@ -165,9 +167,9 @@ Power
 The cluster runs from one 0.7 V supply and is fed through bump sites on M9 at a
 pitch of 75 um for each of VDD and VSS. Its static drop is held to 3% from the
 bump sites to the cells, so the SoC's own supply network above those sites
-comes on top of that. The power estimate is about 400 mW for the cluster, at
-the synthesized cell counts. It rests on an assumed 1 uW per logic cell and
-will be replaced by a figure from the workload's activity.
+comes on top of that. The sign-off runs of release 1.1 measured 443.5 mW for
+the cluster on its workload (443.9 mW in revision B), with each engine counted
+at the 54.5 mW of its own run.
 
 Revisions
 ---------
@@ -193,15 +195,180 @@ off on its own. In release 1.1 revision A passes at both levels and revision
 B's engine passes, while revision B's top is still open on the mutation check
 of its testbench (see the README), which does not touch its layout.
 
+Seacliff-ME 64
+--------------
+
+Seacliff-ME 64 is the same cluster with 64 absolute-difference units in each
+engine. Its cells are named ``seacliff_me_64`` and ``me_engine_64``, so that its
+views cannot be mixed up with those of the 32-unit cluster. Clocks, resets,
+port timing, the register ring, scan and software are as described above, and
+so are its revisions. The figures here come from the derivative's first full
+pass (the run record "Seacliff-ME 64, first full pass").
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block is 802.224 x 401.760 um, with engines of 187.92 x 165.51 um, where
+the 32-unit block is 753.84 x 399.06 um with engines of 175.932 x 164.160 um.
+The layers are the same.
+
+Every port stays on its edge, on the same two layers, and every group stays
+near the middle of its edge. The north and south groups therefore move east
+by about 24.2 um, half the extra width, and the west and east groups move by
+up to about 5 um. The table gives the span of each edge's pins in block
+coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - 32 units
+     - 64 units
+   * - north
+     - ``fab_req_*``, ``fab_fill_*``
+     - M5, M7
+     - x 353.8 to 399.1 um
+     - x 378.6 to 423.0 um
+   * - west
+     - ``cmd_*``, ``pix_*``
+     - M4, M6
+     - y 181.8 to 213.4 um
+     - y 183.1 to 218.7 um
+   * - east
+     - ``res_*``
+     - M4, M6
+     - y 195.5 to 204.2 um
+     - y 194.8 to 204.0 um
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``ring_*``, ``scan_*``
+     - M5, M7
+     - x 373.3 to 380.5 um
+     - x 397.5 to 404.7 um
+
+Within a group the pins were placed afresh, so the derivative's pins are not
+the 32-unit pins moved by an offset. Only 105 of the 844 signal pins keep
+their distance from the middle of their edge to within 1 um, and 403 changed
+between the edge's two layers. The SoC must take every pin's place from the
+derivative's own layout.
+
+The engine keeps all its pins on its south edge in M5, but they were placed
+afresh for the wider engine as well. The request and fill handshakes moved
+from the east half of the edge to its west end, and the result bus from the
+west half to the east, so the two engine abstracts differ in more than size.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Each engine draws about 3% more than at 32 units, and the worst drop grows at
+both levels. The split still holds: the engine within its 1%, the top within its
+2%, and the two worst points together within 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 64 units
+     - 32 units
+   * - engine power, engine workload
+     - 56.04 mW
+     - 54.5 mW
+   * - cluster power, cluster workload
+     - 457.0 mW
+     - 443.5 mW
+   * - engine drop, VDD and VSS (share 1%)
+     - 0.47%, 0.77%
+     - 0.52%, 0.62%
+   * - top drop, VDD and VSS (share 2%)
+     - 1.52%, 1.44%
+     - 1.16%, 1.23%
+   * - worst engine and top drop together (3%)
+     - 2.29%
+     - 1.85%
+
+The engine's VSS drop is the thin figure, because the array's extra
+registers and its bank reads draw the extra current.
+
+Fill port in revision B
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B defers a fill as at 32 units. An engine holds a fill beat, with
+its fill ready low, for up to four cycles while its array reads the beat's
+banks, and the held beat holds up the beats behind it, including beats for
+other engines. At 64 units every array step reads all eight banks, so a beat
+for an engine whose array is working meets a read in every cycle and is held
+for the whole four. Under search load the fill channel will therefore take
+beats far more slowly than in revision A, and the bound of five cycles from
+the port to the engine applies only to beats that meet no hold. The
+specification's section Seacliff-ME 64 expects the channel then to fall short
+of what the streaming phase needs. The figures of revision B at 64 units are
+to be measured on its layouts, and until they are in, a fill channel model or
+system budget must not take them from revision A or from the 32-unit cluster.
+
+.. list-table:: Cluster bench, workload test
+   :header-rows: 1
+
+   * - Figure
+     - 64 units, revision A
+     - 64 units, revision B
+     - 32 units, revision B
+   * - search rate on hits
+     - 6.641 M/s
+     - to be measured
+     - 3.32 M/s
+   * - fill beat written after the port, beats without a hold
+     - 3 cycles
+     - to be measured
+     - 3 cycles
+   * - fill beat written after the port, every beat
+     - 3 cycles
+     - to be measured
+     - 19 cycles
+   * - fill-stall cycles
+     - 0
+     - to be measured
+     - 1,967
+
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both revisions under
-``build/handoff/rev_a`` and ``build/handoff/rev_b`` from the final databases in
-``build/``. Revision A's come from the layouts of the release 1.1 run
-(``runs/release_1_1.rst``), which are those of release 1.0 to the byte. Revision B's engine comes from the ECO stage on
-those layouts (``runs/me_engine_eco.rst``), and its top is revision A's top
-layout with revision B's engine merged in.
+``make handoff`` gathers the views of both revisions at both widths from the
+final databases in ``build/``, each into a folder of its own under
+``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Make target
+     - Cells
+     - Source
+   * - ``rev_a``
+     - ``handoff-a``
+     - ``seacliff_me``, ``me_engine``
+     - the layouts of the release 1.1 run (record "Release 1.1, commit
+       cd76b34"), which are those of release 1.0 to the byte
+   * - ``rev_b``
+     - ``handoff-b``
+     - ``seacliff_me``, ``me_engine``
+     - the engine from the ECO stage on those layouts (record "Engine:
+       revision B as an ECO on revision A's final layout"), and revision A's
+       top layout with it merged in
+   * - ``rev_a_64``
+     - ``handoff-a-64``
+     - ``seacliff_me_64``, ``me_engine_64``
+     - the layouts of the derivative's first full pass (record
+       "Seacliff-ME 64, first full pass")
+   * - ``rev_b_64``
+     - ``handoff-b-64``
+     - ``seacliff_me_64``, ``me_engine_64``
+     - revision B's engine at 64 units, and revision A's top layout at 64
+       units with it merged in
+
+Revision B's hand-off stops and lists the files it lacks until the
+revision's layouts have been built. Every folder holds the views below, in
+which ``ENGINE`` and ``TOP`` are the folder's two cells and ``NAME`` is either.
 
 .. list-table::
    :header-rows: 1
@@ -210,19 +377,19 @@ layout with revision B's engine merged in.
      - Files
      - Content
    * - GDS
-     - ``seacliff_me.gds``, ``me_engine.gds``
+     - ``TOP.gds``, ``ENGINE.gds``
      - the cluster with the eight engines merged in, and the engine alone
    * - netlists
-     - ``seacliff_me.v``, ``me_engine.v``
+     - ``TOP.v``, ``ENGINE.v``
      - the routed Verilog netlists, with the engine as a cell in the top's
    * - engine abstract
-     - ``me_engine.lef``
+     - ``ENGINE.lef``
      - outline, pins on its south edge and M6 supply straps, every layer up to
        M6 blocked; each strap is given as abutting pieces of at most 10 um, so
        that a drop analysis which feeds a block's power at the middle of each
        supply shape spreads it along the strap
    * - engine timing
-     - ``me_engine_SS.lib``, ``me_engine_TT.lib``, ``me_engine_FF.lib``
+     - ``ENGINE_SS.lib``, ``ENGINE_TT.lib``, ``ENGINE_FF.lib``
      - each written in a session of its own corner, from constraints without
        the driving cell and the scan enable's case analysis
    * - parasitics
@@ -242,5 +409,20 @@ budget (see the specification's Engine port budgets), so that a new top
 layout keeps to the shares that the engine was signed off against. It is
 written into the engine's build and is not a hand-off view. For flat timing, read the top's netlist
 with the engine's netlist for each of the eight instances, and each instance's
-parasitics with ``read_spef -path u_engineN``. Revision B's top netlist and
-constraints are revision A's, since the top does not change.
+parasitics with ``read_spef -path u_engineN``. Revision B's top netlist,
+constraints and parasitics are revision A's at each width, since the top does
+not change.
+
+Each folder is checked as soon as it is written, and the hand-off fails on
+any miss. Every view in the table must be there, not empty, and name the
+folder's own cell: the top cell of each GDS, the macro of the LEF, the
+library, cell and nominal voltage of each corner's Liberty, the module of
+each netlist, the design of each SPEF and SDC. The top's netlist must place
+eight instances of the folder's engine, and the top's GDS must hold eight of
+them, whose cell has the same count of shapes and instances as the engine's
+own GDS beside it. This catches a view of the other width or corner under
+the right file name, and a top merged with another engine. The verdicts are
+in ``build/handoff/FOLDER_check.log``. ``make test-check-handoff`` builds a
+64-unit folder into which 32-unit views, the slow model under the fast
+corner's name, a missing and an empty file were mixed, and sees the check
+refuse it for exactly those six reasons.
