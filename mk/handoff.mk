@@ -5,6 +5,11 @@ HANDOFF_CORNERS := SS TT FF
 
 .PHONY: handoff handoff-a handoff-b handoff-a-64 handoff-b-64 test-check-handoff
 
+# The sessions' logs name their thread count, so the hand-off runs at a fixed
+# one to repeat to the byte
+HANDOFF_THREADS := 2
+handoff-a handoff-b handoff-a-64 handoff-b-64: private override THREADS := $(HANDOFF_THREADS)
+
 # $(call handoff_level,LEVEL,BUILD,OUT) writes a level's netlist and resolved
 # SDC. Seacliff-ME 64's levels take the 32-unit levels' flow folders.
 handoff_level = mkdir -p $(3) && HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(3) BUILD_DIR=$(2) DESIGN=$(1) FLOW=flow/$(patsubst %_64,%,$(1)) \
