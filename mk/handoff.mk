@@ -15,6 +15,18 @@ handoff-a handoff-b handoff-a-64 handoff-b-64: private override THREADS := $(HAN
 handoff_level = mkdir -p $(3) && HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(3) BUILD_DIR=$(2) DESIGN=$(1) FLOW=flow/$(patsubst %_64,%,$(1)) \
   $(LAYOUT) scripts/handoff.tcl > $(3)/$(1)_handoff.log 2>&1 || { tail -20 $(3)/$(1)_handoff.log; exit 1; }
 
+# $(call handoff_top_view,TOP,OUT_BUILD,ENGINE_VIEWS,VIEW) writes the top's
+# abstract (VIEW lef) or the timing model of one corner into OUT_BUILD/views,
+# each in a session of its own. Both revisions read revision A's final top.
+handoff_top_view = mkdir -p $(2)/views $(2)/logs && DESIGN=$(1) BUILD_DIR=build/$(1) TOP_VIEWS=$(2)/views ENGINE_VIEWS=$(3) \
+  TOP_VIEW=$(4) $(LAYOUT) flow/seacliff_me/views.tcl > $(2)/logs/views_$(4).log 2>&1 \
+  || { tail -20 $(2)/logs/views_$(4).log; exit 1; }; grep -E '^(view |split_supply_pins:)' $(2)/logs/views_$(4).log
+
+# $(call handoff_top_models,TOP,OUT_BUILD,ENGINE_VIEWS,OUT) writes and gathers
+# the top's model of every corner
+handoff_top_models = for corner in $(HANDOFF_CORNERS); do $(call handoff_top_view,$(1),$(2),$(3),$$corner) || exit 1; \
+  cp $(2)/views/$(1)_$$corner.lib $(4)/ || exit 1; done
+
 # One extraction serves every corner (the kit has one set of RC rules), so
 # each corner's SPEF is that extraction under the corner's name.
 handoff_spef = for corner in $(HANDOFF_CORNERS); do cp $(1) $(2)_$$corner.spef; done
@@ -44,11 +56,15 @@ define handoff_a
 	@for corner in $(HANDOFF_CORNERS); do cp build/$(1)/views/$(1)_$$corner.lib $(3)/; done
 	@$(call handoff_spef,build/$(1)/final.spef,$(3)/$(1))
 	@$(call handoff_spef,build/$(2)/final.spef,$(3)/$(2))
+	@$(call handoff_top_view,$(2),build/$(2),build/$(1)/views,lef)
+	cp build/$(2)/views/$(2).lef $(3)/$(2).lef
+	@$(call handoff_top_models,$(2),build/$(2),build/$(1)/views,$(3))
 	@$(call handoff_check,$(3),$(1),$(2))
 endef
 
 # Revision B: the ECO's engine and the frozen top merged with it. The top's
-# netlist, constraints and parasitics are revision A's.
+# netlist, constraints, parasitics and abstract are revision A's, and its
+# timing models are written again with the patched engine's.
 # $(call handoff_b,ENGINE,TOP,OUT,REVISION_A_OUT,MESSAGE)
 handoff_b_inputs = $(addprefix build/revb/$(1)/,final.odb final.gds final.spef views/$(1).lef \
   $(foreach corner,$(HANDOFF_CORNERS),views/$(1)_$(corner).lib)) build/revb/$(2)/final.gds
@@ -62,8 +78,9 @@ define handoff_b
 	cp build/revb/$(1)/views/$(1).lef $(3)/$(1).lef
 	@for corner in $(HANDOFF_CORNERS); do cp build/revb/$(1)/views/$(1)_$$corner.lib $(3)/; done
 	@$(call handoff_spef,build/revb/$(1)/final.spef,$(3)/$(1))
-	cp $(4)/$(2).v $(4)/$(2)_func.sdc $(4)/$(2)_shift.sdc $(3)/
+	cp $(4)/$(2).v $(4)/$(2)_func.sdc $(4)/$(2)_shift.sdc $(4)/$(2).lef $(3)/
 	@$(call handoff_spef,build/$(2)/final.spef,$(3)/$(2))
+	@$(call handoff_top_models,$(2),build/revb/$(2),build/revb/$(1)/views,$(3))
 	@$(call handoff_check,$(3),$(1),$(2))
 endef
 
