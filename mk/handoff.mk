@@ -99,13 +99,15 @@ handoff-b-64: handoff-a-64
 
 handoff: handoff-a handoff-b handoff-a-64 handoff-b-64
 
-# The check must refuse a derivative hand-off with 32-unit views, a
-# mislabelled corner, a missing and an empty file mixed in, for those reasons
-# and no others
+# The check must refuse a derivative hand-off with 32-unit views of both
+# levels, a mislabelled corner, a missing and an empty file mixed in, for
+# those reasons and no others
 HANDOFF_CASE := $(HANDOFF)/cases/mixed_widths
 HANDOFF_CASE_FAULTS := me_engine_64.lef:MACRO.me_engine,.not seacliff_me_64.gds:top.cells.seacliff_me,.not \
   seacliff_me_64.v:modules.seacliff_me,.not me_engine_64_FF.lib:library.me_engine_64_SS,.not.*nom_voltage.0.63 \
+  seacliff_me_64_TT.lib:library.seacliff_me_TT,.not.*cell.seacliff_me,.not \
   me_engine_64_TT.spef:missing seacliff_me_64_shift.sdc:empty
+HANDOFF_VIEW_COUNT := 22
 
 test-check-handoff: handoff-a handoff-a-64
 	@sh tests/cases/handoff_mixed_widths.sh $(HANDOFF_CASE) $(HANDOFF)/rev_a_64 $(HANDOFF)/rev_a
@@ -114,7 +116,7 @@ test-check-handoff: handoff-a handoff-a-64
 	  echo "check_handoff passed the mixed hand-off"; exit 1; \
 	fi
 	@grep -E '^(FAIL|handoff)' $(HANDOFF_CASE)_check.log
-	@grep -q '^handoff FAIL: .*, $(words $(HANDOFF_CASE_FAULTS)) of 18 views wrong' $(HANDOFF_CASE)_check.log \
+	@grep -q '^handoff FAIL: .*, $(words $(HANDOFF_CASE_FAULTS)) of $(HANDOFF_VIEW_COUNT) views wrong' $(HANDOFF_CASE)_check.log \
 	  || { echo "check_handoff gave another verdict"; exit 1; }
 	@for fault in $(HANDOFF_CASE_FAULTS); do \
 	  grep -q "^FAIL  $${fault%%:*}: $${fault#*:}" $(HANDOFF_CASE)_check.log || { echo "check_handoff missed $${fault%%:*}"; exit 1; }; \

@@ -133,9 +133,11 @@ def main():
     footprints = {}
     views = [(f"{engine}.gds", lambda path: check_gds(path, engine, footprints=footprints)),
              (f"{top}.gds", lambda path: check_gds(path, top, engine, args.engines, footprints.get(engine))),
-             (f"{engine}.lef", lambda path: check_lef(path, engine))]
-    for corner in args.corners:
-        views.append((f"{engine}_{corner}.lib", lambda path, corner=corner: check_liberty(path, engine, corner)))
+             (f"{engine}.lef", lambda path: check_lef(path, engine)),
+             (f"{top}.lef", lambda path: check_lef(path, top))]
+    for level in (engine, top):
+        for corner in args.corners:
+            views.append((f"{level}_{corner}.lib", lambda path, level=level, corner=corner: check_liberty(path, level, corner)))
     views.append((f"{engine}.v", lambda path: check_netlist(path, engine)))
     views.append((f"{top}.v", lambda path: check_netlist(path, top, engine, args.engines)))
     for level in (engine, top):

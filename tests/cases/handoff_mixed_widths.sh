@@ -15,6 +15,7 @@ done
 ln -sfn "$narrow/me_engine.lef" "$case_folder/me_engine_64.lef"
 ln -sfn "$narrow/seacliff_me.gds" "$case_folder/seacliff_me_64.gds"
 ln -sfn "$narrow/seacliff_me.v" "$case_folder/seacliff_me_64.v"
+ln -sfn "$narrow/seacliff_me_TT.lib" "$case_folder/seacliff_me_64_TT.lib"
 
 # Slow model under the fast corner's name
 ln -sfn "$derivative/me_engine_64_SS.lib" "$case_folder/me_engine_64_FF.lib"
