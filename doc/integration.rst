@@ -376,6 +376,16 @@ which ``ENGINE`` and ``TOP`` are the folder's two cells and ``NAME`` is either.
    * - View
      - Files
      - Content
+   * - cluster abstract
+     - ``TOP.lef``
+     - outline and signal pins of the final top, the bump sites on M9 as its
+       supply pins, every layer blocked over the whole outline
+   * - cluster timing
+     - ``TOP_SS.lib``, ``TOP_TT.lib``, ``TOP_FF.lib``
+     - each written from the final top in a session of its own corner, with
+       the engine's model of that corner and the top's extraction, from
+       constraints without the driving cell and the scan enable's case
+       analysis
    * - GDS
      - ``TOP.gds``, ``ENGINE.gds``
      - the cluster with the eight engines merged in, and the engine alone
@@ -410,19 +420,148 @@ layout keeps to the shares that the engine was signed off against. It is
 written into the engine's build and is not a hand-off view. For flat timing, read the top's netlist
 with the engine's netlist for each of the eight instances, and each instance's
 parasitics with ``read_spef -path u_engineN``. Revision B's top netlist,
-constraints and parasitics are revision A's at each width, since the top does
-not change.
+constraints, parasitics and abstract are revision A's at each width, since the
+top does not change. Its timing models are written again from the same top
+with revision B's engine models, so that a change in the engine's arcs
+reaches the cluster's model.
+
+The cluster's views
+~~~~~~~~~~~~~~~~~~~
+
+The SoC places the cluster from ``TOP.lef`` and times it with
+``TOP_CORNER.lib``. The abstract has the outline of the final layout, the 844
+signal pins on M4 to M7 where that layout put them, and VDD and VSS as 50 bump
+sites each, where every site is the net's M9 straps under a 10 um square. The
+engine's abstract cuts its supply straps into pieces of at most 10 um, and the
+same cut leaves every bump site whole. Every layer from M1 to M9 is blocked
+over the whole outline, so the SoC routes nothing across the cluster and feeds
+it at the bump sites alone.
+
+The timing model is one cell with the arcs below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Content
+   * - setup and hold on every input
+     - the path from the pin to its registers, less the insertion delay of
+       their clock (``core_clk`` or ``ring_clk``)
+   * - clock to output
+     - the clock tree, the launching register and the path to the pin
+   * - clock tree path
+     - the least and the greatest insertion delay of the clock tree (350
+       and 478 ps at SS with 32 units)
+   * - ``scan_en`` to ``scan_out``
+     - the gates that hold the chain outputs low in functional use
+   * - minimum period and pulse width
+     - of each clock
+
+A few points differ from the cluster's own constraints:
+
+- Delay arcs, the clock tree path included, are written without the
+  cluster's derate of 5%, and the check arcs with it. The SoC's own
+  ``set_timing_derate -cell_delay`` must therefore cover the cluster's cell.
+- No input has a driving cell in the model, so its tables are read at the
+  SoC's own input and clock slews.
+- ``scan_en`` is free, so the scan outputs keep their arcs. ``scan_mode`` is
+  held at 0, so the reset ports reach only their synchronizers.
+- The timer leaves out exceptions with ``-through`` or ``-to``. The reset ports
+  therefore carry plain setup and hold arcs, where the cluster's constraints
+  bound them to one cycle and waive hold. The SoC should time them as the
+  asynchronous inputs they are.
+
+The table compares the model's worst arc in each port group at SS with the
+port budgets above. An input arc counts from the clock edge at ``core_clk``,
+so the cluster takes the arc plus its mean clock arrival L, and the budget
+leaves it the cycle less 35 ps of uncertainty and the outside share. An
+output arc is derated by 5% and counted from L. L is the mean register clock
+arrival of the final top at SS with the same constraints, 460.1 ps with 32
+units and 441.5 ps with 64. Output arcs are read at 10 fF, and every slew at
+0.
+
+.. list-table:: Worst model arcs at SS against the budgets
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Arc, 32 units
+     - Left, 32 units
+     - Arc, 64 units
+     - Left, 64 units
+   * - ``fab_fill_*`` inputs (setup)
+     - 765 ps
+     - -143.3 ps
+     - 59.2 ps
+     - -154.5 ps
+     - 89.0 ps
+   * - ``fab_req_ready`` (setup)
+     - 765 ps
+     - -173.2 ps
+     - 89.1 ps
+     - -163.3 ps
+     - 97.9 ps
+   * - ``cmd_*``, ``pix_*`` inputs (setup)
+     - 470 ps
+     - -116.9 ps
+     - 327.8 ps
+     - -109.2 ps
+     - 338.7 ps
+   * - ``res_ready`` (setup)
+     - 530 ps
+     - -119.4 ps
+     - 270.3 ps
+     - 6.3 ps
+     - 163.2 ps
+   * - ``fab_req_*`` outputs (clock to output)
+     - 765 ps
+     - 677.0 ps
+     - 125.2 ps
+     - 685.2 ps
+     - 98.0 ps
+   * - ``fab_fill_ready`` (clock to output)
+     - 765 ps
+     - 633.6 ps
+     - 170.9 ps
+     - 631.6 ps
+     - 154.3 ps
+   * - ``cmd_ready``, ``pix_ready`` (clock to output)
+     - 470 ps
+     - 879.2 ps
+     - 208.0 ps
+     - 726.0 ps
+     - 350.1 ps
+   * - ``res_*`` outputs (clock to output)
+     - 530 ps
+     - 849.6 ps
+     - 179.0 ps
+     - 751.0 ps
+     - 263.9 ps
+
+Every group fits its budget, and the fabric ports leave the least. We also
+timed the final top itself with the same constraints and every port delay at
+0. The setup arcs agreed with it to 0.01 ps, the clock to output arcs to
+1.6 ps once derated, and at FF the hold arcs to 0.01 ps. Timing the layout
+against the budgets leaves up to 36 ps less than the table, because that count
+takes the latest arrival of the budgets' reference register for an input and
+its earliest for an output. At FF the tightest input hold arc
+(``pix_data[137]`` with 32 units, ``fab_fill_data[192]`` with 64) asks for
+237 and 228 ps of hold at the pin, against a mean clock arrival of 286 and
+272 ps, so a minimum outside delay of 0 from that arrival holds with 41 and
+35 ps to spare.
 
 Each folder is checked as soon as it is written, and the hand-off fails on
 any miss. Every view in the table must be there, not empty, and name the
-folder's own cell: the top cell of each GDS, the macro of the LEF, the
-library, cell and nominal voltage of each corner's Liberty, the module of
-each netlist, the design of each SPEF and SDC. The top's netlist must place
+folder's own cell: the top cell of each GDS, the macro of each LEF, the
+library, cell and nominal voltage of each corner's Liberty at both levels, the
+module of each netlist, the design of each SPEF and SDC. The top's netlist must place
 eight instances of the folder's engine, and the top's GDS must hold eight of
 them, whose cell has the same count of shapes and instances as the engine's
 own GDS beside it. This catches a view of the other width or corner under
 the right file name, and a top merged with another engine. The verdicts are
 in ``build/handoff/FOLDER_check.log``. ``make test-check-handoff`` builds a
-64-unit folder into which 32-unit views, the slow model under the fast
-corner's name, a missing and an empty file were mixed, and sees the check
-refuse it for exactly those six reasons.
+64-unit folder into which 32-unit views of both levels (the cluster's typical
+model among them), the engine's slow model under the fast corner's name, a
+missing and an empty file were mixed, and sees the check refuse it for
+exactly those seven reasons. The hand-off runs its sessions at two threads,
+so that its logs repeat to the byte.
