@@ -17,6 +17,7 @@ module me_tb_source #(
   int gap_percent = 0;
   logic presenting = 0;
   logic ready_seen = 0;
+  int taken = 0;
   bit gap;
 
   initial begin
@@ -51,8 +52,10 @@ module me_tb_source #(
   // the value seen here is the one that decides the next rising edge.
   always @(negedge clock) begin
     gap = random.percent(gap_percent);
-    if (presenting && ready_seen)
+    if (presenting && ready_seen) begin
       presenting = 0;
+      taken++;
+    end
     if (!presenting && pending.size() > 0 && !gap) begin
       data = pending.pop_front();
       presenting = 1;

@@ -184,10 +184,17 @@ module seacliff_tb;
     $finish;
   endtask
 
+  // A test may add array time that it derives from the row time itself
+  longint array_watchdog_cycles = 0;
+
+  function automatic longint watchdog_limit();
+    return paced(watchdog_cycles) + array_watchdog_cycles;
+  endfunction
+
   always @(posedge core_clk) begin
-    if (core_cycle > paced(watchdog_cycles)) begin
+    if (core_cycle > watchdog_limit()) begin
       fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name,
-                     paced(watchdog_cycles)));
+                     watchdog_limit()));
       finish_bench();
     end
     if (errors > error_limit) begin
@@ -436,17 +443,21 @@ module seacliff_tb;
     send_block(pixels, searches, count);
   endtask
 
-  task automatic wait_drain(int limit, string what);
+  task automatic wait_drain_cycles(longint limit, string what);
     longint start;
     start = core_cycle;
     while (u_sink.outstanding() != 0 || !u_cmd.idle() || !u_pix.idle()) begin
       core_wait(1);
-      if (core_cycle - start > paced(limit)) begin
+      if (core_cycle - start > limit) begin
         fail($sformatf("%s: %0d result beats still missing after %0d cycles", what,
-                       u_sink.outstanding(), paced(limit)));
+                       u_sink.outstanding(), limit));
         finish_bench();
       end
     end
+  endtask
+
+  task automatic wait_drain(int limit, string what);
+    wait_drain_cycles(paced(limit), what);
   endtask
 
   // Waits until no search of reference `ref_index` is in flight, so that its picture can change
@@ -556,21 +567,83 @@ module seacliff_tb;
 
   // Tests
 
+  // Hit phase of the workload. The cluster holds 128 blocks at most: 16 block
+  // slots in each engine, and the order FIFO has one entry for each.
+  localparam int ENGINE_BLOCK_SLOTS = 16;
+  localparam int CLUSTER_BLOCK_SLOTS = 8 * ENGINE_BLOCK_SLOTS;
+  localparam int HIT_WINDOW_SEARCHES = 4;
+  localparam int HIT_WINDOW_LEAST_HELD = CLUSTER_BLOCK_SLOTS - 8;
+
+  bit hit_feeding = 0;
+  bit hit_watching = 0;
+  bit hit_in_window = 0;
+  int hit_beats_before = 0;
+  int hit_searches_before = 0;
+  int held_now = 0;
+  int held_most = 0;
+  int held_least = 0;
+  longint slots_full_cycle = -1;
+
+  // Blocks in the cluster, seen at the ports. The dispatcher buffers three
+  // pixel beats at most, so a block whose eighth beat the port has taken has
+  // its engine, and it leaves the order FIFO with its last result beat. Every
+  // block of the hit phase is one search.
+  function automatic int blocks_held();
+    return (u_pix.taken - hit_beats_before) / 8 - (u_sink.searches - hit_searches_before);
+  endfunction
+
+  always @(posedge core_clk)
+    if (hit_watching) begin
+      held_now = blocks_held();
+      if (held_now > held_most)
+        held_most = held_now;
+      if (held_now == CLUSTER_BLOCK_SLOTS && slots_full_cycle < 0)
+        slots_full_cycle = core_cycle;
+      if (hit_in_window && held_now < held_least)
+        held_least = held_now;
+    end
+
+  // One-search blocks on the held tiles, with two blocks waiting at the
+  // pixel port, until the test stops the feed
+  task automatic feed_hit_phase();
+    search_t searches [4];
+    int ref_index;
+    while (hit_feeding) begin
+      if (u_pix.backlog() < 16) begin
+        ref_index = random.range(0, 3);
+        searches[0] = search_near(ref_index, 40, 20, 16*40 + 8, 16*20 + 8, 0, 1, 0, 1, 0);
+        send_block(random.pixels(), searches, 1);
+      end else
+        core_wait(1);
+    end
+  endtask
+
   // Sustained workload. In the hit phase every engine holds the 2x2 tiles of
-  // each reference, and RUN_LENGTH = 1 deals the blocks round the engines so
-  // that each gets four searches (blocks of 1 and 3, 3 and 1, 2 and 2, or 4).
-  // Results leave in block order and in bursts, so the rate is taken from
-  // ARRAY_BUSY between samples at which STATUS shows all eight engines busy,
-  // after the phase's ARRAY_BUSY total has been checked against the model.
+  // each reference, and RUN_LENGTH = 1 deals one-search blocks round the
+  // engines until all 128 block slots are taken. From then on a block enters
+  // only when one leaves, and its pixels are written while the array reads
+  // the current-block buffers, so the rate is taken over a window that starts
+  // after that point. Results leave in block order and in bursts, so the rate
+  // comes from ARRAY_BUSY between samples, after the phase's ARRAY_BUSY total
+  // has been checked against the model.
   task automatic test_workload();
     search_t searches [4];
-    int counts [14] = '{1, 1, 3, 3, 2, 2, 4, 4, 3, 3, 1, 1, 2, 2};
     int first_search;
     int requests_before;
     int beats_before;
+    int beats;
+    int blocks_before;
+    int blocks_placed;
     int cycles_per_search;
     int cycles_per_row;
     int samples;
+    longint fill_limit;
+    longint window_limit;
+    longint drain_limit;
+    longint start;
+    longint clear_start;
+    longint phase_start;
+    longint phase_cycles;
     logic [31:0] status_before;
     logic [31:0] status_after;
     logic [31:0] cycles_now;
@@ -583,13 +656,25 @@ module seacliff_tb;
     logic [31:0] stall;
     logic [31:0] latency;
     real rate;
+    real search_cycles;
     real utilization;
 
-    watchdog_cycles = 40000;
-    start_up();
-    read_array_units();
     cycles_per_row = CYCLES_PER_ROW;
     cycles_per_search = 16 * cycles_per_row;
+
+    // Hit phase limits. The dispatcher places a block in about 34 cycles
+    // while the engines finish eight blocks per search time, and the limit
+    // allows 48 (the slots fill in 5,400 cycles at 32 units and 6,300 at 64).
+    // The drain computes the 16 blocks of each engine and those still waiting.
+    fill_limit = longint'(CLUSTER_BLOCK_SLOTS) * 48 * cycles_per_search
+                 / (cycles_per_search - 8 * 48);
+    window_limit = (HIT_WINDOW_SEARCHES + 1) * (cycles_per_search + 8) + 2000;
+    drain_limit = (ENGINE_BLOCK_SLOTS + 2) * (cycles_per_search + 8) + 2000;
+    watchdog_cycles = 24000;
+    array_watchdog_cycles = fill_limit + window_limit + drain_limit;
+
+    start_up();
+    read_array_units();
     u_sink.stall_percent = 10;
     u_fabric.latency_min = 20;
     u_fabric.latency_max = 60;
@@ -603,37 +688,79 @@ module seacliff_tb;
     end
     wait_drain(6000, "warm-up");
 
-    // Hit phase
+    // A discarded second row of a warm-up search can still be in the array
+    // when the last result leaves, so wait for STATUS to clear before the
+    // counters are cleared, or its cycles land in the hit phase's ARRAY_BUSY.
+    wait_idle("warm-up");
+
+    // Hit phase: fill every block slot
     requests_before = u_fabric.requests;
+    clear_start = core_cycle;
     ring_write(REG_COUNTER_CLEAR, 0);
     busy_rows = 0;
     first_search = searches_sent;
-    for (int b = 0; b < 14; b++) begin
-      for (int s = 0; s < counts[b]; s++)
-        searches[s] = search_near((b + s) % 4, 40, 20, 16*40 + 8, 16*20 + 8, 0, 1, 0, 1, 0);
-      send_block(random.pixels(), searches, counts[b]);
+    hit_beats_before = u_pix.taken;
+    hit_searches_before = u_sink.searches;
+    hit_feeding = 1;
+    hit_watching = 1;
+    fork
+      feed_hit_phase();
+    join_none
+
+    start = core_cycle;
+    while (slots_full_cycle < 0) begin
+      core_wait(1);
+      if (core_cycle - start > fill_limit) begin
+        fail($sformatf("hit phase: %0d of %0d block slots taken after %0d cycles", blocks_held(),
+                       CLUSTER_BLOCK_SLOTS, fill_limit));
+        finish_bench();
+      end
     end
 
+    // Window from the first sample after that, over four searches of each
+    // engine, with every engine busy at every sample
     samples = 0;
-    while (u_sink.outstanding() > 0 && samples < 40) begin
+    start = core_cycle;
+    blocks_before = u_pix.taken / 8;
+    do begin
       ring_read(REG_STATUS, status_before);
       ring_read(REG_CYCLES, cycles_now);
       ring_read(REG_ARRAY_BUSY, busy_now);
       ring_read(REG_STATUS, status_after);
-      if (status_before[7:0] == 8'hFF && status_after[7:0] == 8'hFF) begin
-        if (samples == 0) begin
-          cycles_start = cycles_now;
-          busy_start = busy_now;
-        end
-        cycles_end = cycles_now;
-        busy_end = busy_now;
-        samples++;
+      if (status_before[7:0] != 8'hFF || status_after[7:0] != 8'hFF)
+        fail($sformatf("hit phase: STATUS reads %h and %h with every block slot taken",
+                       status_before, status_after));
+      if (samples == 0) begin
+        cycles_start = cycles_now;
+        busy_start = busy_now;
+        held_least = blocks_held();
+        hit_in_window = 1;
       end
-    end
-    wait_drain(12000, "hit phase");
+      cycles_end = cycles_now;
+      busy_end = busy_now;
+      samples++;
+      if (core_cycle - start > window_limit) begin
+        fail($sformatf("hit phase: the window is still open after %0d cycles", window_limit));
+        finish_bench();
+      end
+    end while (cycles_end - cycles_start < 32'(HIT_WINDOW_SEARCHES * cycles_per_search));
+    hit_in_window = 0;
+    blocks_placed = u_pix.taken / 8 - blocks_before;
+    hit_feeding = 0;
+    wait_drain_cycles(drain_limit, "hit phase");
+    hit_watching = 0;
 
-    if (samples < 2)
-      fail($sformatf("hit phase: %0d samples with all eight engines busy", samples));
+    // The counters cleared after clear_start, so CYCLES read at the full
+    // point would have been at most slots_full_cycle - clear_start
+    if (slots_full_cycle < 0 || longint'(cycles_start) <= slots_full_cycle - clear_start)
+      fail($sformatf("hit phase: the window starts at CYCLES %0d, before the block slots filled %0d cycles after the clear",
+                     cycles_start, slots_full_cycle - clear_start));
+    if (held_least < HIT_WINDOW_LEAST_HELD)
+      fail($sformatf("hit phase: %0d blocks held in the window, at least %0d expected",
+                     held_least, HIT_WINDOW_LEAST_HELD));
+    if (held_most > CLUSTER_BLOCK_SLOTS)
+      fail($sformatf("hit phase: %0d blocks held at once, the cluster has %0d block slots",
+                     held_most, CLUSTER_BLOCK_SLOTS));
     if (u_fabric.requests != requests_before)
       fail($sformatf("hit phase: %0d tile requests over tiles that every engine holds",
                      u_fabric.requests - requests_before));
@@ -646,13 +773,19 @@ module seacliff_tb;
       fail($sformatf("hit phase: SEARCHES %0d, %0d searches sent", value,
                      searches_sent - first_search));
 
-    if (samples >= 2) begin
-      rate = 850.0 * real'(busy_end - busy_start) / real'(cycles_per_search)
-             / real'(cycles_end - cycles_start);
-      $display("hit phase: %0d searches, window of %0d cycles with %0d array cycles",
-               searches_sent - first_search, cycles_end - cycles_start, busy_end - busy_start);
-      $display("FIGURE search_rate_mps %0.3f", rate);
-    end
+    rate = 850.0 * real'(busy_end - busy_start) / real'(cycles_per_search)
+           / real'(cycles_end - cycles_start);
+    search_cycles = 8.0 * real'(cycles_per_search) * real'(cycles_end - cycles_start)
+                    / real'(busy_end - busy_start);
+    $display("hit phase: %0d searches, block slots full %0d cycles after the clear",
+             searches_sent - first_search, slots_full_cycle - clear_start);
+    $display("hit phase: window of %0d cycles from CYCLES %0d with %0d array cycles, %0d samples, %0d blocks placed, %0d to %0d blocks held",
+             cycles_end - cycles_start, cycles_start, busy_end - busy_start, samples, blocks_placed,
+             held_least, held_most);
+    $display("hit phase: %0.2f cycles per search beyond the %0d of the candidates",
+             search_cycles - real'(cycles_per_search), cycles_per_search);
+    $display("FIGURE hit_cycles_per_search %0.1f", search_cycles);
+    $display("FIGURE search_rate_mps %0.3f", rate);
 
     // Streaming phase: raster order over a picture area that no engine holds
     ring_write(REG_RUN_LENGTH, 4);
@@ -663,18 +796,20 @@ module seacliff_tb;
     beats_before = u_fabric.fill_beats;
     busy_rows = 0;
     first_search = searches_sent;
+    phase_start = core_cycle;
     for (int by = 4; by < 6; by++)
       for (int bx = 1; bx <= 16; bx++)
         send_random_block(random.range(1, 2), bx, by, 16*bx, 16*by, 6, 80, 5, 50);
     wait_drain(20000, "streaming phase");
+    phase_cycles = core_cycle - phase_start;
 
     ring_read(REG_CYCLES, cycles_end);
     ring_read(REG_ARRAY_BUSY, busy_end);
     check_fill_counters(stall, latency);
+    beats = u_fabric.fill_beats - beats_before;
     ring_read(REG_FILL_BEATS, value);
-    if (int'(value) != u_fabric.fill_beats - beats_before)
-      fail($sformatf("streaming: FILL_BEATS %0d, the fabric gave %0d beats", value,
-                     u_fabric.fill_beats - beats_before));
+    if (int'(value) != beats)
+      fail($sformatf("streaming: FILL_BEATS %0d, the fabric gave %0d beats", value, beats));
     ring_read(REG_SEARCHES, value);
     if (int'(value) != searches_sent - first_search)
       fail($sformatf("streaming: SEARCHES %0d, %0d searches sent", value,
@@ -687,9 +822,11 @@ module seacliff_tb;
                      cycles_end));
 
     utilization = 100.0 * real'(busy_end) / (8.0 * real'(cycles_end));
-    $display("streaming: %0d searches in %0d cycles, %0d fill beats (%0.1f per 1,024 cycles)",
-             searches_sent - first_search, cycles_end, u_fabric.fill_beats - beats_before,
-             1024.0 * real'(u_fabric.fill_beats - beats_before) / real'(cycles_end));
+    $display("streaming: %0d searches in %0d cycles, %0d fill beats", searches_sent - first_search,
+             phase_cycles, beats);
+    $display("FIGURE stream_search_rate_mps %0.3f",
+             850.0 * real'(searches_sent - first_search) / real'(phase_cycles));
+    $display("FIGURE fill_beat_rate %0.1f", 1024.0 * real'(beats) / real'(phase_cycles));
     $display("FIGURE array_util_pct %0.2f", utilization);
     $display("FIGURE fill_stall_cycles %0d", stall);
     $display("FIGURE fill_latency_max %0d", latency[15:8]);
