@@ -63,6 +63,7 @@ module me_tb_fabric (
   int beat = 0;
   int requests = 0;
   int fill_beats = 0;
+  int offered_cycles = 0;
   longint cycle = 0;
   logic presenting = 0;
   logic request_valid_seen = 0;
@@ -230,6 +231,8 @@ module me_tb_fabric (
       end
     end
     fill_valid = presenting;
+    if (presenting)
+      offered_cycles++;
 
     request_ready = random.percent(ready_percent) && armed;
     request_valid_seen = armed && request_valid === 1'b1;

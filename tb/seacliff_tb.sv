@@ -631,6 +631,7 @@ module seacliff_tb;
     int first_search;
     int requests_before;
     int beats_before;
+    int offered_before;
     int beats;
     int blocks_before;
     int blocks_placed;
@@ -794,6 +795,7 @@ module seacliff_tb;
     u_sink.stall_percent = 20;
     ring_write(REG_COUNTER_CLEAR, 0);
     beats_before = u_fabric.fill_beats;
+    offered_before = u_fabric.offered_cycles;
     busy_rows = 0;
     first_search = searches_sent;
     phase_start = core_cycle;
@@ -827,6 +829,8 @@ module seacliff_tb;
     $display("FIGURE stream_search_rate_mps %0.3f",
              850.0 * real'(searches_sent - first_search) / real'(phase_cycles));
     $display("FIGURE fill_beat_rate %0.1f", 1024.0 * real'(beats) / real'(phase_cycles));
+    $display("FIGURE fill_offered_beat_rate %0.1f",
+             1024.0 * real'(beats) / real'(u_fabric.offered_cycles - offered_before));
     $display("FIGURE array_util_pct %0.2f", utilization);
     $display("FIGURE fill_stall_cycles %0d", stall);
     $display("FIGURE fill_latency_max %0d", latency[15:8]);
