@@ -754,7 +754,7 @@ module seacliff_tb;
     // The counters cleared after clear_start, so CYCLES read at the full
     // point would have been at most slots_full_cycle - clear_start
     if (slots_full_cycle < 0 || longint'(cycles_start) <= slots_full_cycle - clear_start)
-      fail($sformatf("hit phase: the window starts at CYCLES %0d, before the block slots filled %0d cycles after the clear",
+      fail($sformatf("hit phase: window from CYCLES %0d, slots full %0d cycles after the clear",
                      cycles_start, slots_full_cycle - clear_start));
     if (held_least < HIT_WINDOW_LEAST_HELD)
       fail($sformatf("hit phase: %0d blocks held in the window, at least %0d expected",
@@ -780,8 +780,9 @@ module seacliff_tb;
                     / real'(busy_end - busy_start);
     $display("hit phase: %0d searches, block slots full %0d cycles after the clear",
              searches_sent - first_search, slots_full_cycle - clear_start);
-    $display("hit phase: window of %0d cycles from CYCLES %0d with %0d array cycles, %0d samples, %0d blocks placed, %0d to %0d blocks held",
-             cycles_end - cycles_start, cycles_start, busy_end - busy_start, samples, blocks_placed,
+    $display("hit phase: window of %0d cycles from CYCLES %0d with %0d array cycles, %0d samples",
+             cycles_end - cycles_start, cycles_start, busy_end - busy_start, samples);
+    $display("hit phase: %0d blocks placed in the window, %0d to %0d blocks held", blocks_placed,
              held_least, held_most);
     $display("hit phase: %0.2f cycles per search beyond the %0d of the candidates",
              search_cycles - real'(cycles_per_search), cycles_per_search);
