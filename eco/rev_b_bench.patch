@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -52,7 +52,10 @@
+@@ -193,7 +193,10 @@
  ----
  
  Each run is selected with ``+test=NAME`` and ``+seed=N``, and
@@ -12,28 +12,21 @@
  
  .. list-table::
     :header-rows: 1
-@@ -166,11 +169,55 @@
-        met no bank conflict on their way (never held, and behind no held beat)
+@@ -320,6 +323,10 @@
     * - ``fill_latency_all_max``
       - streaming phase: ``FILL_LATENCY`` bits 7:0, the same over every beat
-+   * - ``fill_beat_rate``
-+     - streaming phase: fill beats per 1,024 cycles at the fabric port
-+
+ 
 +Deferrals themselves are not seen at the cluster ports, since a deferral with
 +no beat behind it holds up nothing there. The engine bench counts them at the
 +engine's ``fill_ready``.
- 
++
  Results leave in block order and in bursts, so counting released searches over
  a short window would be off by several searches. The rate therefore rests on
  ``ARRAY_BUSY``, and the bench first checks that the hit phase's ``ARRAY_BUSY``
--total equals the model's candidate rows times the cycles per row.
-+total equals the model's candidate rows times the cycles per row. Before it
-+clears the counters for the hit phase, the bench waits until ``STATUS`` reads
-+0. A warm-up search ends after its first row, but a later row may already be
-+in the array when the last result leaves, and its cycles would otherwise be
-+counted in the hit phase (``ARRAY_BUSY`` 65,675 against the model's 65,536 on
-+revision B).
-+
+@@ -393,6 +400,87 @@
+ the goal allows 1,030.3 cycles per search, so 2.5 cycles remain after the
+ four write cycles.
+ 
 +Revisions
 +---------
 +
@@ -66,10 +59,59 @@
 +3 + 4 x 4 = 19 cycles. The workload reaches 19 in revision B. The streaming
 +phase meets bank conflicts all the time, so in revision B its
 +``FILL_LATENCY`` bits 7:0 must exceed bits 15:8.
- 
++
++Revision B is not built for Seacliff-ME 64 (Seacliff-ME specification,
++Seacliff-ME 64), but its bench runs at both widths, and all twelve runs pass
++on revision B's RTL with ``SEACLIFF_ME_64`` defined. The hit phase has no
++fills and gives the same rate in both revisions. The streaming phase of the
++workload gives (seed 1):
++
++.. list-table::
++   :header-rows: 1
++
++   * - Figure
++     - 32 units, A
++     - 32 units, B
++     - 64 units, A
++     - 64 units, B
++   * - ``stream_search_rate_mps``
++     - 6.323
++     - 5.271
++     - 7.848
++     - 5.522
++   * - ``array_util_pct``
++     - 61.09
++     - 51.69
++     - 42.44
++     - 30.23
++   * - ``fill_stall_cycles``
++     - 0
++     - 2,244
++     - 0
++     - 3,443
++   * - ``fill_beat_rate``
++     - 325.8
++     - 275.5
++     - 421.4
++     - 296.5
++   * - ``fill_offered_beat_rate``
++     - 1,024
++     - 504.4
++     - 1,024
++     - 400.7
++
++At 64 units revision B keeps 70% of revision A's streaming rate, which is the
++specification's estimate, against 83% at 32 units. The fills that it carries
++stay well above the 205 beats per 1,024 cycles that the Seacliff-ME design
++review (finding G6) derives from a lasting conflict on every beat. A beat for
++an engine whose array is waiting for tiles meets no bank read and is written
++at once, which is the likely reason, although we did not trace which beats
++deferred.
++
  Running
  -------
-@@ -181,5 +228,18 @@
+ 
+@@ -402,5 +490,18 @@
  simulator (see ``tools/``).
  
  The unit benches of the search queue and the bank arbitration are run by
@@ -92,7 +134,7 @@
 +defer four times.
 --- a/tb/engine/README.rst
 +++ b/tb/engine/README.rst
-@@ -49,7 +49,11 @@
+@@ -79,7 +79,11 @@
  ----
  
  Each run is selected with ``+test=NAME`` and ``+seed=N``. ``+period_ns`` sets
@@ -105,7 +147,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -136,6 +140,10 @@
+@@ -166,6 +170,10 @@
       - cycles with ``stat_array_busy`` high over the run
     * - ``array_util_pct``
       - streaming phase: busy cycles over the phase's cycles
@@ -167,7 +209,7 @@
          beat++;
 --- a/tb/engine/me_engine_tb.sv
 +++ b/tb/engine/me_engine_tb.sv
-@@ -541,6 +541,12 @@
+@@ -559,6 +559,12 @@
      $display("FIGURE fill_beats %0d", u_fabric.fill_beats);
      $display("FIGURE array_busy_cycles %0d", u_monitor.busy_cycles);
      $display("FIGURE array_util_pct %0.2f", 100.0 * real'(stream_busy) / real'(stream_cycles));
@@ -182,7 +224,7 @@
    // Command and pixel orders that the dispatcher never makes
 --- a/tb/seacliff_tb.sv
 +++ b/tb/seacliff_tb.sv
-@@ -265,11 +265,7 @@
+@@ -286,11 +286,7 @@
      ring_wait(6);
  
      ring_read_after_core_reset(REG_ID, id);
@@ -195,7 +237,7 @@
        fail($sformatf("ID reads %h", id));
    endtask
  
-@@ -484,6 +480,14 @@
+@@ -507,6 +503,14 @@
      ended = core_cycle;
    endtask
  
@@ -210,7 +252,7 @@
    // Fill latency and stall counters against the specification's bound of five cycles
    task automatic check_fill_counters(output logic [31:0] stall, output logic [31:0] latency);
      ring_read(REG_FILL_STALL, stall);
-@@ -503,7 +507,9 @@
+@@ -526,7 +530,9 @@
          fail($sformatf("revision A held a fill beat: FILL_LATENCY %h", latency));
        if (stall != 32'd0)
          fail($sformatf("revision A reports %0d fill stall cycles", stall));
@@ -221,42 +263,13 @@
    endtask
  
    // Results are out and STATUS shows every engine free of searches and owed
-@@ -556,6 +562,7 @@
-     int first_search;
-     int requests_before;
-     int beats_before;
-+    int beats;
-     int cycles_per_search;
-     int cycles_per_row;
-     int samples;
-@@ -572,6 +579,7 @@
-     logic [31:0] latency;
-     real rate;
-     real utilization;
-+    real beat_rate;
- 
-     watchdog_cycles = 40000;
-     start_up();
-@@ -591,6 +599,11 @@
-     end
-     wait_drain(6000, "warm-up");
- 
-+    // A discarded second row of a warm-up search can still be in the array
-+    // when the last result leaves, so wait for STATUS to clear before the
-+    // counters are cleared, or its cycles land in the hit phase's ARRAY_BUSY.
-+    wait_idle("warm-up");
-+
-     // Hit phase
-     requests_before = u_fabric.requests;
-     ring_write(REG_COUNTER_CLEAR, 0);
-@@ -674,14 +687,26 @@
+@@ -824,6 +830,15 @@
        fail($sformatf("streaming: ARRAY_BUSY %0d exceeds eight times CYCLES %0d", busy_end,
                       cycles_end));
  
 +    // A spine stall cycle is a deferral cycle of some beat, and a beat
 +    // defers four cycles at most. The streaming phase meets conflicts all
 +    // the time, so revision B must have held some beat.
-+    beats = u_fabric.fill_beats - beats_before;
 +    if (longint'(stall) > longint'(DEFERRAL_LIMIT * beats))
 +      fail($sformatf("streaming: FILL_STALL %0d exceeds %0d deferral cycles for %0d beats", stall,
 +                     DEFERRAL_LIMIT * beats, beats));
@@ -264,22 +277,17 @@
 +      fail($sformatf("streaming: revision B held no fill beat (FILL_LATENCY %h)", latency));
 +
      utilization = 100.0 * real'(busy_end) / (8.0 * real'(cycles_end));
--    $display("streaming: %0d searches in %0d cycles, %0d fill beats (%0.1f per 1,024 cycles)",
--             searches_sent - first_search, cycles_end, u_fabric.fill_beats - beats_before,
--             1024.0 * real'(u_fabric.fill_beats - beats_before) / real'(cycles_end));
-+    beat_rate = 1024.0 * real'(beats) / real'(cycles_end);
-+    $display("streaming: %0d searches in %0d cycles, %0d fill beats", searches_sent - first_search,
-+             cycles_end, beats);
-     $display("FIGURE array_util_pct %0.2f", utilization);
+     $display("streaming: %0d searches in %0d cycles, %0d fill beats", searches_sent - first_search,
+              phase_cycles, beats);
+@@ -836,6 +851,7 @@
      $display("FIGURE fill_stall_cycles %0d", stall);
      $display("FIGURE fill_latency_max %0d", latency[15:8]);
      $display("FIGURE fill_latency_all_max %0d", latency[7:0]);
-+    $display("FIGURE fill_beat_rate %0.1f", beat_rate);
 +    $display("deferrals are not seen at the cluster ports; the engine bench counts them");
    endtask
  
    // Core reset alone, twice: once with fills owed and ring accesses during the
-@@ -774,7 +799,7 @@
+@@ -928,7 +944,7 @@
  
      watchdog_cycles = 10000;
      start_up();
@@ -288,7 +296,7 @@
      ring_write(REG_WEIGHTS_LO, 32'h02030405);
      ring_write(REG_RUN_LENGTH, 3);
      u_fabric.latency_min = 20;
-@@ -1777,7 +1802,7 @@
+@@ -1951,7 +1967,7 @@
      if (status !== STATUS_NO_REGISTER)
        fail($sformatf("write of missing register %h gave status %h", register, status));
      ring_access(1, REG_ID, 32'h12345678, status, value);
@@ -297,7 +305,7 @@
  
      // Packets for another node pass unchanged; the access itself checks that
      ring_access_node(1, ring_node_id + 4'd5, REG_RUN_LENGTH, 32'd9, status, value);
-@@ -1918,7 +1943,9 @@
+@@ -2092,7 +2108,9 @@
      u_fabric.seed(seed + 13);
      u_sink.seed(seed + 14);
      u_ring.seed(seed + 15);
