@@ -20,7 +20,7 @@ def main():
     prefix = sys.argv[1]
     folder = Path(prefix) / "designs"
 
-    for name in ("me_engine", "seacliff_me"):
+    for name in ("me_engine", "seacliff_me", "me_engine_64", "seacliff_me_64"):
         design = json.loads((folder / f"{name}.json").read_text())
 
         for key in ("files", "inc"):
