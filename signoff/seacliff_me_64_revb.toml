@@ -1,0 +1,95 @@
+include = "signoff/seacliff_me_64.limits.toml"
+design = "build/revb/designs/seacliff_me_64_revb.json"
+patience = 4
+
+# Revision B's top is revision A's final top with the patched engine's views
+# and GDS (make revb-top-gds). Its DEF is a plain copy of revision A's final
+# DEF, which the frozen check refuses as a start ('frozen.start is the final
+# layout itself'), so the start is revision A's routed top, from which the
+# final layout was made by filling alone.
+[files]
+synth = "build/seacliff_me_64/synth.v"
+def = "build/revb/seacliff_me_64/final.def"
+gds = "build/revb/seacliff_me_64/final.gds"
+
+# The kit's models OR a write into the old word: these write plainly.
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["rtl/models/fakeram_32x46.sv"]
+
+[[macro]]
+name = "me_engine_64"
+lef = "build/revb/me_engine_64/views/me_engine_64.lef"
+gds = "build/revb/me_engine_64/final.gds"
+lib = { slow = "build/revb/me_engine_64/views/me_engine_64_SS.lib", typical = "build/revb/me_engine_64/views/me_engine_64_TT.lib", fast = "build/revb/me_engine_64/views/me_engine_64_FF.lib" }
+report = "build/signoff/me_engine_64_revb/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/seacliff_me.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/seacliff_me.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flops are swapped in after the floorplan and chained by location after placement"
+
+# Crossings between ring_clk and core_clk, and asynchronous inputs
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.cross_request", "u_config.cross_acknowledge", "u_config.core_running"]
+reason = "the access request enters the core domain, and its acknowledge and the core's running state enter the ring domain, each through a two-flop me_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cross_register", "u_ring_node.cross_write", "u_ring_node.cross_write_data"]
+reason = "the ring node holds register number, write flag and write data while its request is high, and the configuration registers take them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.cross_read_data", "u_config.cross_error"]
+reason = "the configuration registers hold read data and error while their acknowledge is high, and the ring node takes them only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.r1"]
+modes = ["func"]
+reason = "the asynchronous core reset enters me_reset_sync, whose first two flops take both edges into core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.r1"]
+modes = ["func"]
+reason = "the asynchronous ring reset enters me_reset_sync, whose first two flops take both edges into ring_clk"
+
+[[crossing]]
+scheme = "static"
+from = ["u_engine*.req_data"]
+reason = "bits 63:62 and 39:0 of a tile request are zero by format, and the engine drives them from tie cells, so its timing model gives them no clock"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_engine*.scan_in"]
+modes = ["func"]
+reason = "the engines take scan data only while scan_en is high, and functional mode holds it low"
+
+[frozen]
+start = "build/seacliff_me_64/routed.def"
+keep = ["outline", "pins", "placement", "clock_tree"]
+reason = "revision B changes the engine alone; the top's outline, pins, every placed cell and the clock tree stay those of revision A's routed top, whose filled copy is revision B's layout"
