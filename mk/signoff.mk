@@ -43,10 +43,13 @@ signoff-step-own-flat-timing = $(MAKE) --no-print-directory check-flat-timing
 signoff-step-own-port-budgets = $(MAKE) --no-print-directory check-port-budgets
 
 # Revision B: the ECO on revision A's final engine, its views and the frozen
-# top merged with it, then both levels' sign-off runs
-signoff-step-revb-layout = $(MAKE) --no-print-directory DESIGN=me_engine THREADS=$(SIGNOFF_LAYOUT_THREADS) \
+# top merged with it, then both levels' sign-off runs. Both widths patch one
+# copy of the sources, and a release runs make signoff and make signoff-64
+# side by side, so the steps that may rebuild that copy hold a lock.
+REVB_LOCK := build/revb.lock
+signoff-step-revb-layout = flock $(REVB_LOCK) $(MAKE) --no-print-directory DESIGN=me_engine THREADS=$(SIGNOFF_LAYOUT_THREADS) \
   revb-sources revb-synth revb-eco revb-views revb-top-gds
-signoff-step-revb-checks = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_LAYOUT_THREADS) revb-checks
+signoff-step-revb-checks = flock $(REVB_LOCK) $(MAKE) --no-print-directory THREADS=$(SIGNOFF_LAYOUT_THREADS) revb-checks
 signoff-step-revb-engine-signoff = signoff run signoff/me_engine_revb.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD) $(call release_flag,me_engine_revb)
 signoff-step-revb-top-signoff = signoff run signoff/seacliff_me_revb.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(call release_flag,seacliff_me_revb)
 
@@ -95,11 +98,12 @@ signoff:
 	@$(call step_summary,$(STEP_DIR),$(SIGNOFF_STEPS))
 
 # Seacliff-ME 64: both levels from a clean checkout to GDS, their sign-off
-# runs and the own checks on them. It is a target of its own because the
-# whole with make signoff would not end within four hours on 15 cores; a
-# release runs it beside make signoff.
+# runs, the own checks on them, and revision B as for 32 units. It is a
+# target of its own because the whole with make signoff would not end within
+# four hours on 15 cores; a release runs it beside make signoff.
 STEP_DIR_64 := build/signoff_steps_64
-SIGNOFF_64_STEPS := engine-64-layout engine-64-signoff top-64-layout top-64-signoff own-64-checks
+SIGNOFF_64_STEPS := engine-64-layout engine-64-signoff top-64-layout top-64-signoff own-64-checks \
+  revb-64-layout revb-64-checks revb-64-engine-signoff revb-64-top-signoff
 
 signoff-step-engine-64-layout = $(MAKE) --no-print-directory DESIGN=me_engine_64 THREADS=$(SIGNOFF_LAYOUT_THREADS) synth floorplan place cts route finish gds views
 signoff-step-engine-64-signoff = signoff run signoff/me_engine_64.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD) $(call release_flag,me_engine_64)
@@ -107,9 +111,22 @@ signoff-step-top-64-layout = $(MAKE) --no-print-directory DESIGN=seacliff_me_64 
 signoff-step-top-64-signoff = signoff run signoff/seacliff_me_64.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(call release_flag,seacliff_me_64)
 signoff-step-own-64-checks = $(MAKE) --no-print-directory own-checks-64
 
+# Revision B at 64 units, by the same ECO on the derivative's final engine
+signoff-step-revb-64-layout = flock $(REVB_LOCK) $(MAKE) --no-print-directory DESIGN=me_engine_64 THREADS=$(SIGNOFF_LAYOUT_THREADS) \
+  revb-sources revb-synth revb-eco revb-views revb-top-gds
+signoff-step-revb-64-checks = flock $(REVB_LOCK) $(MAKE) --no-print-directory DESIGN=me_engine_64 THREADS=$(SIGNOFF_LAYOUT_THREADS) \
+  revb-checks
+signoff-step-revb-64-engine-signoff = signoff run signoff/me_engine_64_revb.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD) \
+  $(call release_flag,me_engine_64_revb)
+signoff-step-revb-64-top-signoff = signoff run signoff/seacliff_me_64_revb.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) \
+  $(call release_flag,seacliff_me_64_revb)
+
 $(STEP_DIR_64)/engine-64-signoff.status $(STEP_DIR_64)/top-64-layout.status: $(STEP_DIR_64)/engine-64-layout.status
 $(STEP_DIR_64)/top-64-signoff.status: $(STEP_DIR_64)/top-64-layout.status $(STEP_DIR_64)/engine-64-signoff.status
 $(STEP_DIR_64)/own-64-checks.status: $(STEP_DIR_64)/top-64-signoff.status
+$(STEP_DIR_64)/revb-64-layout.status: $(STEP_DIR_64)/engine-64-layout.status $(STEP_DIR_64)/top-64-layout.status
+$(STEP_DIR_64)/revb-64-checks.status $(STEP_DIR_64)/revb-64-engine-signoff.status: $(STEP_DIR_64)/revb-64-layout.status
+$(STEP_DIR_64)/revb-64-top-signoff.status: $(STEP_DIR_64)/revb-64-engine-signoff.status
 
 $(STEP_DIR_64)/%.status:
 	$(step_status)
