@@ -566,12 +566,16 @@ bench patch (``eco/rev_b_bench.patch``).
        the same pattern, since 2,052 cycles would give 3.314 million against
        the measured 3.320.
      - medium
-     - Open. The goal is judged on the workload's figure, which measured
-       6.641 M/s at 64 units. Whether the workload's hit phase outlasts the
-       16 block slots of each engine was not checked in this job, so the
-       margin is taken as 0.2% to 0.6% until it is.
-     - cluster bench workload at 64 units (``search_rate_mps``), in the
-       derivative's closure
+     - Confirmed by measurement. The workload's hit phase now feeds
+       one-reference blocks until all 128 block slots are taken and takes
+       the rate over four searches of each engine after that. It measured
+       1,027.8 cycles per search and 6.616 M/s at 64 units (0.24% over the
+       goal) and 2,051.7 cycles and 3.314 M/s at 32 units (0.42%). Both goals
+       hold, and the specification, Throughput at 64 units, gives the figures.
+     - cluster bench workload at both widths (``search_rate_mps``,
+       ``hit_cycles_per_search``), recorded by the sign-off runs of the tops
+       (run record *Seacliff-ME 64: revision B by ECO*)
+
    * - G5
      - The routability argument for the 64-unit engine rests on a wrong
        premise. The Seacliff-ME specification, Array path at 64 units, says
@@ -609,10 +613,18 @@ bench patch (``eco/rev_b_bench.patch``).
        customer who approves the ECO would have no 64-unit cluster that
        carries it.
      - medium
-     - Accepted. The derivative is built in revision A only, as the job that
-       ordered it states, and the specification now gives the reason with
-       the 205 against 288 beats.
-     - specification, Seacliff-ME 64, and the README's derivative section
+     - Accepted, and revision B is now built at 64 units by the same ECO
+       (142 cells added or moved). The sustained workload measured the cost.
+       In streaming, revision B keeps 70% of revision A's search rate (5.522
+       against 7.848 M/s), with array utilization 30.23% against 42.44% and
+       3,443 fill-stall cycles. Its fills reach 296.5 beats per 1,024 cycles,
+       more than the estimated 205, but revision A's streaming takes 421.4, more
+       than the assumed 288. The search rate on hits is unchanged (6.614
+       against 6.616 M/s). The specification, Revision B at 64 units, the
+       interface, the integration notes and the README give the cost.
+     - cluster bench workload of both revisions at 64 units; the ECO's
+       sign-off runs (run record *Seacliff-ME 64: revision B by ECO*)
+
    * - G7
      - The IR drop figures leave out a factor that the section computes
        itself. The Seacliff-ME specification, Power and IR drop, computes a

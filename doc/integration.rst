@@ -128,8 +128,9 @@ while its array reads the same bank, and this holds up the beats behind it,
 including beats for other engines. The bound of five cycles then applies to
 every beat whose path meets no such hold between its transfer and its write.
 A fill channel model or a system budget should therefore expect that
-revision B, under search load, takes roughly one beat every five cycles (an
-estimate until the workload figures are in).
+revision B, under search load, takes about one beat in two cycles while the
+fabric offers them at 32 units (504 per 1,024 cycles in the sustained
+workload), and about two in five at 64 units (see Seacliff-ME 64).
 
 Register ring
 -------------
@@ -298,15 +299,16 @@ its fill ready low, for up to four cycles while its array reads the beat's
 banks, and the held beat holds up the beats behind it, including beats for
 other engines. At 64 units every array step reads all eight banks, so a beat
 for an engine whose array is working meets a read in every cycle and is held
-for the whole four. Under search load the fill channel will therefore take
-beats far more slowly than in revision A, and the bound of five cycles from
-the port to the engine applies only to beats that meet no hold. The
-specification's section Seacliff-ME 64 expects the channel then to fall short
-of what the streaming phase needs. The figures of revision B at 64 units are
-to be measured on its layouts, and until they are in, a fill channel model or
-system budget must not take them from revision A or from the 32-unit cluster.
+for the whole four. Under search load the fill channel therefore takes beats
+far more slowly than in revision A, and the bound of five cycles from the
+port to the engine applies only to beats that meet no hold. The cluster
+testbench's sustained workload measured both revisions at 64 units with the
+same inputs. While the fabric offers a beat, revision B takes 400.7 beats per
+1,024 cycles, against every cycle's beat in revision A. A fill channel model
+or system budget for revision B at 64 units should use these figures, and not
+revision A's or the 32-unit cluster's.
 
-.. list-table:: Cluster bench, workload test
+.. list-table:: Cluster bench, sustained workload, seed 1
    :header-rows: 1
 
    * - Figure
@@ -314,21 +316,37 @@ system budget must not take them from revision A or from the 32-unit cluster.
      - 64 units, revision B
      - 32 units, revision B
    * - search rate on hits
-     - 6.641 M/s
-     - to be measured
-     - 3.32 M/s
+     - 6.616 M/s
+     - 6.614 M/s
+     - 3.314 M/s
+   * - search rate, streaming
+     - 7.848 M/s
+     - 5.522 M/s
+     - 5.271 M/s
+   * - array utilization, streaming
+     - 42.44%
+     - 30.23%
+     - 51.69%
+   * - fill beats taken per 1,024 cycles, streaming
+     - 421.4
+     - 296.5
+     - 275.5
+   * - fill beats taken per 1,024 cycles with a beat offered
+     - 1,024
+     - 400.7
+     - 504.4
+   * - fill-stall cycles, streaming
+     - 0
+     - 3,443
+     - 2,244
    * - fill beat written after the port, beats without a hold
      - 3 cycles
-     - to be measured
+     - 3 cycles
      - 3 cycles
    * - fill beat written after the port, every beat
      - 3 cycles
-     - to be measured
      - 19 cycles
-   * - fill-stall cycles
-     - 0
-     - to be measured
-     - 1,967
+     - 19 cycles
 
 Hand-off views
 --------------

@@ -516,7 +516,12 @@ Requests that meet
        A beat is written in the first cycle in which neither of its banks is
        read, and in the fifth cycle after it was taken at the latest, when a
        read that meets it is repeated as in revision A. While the beat is
-       deferred, no further fill beat is taken, so later fills wait.
+       deferred, no further fill beat is taken, so later fills wait. In
+       the sustained workload of the cluster testbench, with the fabric
+       offering a beat, revision B took 504 beats per 1,024 cycles at 32
+       units and 401 at 64 units, where every array step reads all eight
+       banks, and the streaming search rate fell to 83% and 70% of revision
+       A's (specification, Revision B at 64 units).
    * - Pixel write and array read
      - A pixel write goes into a cycle in which the array does not read; if the
        array reads every cycle, the array waits one cycle.

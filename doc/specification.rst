@@ -97,8 +97,10 @@ At 64 units the goal allows 8 x 850 MHz / 6.6 M = 1,030.3 cycles per search,
 which leaves 6.3 cycles per search for everything besides the candidates, and
 we budget 6. At 32 units the same share is 12.6 of 2,060.6 cycles, and we
 budget 12. Both budgets are averaged over the hit phase of the sustained
-workload, which measured ``search_rate_mps`` = 3.320 at 32 units with every
-array busy.
+workload, which measures the rate once every block slot is taken, so that
+pixel writes meet the array's buffer reads. It gives 2,051.7 cycles per
+search and ``search_rate_mps`` = 3.314 at 32 units, and 1,027.8 cycles and
+6.616 at 64 units, which is the four pixel writes of the table below.
 
 .. list-table:: Overhead per search on cache hits
    :header-rows: 1
@@ -139,8 +141,9 @@ otherwise. Even if every beat deferred four cycles, the channel would carry one
 beat per five cycles (410 per 2,048 cycles), which is above the demand, so we do
 not expect either revision to be fill-limited at 32 units. At 64 units every
 step reads all eight banks, and the same estimate put revision B at about 70% of
-revision A's rate. These figures are estimates and are replaced by the
-workload's ``array_util_pct`` and ``fill_stall_cycles``.
+revision A's rate. The workload measures these figures at both widths (see
+Revision B at 64 units): at 32 units revision B keeps 83% of revision A's
+streaming search rate, with 2,244 fill-stall cycles.
 
 Cluster top
 -----------
@@ -1578,10 +1581,11 @@ It is built from revision A's RTL with ``SEACLIFF_ME_64`` defined, which sets
 ``seacliff_me_64``. Clocks, modes, ports and port budgets are those of the
 32-unit cluster. The goals are 6.6 million searches per second, the fill bound
 of five cycles and a ceiling of 52,000 synthesized cells per engine. Revision B
-is not built for the derivative, because its deferral rule gains nothing when
-every step reads every bank: each fill beat for a busy engine would defer, and
-the cluster would carry about 1,024 / 5 = 205 beats per 1,024 cycles against
-the 8 x 36 = 288 that the streaming phase needs. ``ID`` reads 0x5EAC0001 as
+is built for the derivative by the same ECO, although its deferral rule gains
+nothing when every step reads every bank. We first estimated that the cluster
+would then carry about 1,024 / 5 = 205 fill beats per 1,024 cycles against
+the 8 x 36 = 288 that the streaming phase needs. The measured cost is in
+Revision B at 64 units. ``ID`` reads 0x5EAC0001 as
 before, and
 ``ARRAY_UNITS`` reads 64, which is how software tells the two apart. Everything
 above holds for the derivative, and this section gives only what changes.
@@ -2090,19 +2094,98 @@ Throughput at 64 units
    * - allowed by the goal, 8 x 850 MHz / 6.6 million
      - 1,030.3
      - 6.6 million
-   * - measured, trial run of the cluster testbench's workload
-     - 1,024
-     - 6.641 million
+   * - measured, sustained hit phase of the cluster testbench's workload
+     - 1,027.8
+     - 6.616 million
 
-The trial run reached the rate of the candidates alone, so the pixel writes of
-the hit phase found cycles without a buffer read and cost nothing. The goal is
-met with 0.6% to spare. The arrays were busy 51.64% of the cycles of the trial
-run, against 61.97% at 32 units in the release 1.1 figures. We take the
-difference to be the streaming phase, where an array that finishes its hits
-twice as fast spends more of its time waiting for fills. While the array
-computes, every fill beat meets a bank read at 64 units, and in revision A it
-costs one repeated step. At the 36 beats per search estimated in Throughput
-that is 36 cycles in 1,024, or 3.5% of the array.
+The workload's hit phase deals one-reference blocks round the engines until
+all 128 block slots of the cluster are taken, and it takes the rate over four
+searches of each engine after that point. From then on a block enters only
+when one leaves, and its four pixel writes must wait for cycles in which the
+array reads neither current-block buffer. The measured 1,027.8 cycles per
+search is the 1,024 of the candidates plus those four writes, as design review
+finding G4 predicted, so the goal is met with 0.24% to spare and the budget of
+6 cycles keeps 2.2 of them. The first trial run measured 6.641 million,
+because its 35 searches fitted into the empty block slots and every pixel
+write found an idle cycle. At 32 units the same phase measures 2,051.7 cycles
+and 3.314 million searches per second (0.42% over the goal).
+
+In the streaming phase an array that finishes its hits twice as fast spends
+more of its time waiting for fills, so the arrays are busy 42.4% of the
+phase's cycles against 61.1% at 32 units. While the array computes, every
+fill beat meets a bank read at 64 units, and in revision A it costs one
+repeated step. The phase's search rate is 7.85 million per second, and its
+fill channel carries 421 beats per 1,024 cycles with no stall.
+
+Revision B at 64 units
+~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B is built for the derivative by the same ECO as at 32 units (see
+Revision B), on the derivative's final engine, with floorplan, macros, clock
+tree and power grid frozen. The deferral rule is the same, so a fill beat for
+an engine whose array is working is held with ``fill_ready`` low for the whole
+four cycles, since every step reads all eight banks, and it holds up the beats
+behind it. The customer's choice between the revisions at 64 units should
+rest on the cost below, which the workload measures on both.
+
+.. list-table:: Sustained workload of the cluster testbench, seed 1
+   :header-rows: 1
+
+   * - Figure
+     - 64 units, A
+     - 64 units, B
+     - 32 units, A
+     - 32 units, B
+   * - search rate on hits (``search_rate_mps``)
+     - 6.616 M/s
+     - 6.614 M/s
+     - 3.314 M/s
+     - 3.314 M/s
+   * - streaming search rate (``stream_search_rate_mps``)
+     - 7.848 M/s
+     - 5.522 M/s
+     - 6.323 M/s
+     - 5.271 M/s
+   * - array utilization, streaming (``array_util_pct``)
+     - 42.44%
+     - 30.23%
+     - 61.09%
+     - 51.69%
+   * - fill-stall cycles, streaming (``fill_stall_cycles``)
+     - 0
+     - 3,443
+     - 0
+     - 2,244
+   * - fill beats per 1,024 cycles, streaming (``fill_beat_rate``)
+     - 421.4
+     - 296.5
+     - 325.8
+     - 275.5
+   * - fill beats per 1,024 cycles with a beat offered (``fill_offered_beat_rate``)
+     - 1,024
+     - 400.7
+     - 1,024
+     - 504.4
+   * - longest fill beat, port to bank (``fill_latency_all_max``)
+     - 3 cycles
+     - 19 cycles
+     - 3 cycles
+     - 19 cycles
+
+The hit phase fetches no tiles, so revision B keeps the search rate on hits.
+In streaming it keeps 70% of revision A's search rate at 64 units, against 83%
+at 32 units, and the arrays lose 12.2 points of utilization. The estimate in
+Seacliff-ME 64, 205 beats per 1,024 cycles against 288, was pessimistic on
+the fill side and optimistic on the demand. Revision B carries 296.5 beats per
+1,024 cycles. We take the difference from 205 to be the beats for an engine
+whose array is waiting for its tiles, which meet no bank read and are written
+at once, but the bench does not trace this. Revision A's streaming phase asks for
+421.4, since at 64 units the searches end twice as fast and the engines come
+back for tiles sooner. The fill channel is therefore the limit of revision B
+at 64 units in streaming: whenever the fabric offers a beat, the cluster takes
+only 400.7 in 1,024 cycles. The figures of both revisions come from the same
+workload with the same seed, after the bench change that made the hit phase
+sustained.
 
 References
 ----------
