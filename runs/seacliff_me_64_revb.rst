@@ -217,14 +217,155 @@ are the figures of revision A's 64-unit top.
    scan_shift PASS: me_engine_64, 2 chains of 5985 to 5989 flops, 256 bits through each
    scan_shift PASS: seacliff_me_64, 19 chains of 142 to 5989 flops, 256 bits through each
 
+Whole runs
+----------
+
+Both levels then had a whole sign-off run with ``--record`` in ``build/`` of
+the integration tree, on commit ``613006a`` (the merge of this work and the
+sustained workload, with documents on top), with the layouts rebuilt there by
+the first command above. The rebuilt engine's netlist, final DEF, SPEF and
+views were identical to the byte to the ones of the ``--only`` runs.
+
+.. code-block:: text
+
+   signoff run signoff/me_engine_64_revb.toml -j 7 --record      17:02 to 17:20
+   SIGNOFF PASS me_engine_64_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   signoff run signoff/seacliff_me_64_revb.toml -j 8 --record    17:27 to 18:32
+   FAIL  mutants      1 of 2 items passed, 2230 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+   PASS  drc          3 of 3 items passed, 3871 s
+           note: the deck ran on 665 of the die's 3321 windows; --seed draws others
+   SIGNOFF FAIL seacliff_me_64_revb (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, faults, record
+
+The engine is signed off. The top passed every check but mutants. Its five
+survivors are the mutation points that survive in the 32-unit revision B
+top: ``'~defer'`` stuck at 1 in ``me_bank_arb`` (number 4 here, 3 there),
+the queue slot compare that the search window never reaches (7 here, 6
+there, weakness W6), bit 21 of the search counter (16), the saturation of
+the fill latency at 255 cycles (17) and the redundant term of
+``queue_dequeue`` (26). No survivor is new, so the miss is listed in
+``signoff/pending`` with that cause, as the 32-unit row is. The row was
+added while the run was in its DRC, so this run's verdict is FAIL and not
+OPEN. The control draw caught all 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Engine, revision A
+     - Engine, revision B
+     - Top, revision A
+     - Top, revision B
+   * - Verdict
+     - PASS, 27 checks
+     - PASS, 29 checks
+     - PASS, 29 checks
+     - FAIL on mutants alone (pending), 29 pass
+   * - Setup at SS
+     - +46.0 ps
+     - +16.0 ps
+     - +56.3 ps
+     - +56.3 ps
+   * - Hold at FF
+     - +12.3 ps
+     - +12.9 ps
+     - +11.1 ps
+     - +11.1 ps
+   * - Clock latency at SS, port skew
+     - 198.8 ps, 15.6 ps
+     - 198.8 ps, 15.6 ps
+     - 459 ps, 19.5 ps
+     - 459 ps, 19.5 ps
+   * - Power
+     - 56.04 mW
+     - 56.28 mW
+     - 457.0 mW
+     - 458.3 mW
+   * - Static drop, VDD and VSS
+     - 0.47%, 0.77%
+     - 0.47%, 0.78%
+     - 1.52%, 1.44%
+     - 1.50%, 1.41%
+   * - Coverage, lines and branches
+     - 99.9%, 99.7%
+     - 99.9%, 99.7%
+     - 99.0%, 98.5%
+     - 99.9%, 99.5%
+   * - Mutants, all and control
+     - 27 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+     - 25 of 30, 20 of 20
+   * - DRC windows of the default draw
+     - 65 of 323
+     - 65 of 323
+     - 665 of 3,321
+     - 665 of 3,321
+
+Revision A's figures are from ``make signoff-64`` on ``04e47a3``
+(*Seacliff-ME 64, first full pass*), whose top bench was the shorter one
+before the sustained hit phase. The top's power now counts each engine with
+56.28 mW, so the top's own cells draw about 8.0 mW against 8.7 mW before,
+probably because the hit phase, which moves no fill beats, now takes most
+of the run. This was not traced. The
+engine bench reports 1,067 deferral cycles over 267 of its 392 fill
+beats. The sign-off command counts 686 rerouted nets against the ECO log's
+269, since it also counts nets whose wires moved when the router touched
+their neighbours.
+
+Sustained workload
+------------------
+
+The cluster testbench's workload now fills all 128 block slots before it
+takes the search rate on hits, and it reports the streaming phase's search
+rate and fill rates (testbench README). Both revisions at 64 units run the
+same inputs (seed 1). The figures below are the ones the top runs recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - ``search_rate_mps``, hits
+     - 6.616
+     - 6.614
+   * - ``hit_cycles_per_search``
+     - 1,027.8
+     - 1,028.1
+   * - ``stream_search_rate_mps``
+     - 7.848
+     - 5.522
+   * - ``array_util_pct``, streaming
+     - 42.44
+     - 30.23
+   * - ``fill_stall_cycles``
+     - 0
+     - 3,443
+   * - ``fill_beat_rate``, beats per 1,024 cycles
+     - 421.4
+     - 296.5
+   * - ``fill_offered_beat_rate``, beats per 1,024 cycles with one offered
+     - 1,024
+     - 400.7
+   * - ``fill_latency_max`` and ``fill_latency_all_max``
+     - 3 and 3
+     - 3 and 19
+
+Revision B keeps 70% of revision A's streaming search rate. Design review
+finding G6 estimated 205 beats per 1,024 cycles against a demand of 288. The
+cluster takes 296.5, and revision A's streaming phase takes 421.4, so the
+estimate was low on both sides, and the ratio of the search rates matches
+its 70%.
+
 Not run
 -------
 
-No whole sign-off run was made of either level. Not run on the engine:
-bench, coverage, mutants, gatesim, power, ir, drc, rebuilt, levels, faults
-and record. Not run on the top: every check but frozen, design and slack,
-DRC among them. These belong to the whole runs of ``make signoff-64``, whose
-new steps (revision B's layout, its checks and both sign-off runs) have not
-been run as a whole either. The lock check found no locked copy to compare
-against. The workload figures of revision B at 64 units (array utilization,
-fill stalls, deferrals) have not been measured.
+``make signoff-64`` with its new steps has not been run end to end; its
+steps ran one by one as above. The own checks of the derivative (utilization,
+SLVT, IR split, flat timing, port budgets) were not run on revision B, whose
+engine is revision A's with 142 cells changed. The DRC of both revision B
+levels ran on the default draw of windows only; the further draws that hold
+every place were made on revision A's layouts (*Seacliff-ME 64, DRC draws*),
+and they are not repeated on revision B's. The lock check of the ``--only``
+runs found no locked copy in the work tree; the whole runs passed it.

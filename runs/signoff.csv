@@ -41,6 +41,31 @@ me_engine_64,setup_slack_ns,0.04598
 me_engine_64,synth_cells,41136
 me_engine_64,timed_endpoints,51888
 me_engine_64,wire_length_um,511119
+me_engine_64_revb,bench_array_busy_cycles,7360
+me_engine_64_revb,bench_array_util_pct,87.25
+me_engine_64_revb,bench_cycles,13500
+me_engine_64_revb,bench_deferrals,1067
+me_engine_64_revb,bench_deferred_beats,267
+me_engine_64_revb,bench_engine_search_rate_mps,0.83
+me_engine_64_revb,bench_fill_beats,392
+me_engine_64_revb,bench_hit_searches,4
+me_engine_64_revb,bench_searches,15
+me_engine_64_revb,bench_stream_searches,7
+me_engine_64_revb,bench_tile_requests,49
+me_engine_64_revb,cell_area_um2,8636.71
+me_engine_64_revb,core_area_um2,14695.5
+me_engine_64_revb,die_area_um2,31102.6
+me_engine_64_revb,eco_cells_added_or_moved,142
+me_engine_64_revb,eco_cells_changed,262
+me_engine_64_revb,excepted_endpoints,0
+me_engine_64_revb,exceptions,2
+me_engine_64_revb,hold_slack_ns,0.012886
+me_engine_64_revb,period_ns,1.176
+me_engine_64_revb,power_mw,56.2771
+me_engine_64_revb,setup_slack_ns,0.01599
+me_engine_64_revb,synth_cells,41196
+me_engine_64_revb,timed_endpoints,51904
+me_engine_64_revb,wire_length_um,513849
 me_engine_revb,bench_array_busy_cycles,13952
 me_engine_revb,bench_array_util_pct,95.41
 me_engine_revb,bench_cycles,20800
@@ -104,6 +129,29 @@ seacliff_me_64,setup_slack_ns,0.056293
 seacliff_me_64,synth_cells,17086
 seacliff_me_64,timed_endpoints,31147
 seacliff_me_64,wire_length_um,870193
+seacliff_me_64_revb,bench_array_util_pct,30.23
+seacliff_me_64_revb,bench_cycles,40496
+seacliff_me_64_revb,bench_fill_beat_rate,296.5
+seacliff_me_64_revb,bench_fill_latency_all_max,19
+seacliff_me_64_revb,bench_fill_latency_max,3
+seacliff_me_64_revb,bench_fill_offered_beat_rate,400.7
+seacliff_me_64_revb,bench_fill_stall_cycles,3443
+seacliff_me_64_revb,bench_hit_cycles_per_search,1028.1
+seacliff_me_64_revb,bench_search_rate_mps,6.614
+seacliff_me_64_revb,bench_stream_search_rate_mps,5.522
+seacliff_me_64_revb,cell_area_um2,4648.44
+seacliff_me_64_revb,core_area_um2,319706
+seacliff_me_64_revb,die_area_um2,322302
+seacliff_me_64_revb,excepted_endpoints,591
+seacliff_me_64_revb,exceptions,14
+seacliff_me_64_revb,hold_slack_ns,0.011126
+seacliff_me_64_revb,max_delays_ns,11.176
+seacliff_me_64_revb,period_ns,1.176
+seacliff_me_64_revb,power_mw,458.284
+seacliff_me_64_revb,setup_slack_ns,0.056293
+seacliff_me_64_revb,synth_cells,17086
+seacliff_me_64_revb,timed_endpoints,31147
+seacliff_me_64_revb,wire_length_um,870193
 seacliff_me_revb,bench_array_util_pct,59.27
 seacliff_me_revb,bench_cycles,21593
 seacliff_me_revb,bench_fill_beat_rate,259.8
