@@ -91,12 +91,16 @@ me_engine_revb,setup_slack_ns,0.023472
 me_engine_revb,synth_cells,34657
 me_engine_revb,timed_endpoints,47952
 me_engine_revb,wire_length_um,441191
-seacliff_me,bench_array_util_pct,61.14
-seacliff_me,bench_cycles,20836
+seacliff_me,bench_array_util_pct,61.09
+seacliff_me,bench_cycles,58770
+seacliff_me,bench_fill_beat_rate,325.8
 seacliff_me,bench_fill_latency_all_max,3
 seacliff_me,bench_fill_latency_max,3
+seacliff_me,bench_fill_offered_beat_rate,1024
 seacliff_me,bench_fill_stall_cycles,0
-seacliff_me,bench_search_rate_mps,3.32
+seacliff_me,bench_hit_cycles_per_search,2051.7
+seacliff_me,bench_search_rate_mps,3.314
+seacliff_me,bench_stream_search_rate_mps,6.323
 seacliff_me,cell_area_um2,4437.09
 seacliff_me,core_area_um2,298342
 seacliff_me,die_area_um2,300827
@@ -110,12 +114,16 @@ seacliff_me,setup_slack_ns,0.02807
 seacliff_me,synth_cells,17297
 seacliff_me,timed_endpoints,31147
 seacliff_me,wire_length_um,859138
-seacliff_me_64,bench_array_util_pct,51.64
-seacliff_me_64,bench_cycles,13540
+seacliff_me_64,bench_array_util_pct,42.44
+seacliff_me_64,bench_cycles,37358
+seacliff_me_64,bench_fill_beat_rate,421.4
 seacliff_me_64,bench_fill_latency_all_max,3
 seacliff_me_64,bench_fill_latency_max,3
+seacliff_me_64,bench_fill_offered_beat_rate,1024
 seacliff_me_64,bench_fill_stall_cycles,0
-seacliff_me_64,bench_search_rate_mps,6.641
+seacliff_me_64,bench_hit_cycles_per_search,1027.8
+seacliff_me_64,bench_search_rate_mps,6.616
+seacliff_me_64,bench_stream_search_rate_mps,7.848
 seacliff_me_64,cell_area_um2,4648.44
 seacliff_me_64,core_area_um2,319706
 seacliff_me_64,die_area_um2,322302
@@ -152,13 +160,16 @@ seacliff_me_64_revb,setup_slack_ns,0.056293
 seacliff_me_64_revb,synth_cells,17086
 seacliff_me_64_revb,timed_endpoints,31147
 seacliff_me_64_revb,wire_length_um,870193
-seacliff_me_revb,bench_array_util_pct,59.27
-seacliff_me_revb,bench_cycles,21593
-seacliff_me_revb,bench_fill_beat_rate,259.8
+seacliff_me_revb,bench_array_util_pct,51.69
+seacliff_me_revb,bench_cycles,60734
+seacliff_me_revb,bench_fill_beat_rate,275.5
 seacliff_me_revb,bench_fill_latency_all_max,19
 seacliff_me_revb,bench_fill_latency_max,3
-seacliff_me_revb,bench_fill_stall_cycles,1967
-seacliff_me_revb,bench_search_rate_mps,3.32
+seacliff_me_revb,bench_fill_offered_beat_rate,504.4
+seacliff_me_revb,bench_fill_stall_cycles,2244
+seacliff_me_revb,bench_hit_cycles_per_search,2051.9
+seacliff_me_revb,bench_search_rate_mps,3.314
+seacliff_me_revb,bench_stream_search_rate_mps,5.271
 seacliff_me_revb,cell_area_um2,4437.09
 seacliff_me_revb,core_area_um2,298342
 seacliff_me_revb,die_area_um2,300827
