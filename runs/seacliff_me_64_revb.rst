@@ -221,8 +221,9 @@ Whole runs
 ----------
 
 Both levels then had a whole sign-off run with ``--record`` in ``build/`` of
-the integration tree, on commit ``613006a`` (the merge of this work and the
-sustained workload, with documents on top), with the layouts rebuilt there by
+the integration tree, the engine's on commit ``ba21fdc`` (the merge of this
+work and the sustained workload) and the top's on ``613006a``, which changes
+only documents, with the layouts rebuilt there by
 the first command above. The rebuilt engine's netlist, final DEF, SPEF and
 views were identical to the byte to the ones of the ``--only`` runs.
 
