@@ -6,8 +6,10 @@ the die square of each from the middle of its small shapes, and matches the
 squares against the places in the final DEF where a rule is most likely to
 break: in the engine, the pin edge of every bank and current-block buffer; at
 the top, each engine's edge towards the spine, the channels between engines,
-the placement regions (the fabric port stage) and the die's pin edges. Run it
-with the layout tool's Python, which has the klayout module.
+the placement regions (the fabric port stage) and the die's pin edges. The
+engine block at the top is found by its name (me_engine, or me_engine_64 in
+Seacliff-ME 64). Run it with the layout tool's Python, which has the klayout
+module.
 """
 
 import argparse
@@ -21,6 +23,7 @@ import klayout.db as db
 
 WINDOW_UM = 10.0
 PIN_EDGE_MASTERS = ("fakeram_256x128", "fakeram7_64x256")
+ENGINE_MASTER = re.compile(r"me_engine\w*")
 
 
 def lef_sizes(lef_files):
@@ -53,13 +56,24 @@ def macro_pin_edges(text, units, sizes):
     return edges
 
 
-def top_places(text, units, die, sizes):
+def engine_master(text, sizes):
+    """The engine block that the top places, if any."""
+    pattern = r"-\s+\S+\s+(\S+)\s+\+\s+(?:PLACED|FIXED)"
+    masters = {master for master in re.findall(pattern, text) if ENGINE_MASTER.fullmatch(master)}
+    if len(masters) > 1:
+        sys.exit(f"drc_windows: several engine masters placed: {', '.join(sorted(masters))}")
+    if masters and next(iter(masters)) not in sizes:
+        sys.exit(f"drc_windows: no LEF given for {next(iter(masters))}")
+    return next(iter(masters), None)
+
+
+def top_places(text, units, die, sizes, master):
     """Engine edges towards the spine, channels in each engine row, regions and die pin edges."""
     places = {}
     engines = []
-    pattern = r"-\s+(\S+)\s+me_engine\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+    pattern = rf"-\s+(\S+)\s+{master}\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+    width, height = sizes[master]
     for name, x, y in re.findall(pattern, text):
-        width, height = sizes["me_engine"]
         engines.append((name, int(x) / units, int(y) / units, width, height))
     middle = (die[1] + die[3]) / 2
     for name, left, bottom, width, height in engines:
@@ -96,8 +110,9 @@ def places_to_check(def_file, sizes):
     text = Path(def_file).read_text()
     units, die = die_area(text)
     places = macro_pin_edges(text, units, sizes)
-    if "me_engine" in sizes and re.search(r"\sme_engine\s+\+\s+(?:PLACED|FIXED)", text):
-        places |= top_places(text, units, die, sizes)
+    master = engine_master(text, sizes)
+    if master:
+        places |= top_places(text, units, die, sizes, master)
     if not places:
         sys.exit(f"drc_windows: nothing to look for in {def_file}")
     return die, places
@@ -151,6 +166,14 @@ def main():
         shown = covered[name][:6] + (["..."] if len(covered[name]) > 6 else [])
         print(f"{name:60s} {len(covered[name]):3d}  {' '.join(shown)}")
         missing += not covered[name]
+
+    # What each draw adds to those named before it, to choose the draws to run
+    if len(args.runs) > 1:
+        held = set()
+        for run in args.runs:
+            mine = {name for name in places if any(entry.startswith(f"{Path(run).name}:") for entry in covered[name])}
+            print(f"draw {Path(run).name}: {len(mine)} places, {len(mine - held)} not in an earlier draw")
+            held |= mine
     print(f"drc_windows: {len(places) - missing} of {len(places)} places inside a checked window")
     sys.exit(1 if missing else 0)
 
