@@ -12,7 +12,7 @@ SUBMAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: check-reset-x check-reset-x-netlist check-reset-x-layout check-utilization check-slvt check-ir-split check-scan-shift \
   check-flat-timing test-own-checks test-reset-x test-reset-x-defines test-utilization test-slvt test-ir-split test-scan-shift \
-  test-flat-timing test-flat-timing-slack
+  test-flat-timing test-flat-timing-slack test-flat-timing-boundary test-flat-timing-unannotated
 
 # Latest layout of a level: final, routed, after the clock tree or placed
 latest_def = $(firstword $(wildcard $(foreach stage,final routed cts placed,$(LAYOUT_OF_$(1))/$(stage).def)))
@@ -106,7 +106,8 @@ check-scan-shift:
 	  status=$$?; $(call verdict,scan_shift,$(SCAN_DIR)/sim.log,$$status)
 
 # Flat timing of the final cluster in both modes, on netlists written from
-# the final layouts
+# the final layouts. Each net across an engine's edge is timed on one network
+# joined from the top's and the engine's parasitics at the engine pin.
 FLAT_DIR = $(CHECK_DIR)/flat_timing
 FLAT_TOP_SPEF ?= $(LAYOUT_OF_$(TOP))/final.spef
 FLAT_ENGINE_SPEF ?= $(LAYOUT_OF_$(ENGINE))/final.spef
@@ -117,14 +118,24 @@ FLAT_SDC ?= constraints/seacliff_me.sdc
 final_netlist = $(call netlist_of,$(LAYOUT_OF_$(1))/final.def,$(FLAT_DIR)/$(1).v,) \
   || { echo "flat_timing FAIL: no final netlist of $(1) (see $(FLAT_DIR)/$(1).log)"; exit 1; }
 
+flat_session = FLAT_SDC=$(FLAT_SDC) FLAT_TOP=$(TOP) FLAT_ENGINE=$(ENGINE) \
+  FLAT_TOP_NETLIST=$(FLAT_DIR)/$(TOP).v FLAT_ENGINE_NETLIST=$(FLAT_DIR)/$(ENGINE).v
+
 check-flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@$(call final_netlist,$(ENGINE))
 	@$(call final_netlist,$(TOP))
+	@$(flat_session) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) FLAT_BOUNDARY=$(FLAT_DIR)/boundary.txt \
+	  $(TIMING) scripts/check_flat_timing.tcl > $(FLAT_DIR)/boundary.log 2>&1 \
+	  || { grep -h '^flat_timing FAIL' $(FLAT_DIR)/boundary.log || echo "flat_timing FAIL: no engine pin table (see $(FLAT_DIR)/boundary.log)"; exit 1; }
+	@$(PYTHON) scripts/stitch_spef.py --boundary $(FLAT_DIR)/boundary.txt --engine $(ENGINE) \
+	  --top-spef $(FLAT_TOP_SPEF) --engine-spef $(FLAT_ENGINE_SPEF) \
+	  --out $(FLAT_DIR)/$(TOP)_joined.spef --engine-out $(FLAT_DIR)/$(ENGINE)_inner.spef > $(FLAT_DIR)/stitch.log 2>&1 \
+	  || { echo "flat_timing FAIL: parasitics not joined, $$(grep -h -m1 '^stitch_spef: ' $(FLAT_DIR)/stitch.log || echo 'see $(FLAT_DIR)/stitch.log')"; exit 1; }
 	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC) FLAT_TOP=$(TOP) FLAT_ENGINE=$(ENGINE) \
-	    FLAT_TOP_NETLIST=$(FLAT_DIR)/$(TOP).v FLAT_ENGINE_NETLIST=$(FLAT_DIR)/$(ENGINE).v \
-	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) FLAT_REPORT=$(FLAT_DIR)/$${mode}_$$corner.rpt \
+	  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner $(flat_session) \
+	    FLAT_TOP_SPEF=$(FLAT_DIR)/$(TOP)_joined.spef FLAT_ENGINE_SPEF=$(FLAT_DIR)/$(ENGINE)_inner.spef \
+	    FLAT_REPORT=$(FLAT_DIR)/$${mode}_$$corner.rpt \
 	    $(TIMING) scripts/check_flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1; \
 	  status=$$?; $(call verdict,flat_timing,$(FLAT_DIR)/$${mode}_$$corner.log,$$status) || failed=1; \
 	done; done; exit $$failed
@@ -181,7 +192,8 @@ refused = if [ $(4) -eq 0 ]; then echo "$(1): the check passed a bad input"; exi
   grep -h -m1 '^$(2) FAIL' $(3) | grep -E '$(5)' | sed 's/^/$(1) refused: /' | grep . \
   || { echo "$(1): the check failed for another reason or without a verdict (see $(3))"; exit 1; }
 
-OWN_CHECK_CASES = reset-x reset-x-defines utilization slvt ir-split scan-shift flat-timing flat-timing-slack port-budgets
+OWN_CHECK_CASES = reset-x reset-x-defines utilization slvt ir-split scan-shift flat-timing flat-timing-slack \
+  flat-timing-boundary flat-timing-unannotated port-budgets
 
 test-own-checks:
 	@failed=0; for case in $(OWN_CHECK_CASES); do \
@@ -235,6 +247,26 @@ test-flat-timing:
 	@$(SUBMAKE) check-flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_DIR=$(CASE_DIR)/flat_missing_inputs \
 	  FLAT_ENGINE_SPEF=$(CASE_DIR)/flat_missing_inputs/absent.spef > $(CASE_DIR)/flat_missing_inputs.log 2>&1; \
 	  status=$$?; $(call refused,flat_missing_inputs,flat_timing,$(CASE_DIR)/flat_missing_inputs.log,$$status,func slow. missing .*absent.spef)
+
+# The top's parasitics without the net on engine 0's command ready pin must
+# stop the joining, and the engine's without the net on bank 0's write enable
+# must leave loaded nets without parasitics in every engine
+test-flat-timing-boundary:
+	@mkdir -p $(CASE_DIR)/flat_boundary_net
+	@$(PYTHON) tests/cases/spef_without_net.py $(FLAT_TOP_SPEF) $(CASE_DIR)/flat_boundary_net/$(TOP).spef u_engine0:asg_cmd_ready \
+	  > $(CASE_DIR)/flat_boundary_net.log 2>&1 || { echo "flat_boundary_net: no case made (see $(CASE_DIR)/flat_boundary_net.log)"; exit 1; }
+	@$(SUBMAKE) check-flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_DIR=$(CASE_DIR)/flat_boundary_net \
+	  FLAT_TOP_SPEF=$(CASE_DIR)/flat_boundary_net/$(TOP).spef >> $(CASE_DIR)/flat_boundary_net.log 2>&1; \
+	  status=$$?; $(call refused,flat_boundary_net,flat_timing,$(CASE_DIR)/flat_boundary_net.log,$$status,not joined.* on u_engine0/asg_cmd_ready.* no parasitics)
+
+test-flat-timing-unannotated:
+	@mkdir -p $(CASE_DIR)/flat_engine_net
+	@$(PYTHON) tests/cases/spef_without_net.py $(FLAT_ENGINE_SPEF) $(CASE_DIR)/flat_engine_net/$(ENGINE).spef \
+	  'u_array_path.g_bank[0].u_sram.u_macro:we_in' > $(CASE_DIR)/flat_engine_net.log 2>&1 \
+	  || { echo "flat_engine_net: no case made (see $(CASE_DIR)/flat_engine_net.log)"; exit 1; }
+	@$(SUBMAKE) check-flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_DIR=$(CASE_DIR)/flat_engine_net \
+	  FLAT_ENGINE_SPEF=$(CASE_DIR)/flat_engine_net/$(ENGINE).spef >> $(CASE_DIR)/flat_engine_net.log 2>&1; \
+	  status=$$?; $(call refused,flat_engine_net,flat_timing,$(CASE_DIR)/flat_engine_net.log,$$status,func slow. 8 loaded nets without parasitics)
 
 test-flat-timing-slack:
 	@mkdir -p $(CASE_DIR)

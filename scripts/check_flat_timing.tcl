@@ -78,18 +78,54 @@ if {[llength $engines] != $engine_count} {
   verdict FAIL "[llength $engines] engine instances linked, not $engine_count"
 }
 
-proc unannotated_drivers {} {
-  sta::redirect_string_begin
-  report_parasitic_annotation
-  set text [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
-    verdict FAIL "no parasitic annotation report"
+# Engine pins and their top nets, from which the engine's and the top's
+# parasitics are joined before the timing sessions
+if {[info exists ::env(FLAT_BOUNDARY)]} {
+  set table [open $::env(FLAT_BOUNDARY) w]
+  set count 0
+  foreach engine $engines {
+    set instance [get_full_name $engine]
+    foreach pin [get_pins -of_objects $engine] {
+      set net [get_nets -quiet -of_objects $pin]
+      set name -
+      set pins 0
+      if {[llength $net]} {
+        set name [get_full_name $net]
+        set pins [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+      }
+      set direction [expr {[get_property $pin direction] eq "input" ? "I" : "O"}]
+      puts $table [join [list $instance [string range [get_full_name $pin] [string length $instance/] end] $direction $name $pins] \t]
+      incr count
+    }
   }
-  return $count
+  close $table
+  puts "flat_timing boundary: $count engine pins of [llength $engines] engines"
+  exit 0
 }
 
-# Parasitics: the top's own nets, then each engine's at its instance path.
-# One extraction serves both corners, as in the sign-off command.
+proc annotation_report {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers\.\s*(.*?)\s*Found (\d+) partially unannotated drivers\.\s*(.*)$} $text \
+      -> count unannotated partial_count partial]} {
+    verdict FAIL "no parasitic annotation report"
+  }
+  set unannotated [split [string trim $unannotated] \n]
+  set partial [split [string trim $partial] \n]
+  if {[llength $unannotated] != $count || [llength $partial] != $partial_count} {
+    verdict FAIL "parasitic annotation report not understood"
+  }
+  return [list [lmap name $unannotated { string trim $name }] [lmap name $partial { string trim $name }]]
+}
+
+proc unannotated_drivers {} {
+  llength [lindex [annotation_report] 0]
+}
+
+# Parasitics: the top's own nets, with the nets across the engines' edges
+# joined, then each engine's inner nets at its instance path. One extraction
+# serves both corners, as in the sign-off command.
 set parasitics [list $top_cell $top_spef]
 foreach engine $engines {
   lappend parasitics [get_full_name $engine] $engine_spef
@@ -109,6 +145,48 @@ foreach {path spef} $parasitics {
     verdict FAIL "parasitics annotate nothing in $path"
   }
   set before $after
+}
+
+# Every driver with a load must have parasitics. A driver without loads is
+# named by its level, cell and pin.
+lassign [annotation_report] unannotated partial
+set engine_names [lmap engine $engines { get_full_name $engine }]
+set loaded {}
+set unloaded [dict create]
+foreach name $unannotated {
+  set pin [get_pins $name]
+  set net [get_nets -quiet -of_objects $pin]
+  set loads 0
+  if {[llength $net]} {
+    sta::redirect_string_begin
+    report_net $net
+    if {![regexp {Number of loads: (\d+)} [sta::redirect_string_end] -> loads]} {
+      verdict FAIL "no load count for the net of $name"
+    }
+  }
+  if {$loads} {
+    lappend loaded $name
+    continue
+  }
+  set level top
+  foreach engine $engine_names {
+    if {[string first $engine/ [get_full_name $pin]] == 0} {
+      set level engine
+    }
+  }
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  regsub {\[\d+\]$} [get_property $pin lib_pin_name] {} port
+  dict incr unloaded "$level $cell/$port"
+}
+puts "drivers without parasitics and without loads, by level, cell and pin:"
+dict for {kind count} $unloaded {
+  puts [format "  %5d  %s" $count $kind]
+}
+if {[llength $loaded]} {
+  verdict FAIL "[llength $loaded] loaded nets without parasitics, such as [lrange $loaded 0 4]"
+}
+if {[llength $partial]} {
+  verdict FAIL "[llength $partial] drivers with parasitics that miss some loads, such as [lrange $partial 0 4]"
 }
 
 # The port budgets count from the mean arrival of the built tree
@@ -142,5 +220,5 @@ foreach {check min_max} {setup max hold min} {
     set failed 1
   }
 }
-lappend figures "$before drivers without parasitics"
+lappend figures "no loaded net without parasitics, $before drivers without loads or parasitics"
 verdict [expr {$failed ? "FAIL" : "PASS"}] "worst slack [join $figures {, }]"
