@@ -116,16 +116,19 @@ images: $(BUILD)/images/placed.png
 check-floorplan: $(BUILD)/placed.odb
 	openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# The check must refuse a layout with a misplaced bank, for the right reasons
+# The check must refuse a layout with a misplaced bank, for the right reasons.
+# Its log goes with the other checks' logs, outside the layout's build.
+FLOORPLAN_CASE_LOG = $(CHECK_DIR)/floorplan/$(DESIGN)/check_misplaced_bank.log
+
 test-check-floorplan: $(BUILD)/placed.odb
-	@mkdir -p $(LOGS)
+	@mkdir -p $(dir $(FLOORPLAN_CASE_LOG))
 	@if CHECK_EDIT=tests/cases/floorplan_misplaced_bank.tcl openroad -no_splash -exit scripts/check_floorplan.tcl \
-	    > $(LOGS)/check_misplaced_bank.log 2>&1; then \
+	    > $(FLOORPLAN_CASE_LOG) 2>&1; then \
 	  echo "check_floorplan passed a misplaced bank"; exit 1; \
 	fi
-	@grep -E '^FAIL' $(LOGS)/check_misplaced_bank.log
+	@grep -E '^FAIL' $(FLOORPLAN_CASE_LOG)
 	@for item in bank_orientation pin_channels keep_outs; do \
-	  grep -q "^FAIL  $$item " $(LOGS)/check_misplaced_bank.log || { echo "check_floorplan missed $$item"; exit 1; }; \
+	  grep -q "^FAIL  $$item " $(FLOORPLAN_CASE_LOG) || { echo "check_floorplan missed $$item"; exit 1; }; \
 	done
 	@echo "check_floorplan refused the misplaced bank"
 

@@ -86,7 +86,7 @@ ci-top-layout:
 	@rm -f $(CI_OUT)/$@.ok
 	@mkdir -p $(CI_LAYOUT)/me_engine
 	ln -sfn ../../../me_engine/placed.odb $(CI_LAYOUT)/me_engine/routed.odb
-	$(CI_TOP_MAKE) place check-top-floorplan test-check-top-floorplan
+	$(CI_TOP_MAKE) CHECK_DIR=$(CI_OUT)/checks place check-top-floorplan test-check-top-floorplan
 	@touch $(CI_OUT)/$@.ok
 
 # The sign-off configuration reads the engine's views from the engine's own

@@ -9,17 +9,28 @@ if {[info exists ::env(CHECK_EDIT)]} {
   source $::env(CHECK_EDIT)
 }
 
-# Targets
-set spec_die_width 750.0
-set spec_die_height 380.0
-# Seacliff-ME 64's top: about 802 x 402 um, from the specification's
-# section "Seacliff-ME 64"
-if {$design eq "seacliff_me_64"} {
-  set spec_die_width 802.0
-  set spec_die_height 402.0
+# Targets of the design's level, or of the level named by CHECK_LEVEL
+set level $design
+if {[info exists ::env(CHECK_LEVEL)]} {
+  set level $::env(CHECK_LEVEL)
 }
-set spec_aspect 2.0
-set outline_tolerance 0.10
+
+# Each top's die from the specification's table "Top outline, derived": four
+# engines, three channels and the side margins wide, two engine rows, the
+# spine and the strips high. The two tops differ by 6.4% in width and 0.7% in
+# height, so 0.5% refuses the other top on either side and still lets the
+# engine outline move by a few rows or column steps.
+set die_targets {
+  seacliff_me {753.84 399.06}
+  seacliff_me_64 {802.224 401.76}
+}
+if {![dict exists $die_targets $level]} {
+  puts "FAIL  targets                  no die outline for level $level"
+  puts "check_top_floorplan: 1 failed"
+  exit 1
+}
+lassign [dict get $die_targets $level] spec_die_width spec_die_height
+set outline_tolerance 0.005
 set spec_engines 8
 set spec_channel 10.0
 set spec_spine_low 40.0
@@ -81,15 +92,13 @@ proc clip {text} {
 set die [box_um [$block getDieArea]]
 lassign $die die_left die_bottom die_right die_top
 
-# Outline. Its sides follow the engine outline, so they get the same 10% as
-# the aspect ratio.
+# Outline
 set die_width [expr {$die_right - $die_left}]
 set die_height [expr {$die_top - $die_bottom}]
-set aspect [expr {$die_width / $die_height}]
-check [expr {[near $aspect $spec_aspect [expr {$spec_aspect * $outline_tolerance}]] \
-  && [near $die_width $spec_die_width [expr {$spec_die_width * $outline_tolerance}]] \
+check [expr {[near $die_width $spec_die_width [expr {$spec_die_width * $outline_tolerance}]] \
   && [near $die_height $spec_die_height [expr {$spec_die_height * $outline_tolerance}]]}] die_outline \
-  [format "%.2f x %.2f um, %.2f:1" $die_width $die_height $aspect]
+  [format "%.3f x %.3f um, %.2f:1, %s's die %.3f x %.3f within %.1f%%" $die_width $die_height \
+    [expr {$die_width / $die_height}] $level $spec_die_width $spec_die_height [expr {100 * $outline_tolerance}]]
 
 # Engines: u_engine0 to 3 in the top row and 4 to 7 in the bottom row, west to east
 set engines {}
