@@ -22,6 +22,7 @@ from pathlib import Path
 import klayout.db as db
 
 WINDOW_UM = 10.0
+EDGE_UM = 1e-6
 PIN_EDGE_MASTERS = ("fakeram_256x128", "fakeram7_64x256")
 ENGINE_MASTER = re.compile(r"me_engine\w*")
 
@@ -143,11 +144,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--runs", nargs="+", required=True, help="sign-off output folders, each with drc/window*.gds")
+    parser.add_argument("--squares", help="file to list each window layout's square (column and row from the die's lower left)")
     args = parser.parse_args()
 
     die, places = places_to_check(args.def_file, lef_sizes(args.lef))
     covered = {name: [] for name in places}
     squares = set()
+    listing = []
     for run in args.runs:
         windows = sorted(Path(run, "drc").glob("window*.gds"))
         if not windows:
@@ -155,11 +158,16 @@ def main():
         for path in windows:
             column, row, step_x, step_y = window_square(path, die)
             squares.add((column, row))
+            listing.append(f"{path} {column} {row}\n")
             left, bottom = die[0] + column * step_x, die[1] + row * step_y
+            # A place on the die's east or north edge lies on the last
+            # window's far side, which the sum of steps can miss by a rounding
             for name, (x0, y0, x1, y1) in places.items():
-                if x0 <= left + step_x and x1 >= left and y0 <= bottom + step_y and y1 >= bottom:
+                if x0 <= left + step_x + EDGE_UM and x1 >= left - EDGE_UM and y0 <= bottom + step_y + EDGE_UM and y1 >= bottom - EDGE_UM:
                     covered[name].append(f"{Path(run).name}:({column},{row})")
 
+    if args.squares:
+        Path(args.squares).write_text("".join(listing))
     print(f"{len(squares)} distinct windows checked over {len(args.runs)} draws")
     missing = 0
     for name in sorted(places):
