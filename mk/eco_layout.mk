@@ -85,7 +85,7 @@ $(REVB_ENGINE)/routed.odb: $(REVB_ENGINE)/final.odb
 
 $(REVB_VIEWS)/views.sum: $(REVB_ENGINE)/routed.odb FORCE
 	$(call content_sum,$(REVB_ENGINE)/routed.odb constraints/me_engine.sdc flow/me_engine/views.tcl flow/me_engine/setup.tcl \
-	  $(wildcard flow/lib/*.tcl) scripts/engine_budgets.tcl scripts/split_supply_pins.py,$(LAYOUT_VERSION))
+	  $(wildcard flow/lib/*.tcl) scripts/engine_budgets.tcl scripts/views_sdc.tcl scripts/split_supply_pins.py,$(LAYOUT_VERSION))
 
 $(REVB_VIEWS)/$(ENGINE).lef: $(REVB_VIEWS)/views.sum
 	DESIGN=$(ENGINE) BUILD_DIR=$(REVB_ENGINE) ENGINE_VIEW=lef $(LAYOUT) flow/me_engine/views.tcl \

@@ -6,7 +6,7 @@ ENGINE_CORNERS := SS TT FF
 ENGINE_VIEW_FILES := $(ENGINE_VIEWS)/$(ENGINE).lef $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/$(ENGINE)_$(corner).lib) \
   $(ENGINE_VIEWS)/$(ENGINE)_SS_budget.lib
 ENGINE_VIEW_INPUTS := $(ENGINE_BUILD)/routed.odb constraints/me_engine.sdc flow/me_engine/views.tcl \
-  flow/me_engine/setup.tcl $(wildcard flow/lib/*.tcl) scripts/engine_budgets.tcl \
+  flow/me_engine/setup.tcl $(wildcard flow/lib/*.tcl) scripts/engine_budgets.tcl scripts/views_sdc.tcl \
   scripts/split_supply_pins.py
 
 .PHONY: views

@@ -26,13 +26,9 @@ if {$view eq "lef"} {
 # every arc of the model, and the scan enable's case analysis would leave the
 # gated scan outputs without arcs, so the model is written from a copy
 # without those lines.
-set source_channel [open $sdc_file]
-set lines [split [read $source_channel] \n]
-close $source_channel
-set sdc_file [file join $views ${design}_views.sdc]
-set channel [open $sdc_file w]
-puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_case_analysis)\s}] \n]
-close $channel
+source [file join [file dirname [info script]] .. .. scripts views_sdc.tcl]
+set sdc_file [views_sdc $sdc_file [file join $views ${design}_views.sdc] \
+  {^\s*(set_driving_cell|set_case_analysis)\s}]
 
 # One corner a session: with several loaded, every model takes the slow
 # corner's clock-to-output.

@@ -29,13 +29,9 @@ if {$view eq "lef"} {
 # outputs without arcs, so the model is written from a copy without those
 # lines. scan_mode stays at 0, so the reset ports are timed through their
 # synchronizers only.
-set source_channel [open $sdc_file]
-set lines [split [read $source_channel] \n]
-close $source_channel
-set sdc_file [file join $views ${design}_views.sdc]
-set channel [open $sdc_file w]
-puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell\s|set_case_analysis\s.*\mscan_en\M)}] \n]
-close $channel
+source [file join [file dirname [info script]] .. .. scripts views_sdc.tcl]
+set sdc_file [views_sdc $sdc_file [file join $views ${design}_views.sdc] \
+  {^\s*(set_driving_cell\s|set_case_analysis\s.*\mscan_en\M)}]
 
 # One corner a session, with the engine's model of that corner for every
 # engine instance and the top's own extraction
