@@ -50,13 +50,18 @@ the top flow's Liberty files by date, checks the top's DRC on a second draw of
 windows, and records the worst paths of each level. The release record lists
 the changes.
 
-Seacliff-ME 64, the derivative with 64 array units per engine, has been
-through its first full pass: both levels are routed to GDS, and `make
-signoff-64` from an empty build folder gave `SIGNOFF PASS` for `me_engine_64`
-(27 checks) and `seacliff_me_64` (29 checks, its throughput goal of 6.6 M/s
-among them, at 6.641), and all twelve own checks passed, on the tree of
-commit `04e47a3`. It is not yet released; its closure and release follow.
-The section [Seacliff-ME 64](#seacliff-me-64) below gives its figures.
+Release 1.2, in preparation, adds Seacliff-ME 64, the derivative with 64
+array units per engine, in both revisions. Its first full pass (`make
+signoff-64` from an empty build folder on the tree of commit `04e47a3`) gave
+`SIGNOFF PASS` at both levels of revision A. Since then revision B has been
+built at 64 units by the same ECO, the workload's hit phase measures a
+sustained search rate at both widths, the flat timing times no loaded net on
+wire load, the derivative's DRC has further draws of windows, the floorplan
+checks tell the two tops apart, and `make handoff` gathers the views of both
+designs and both revisions. The release run, `make signoff` and `make
+signoff-64` with `SIGNOFF_RELEASE=--release` from one clean checkout, has not
+been made yet. The section [Seacliff-ME 64](#seacliff-me-64) below gives the
+derivative's figures and what is still open.
 
 ## Targets and results
 
@@ -145,11 +150,14 @@ on revision A's final engine, which added 258 cells, removed 240, resized 22
 and moved 10 (268 added or moved, against 300), and routed 482 nets again.
 The change was reviewed before each patch was written (findings B1 to B11 and
 B12.1 to B12.11 in the design review). In the sustained workload revision B
-keeps the search rate, since the hit phase fetches no tiles, and loses 2.7
-points of array utilization in the streaming phase (59.27% against 61.97%),
-while the fill channel stalls 1,967 cycles: most held beats meet a read
-again in every one of their four cycles, so the read is still repeated and
-the fill waits as well.
+keeps the search rate on hits, since the hit phase fetches no tiles. In the
+streaming phase it keeps 83% of revision A's search rate (5.271 against 6.323
+M/s) and loses 9.4 points of array utilization (51.69% against 61.09%), while
+the fill channel stalls 2,244 cycles: most held beats meet a read again in
+every one of their four cycles, so the read is still repeated and the fill
+waits as well. These figures are from the bench of commit `b392313` (seed 1);
+release 1.1's bench, whose hit phase was shorter, gave 59.27% against 61.97%
+and 1,967 stall cycles.
 
 ## Seacliff-ME 64
 
@@ -161,68 +169,102 @@ the levels `me_engine_64` and `seacliff_me_64`, so that their netlist, LEF
 and Liberty views cannot be mixed up with the 32-unit engine's. Clocks, modes,
 ports and port budgets are those of the 32-unit design, and the engine's pin
 channels are 13 um wide, which keeps the top at 2:1 around the taller array
-(specification, Seacliff-ME 64). Revision B is not built for the derivative.
-The derivative's RTL is frozen after its first full pass, with the RTL files
-as they stand since commit `04c17b1`.
+(specification, Seacliff-ME 64). The derivative's RTL is frozen after its
+first full pass, with the RTL files as they stand since commit `04c17b1`.
+
+Revision B of the derivative is the same ECO on the derivative's final
+engine: `make DESIGN=me_engine_64 THREADS=6 revb-sources revb-synth revb-eco
+revb-views revb-top-gds` added 141 cells, removed 118, resized 2 and moved 1
+(142 added or moved, against 300), with the four new flip-flops on existing
+clock leaves and in scan chain 0, and floorplan, macros, clock tree and power
+grid frozen ([runs/seacliff_me_64_revb.rst](runs/seacliff_me_64_revb.rst)).
+Its configurations are `signoff/me_engine_64_revb.toml` and
+`signoff/seacliff_me_64_revb.toml`.
 
 `make signoff-64` builds both derivative levels from a clean checkout, runs
-the sign-off command whole on each and then the own checks on the derivative
-(`make own-checks-64`). It is a target of its own because, beside `make
-signoff`, the whole would no longer end within about four hours on 15 cores,
-and a release runs it beside `make signoff`. Single stages take
-`DESIGN=me_engine_64` or `DESIGN=seacliff_me_64`.
+the sign-off command whole on each and the own checks on the derivative
+(`make own-checks-64`), then builds revision B by its ECO, runs its checks
+and the sign-off command whole on both its levels. It is a target of its own
+because, beside `make signoff`, the whole would not end within about four
+hours on 15 cores, and a release runs it beside `make signoff`. Single stages
+take `DESIGN=me_engine_64` or `DESIGN=seacliff_me_64`.
 
-Figures are from `make signoff-64 SIGNOFF_RECORD=--record` on the tree of
-commit `04e47a3` from an empty build folder
+Revision A's figures are from `make signoff-64 SIGNOFF_RECORD=--record` on
+the tree of commit `04e47a3` from an empty build folder
 ([runs/seacliff_me_64_first_pass.rst](runs/seacliff_me_64_first_pass.rst)),
-which took 1 hour 48 minutes on 15 cores: 5 minutes of layouts, 25 for the
-engine's whole run, 76 for the top's and 5 for the own checks. The recorded
-figures are the derivative's rows of [runs/signoff.csv](runs/signoff.csv).
+which took 1 hour 48 minutes on 15 cores, except the bench figures, which
+come from the sustained workload recorded on commit `ba21fdc`. Revision B's
+are from its whole runs with `--record`, the engine's on `ba21fdc` (18
+minutes at seven jobs) and the top's on `613006a` (65 minutes at eight). The
+recorded figures are the derivative's rows of
+[runs/signoff.csv](runs/signoff.csv).
 
 ![Finished Seacliff-ME 64 cluster, 802.224 x 401.760 um](runs/seacliff_me_64_final.png)
 
-| Target | Limit | Seacliff-ME 64 | Run |
-|---|---|---|---|
-| Sign-off verdict, engine | `SIGNOFF PASS` | PASS, 27 checks | `make signoff-64` |
-| Sign-off verdict, top | `SIGNOFF PASS` | PASS, 29 checks (levels and goals among them) | `make signoff-64` |
-| Core clock, setup at SS (engine) | 1.176 ns, slack >= 0 | +46.0 ps, extracted | `make signoff-64` |
-| Hold at FF (engine) | slack >= 0 | +12.3 ps | `make signoff-64` |
-| Core clock, setup at SS (top, engine views) | 1.176 ns, slack >= 0 | +56.3 ps | `make signoff-64` |
-| Hold at FF (top, engine views) | slack >= 0 | +11.1 ps | `make signoff-64` |
-| Flat timing, eight routed engines | slack >= 0, both modes | setup +30.5 ps at SS, hold +13.6 ps at FF | `check-flat-timing`, `make signoff-64` |
-| Engine port budgets on the routed cluster | within budget | every group, 140.9 ps at the tightest ([doc/port_budgets_64.rst](doc/port_budgets_64.rst)) | `check-port-budgets`, `make signoff-64` |
-| Clock skew at port registers | 58.8 ps | engine 15.6 ps, top 19.5 ps; top tree latency 459 ps at SS | `make signoff-64` |
-| Engine outline | 55% utilization; goal to come | 187.92 x 165.51 um, 31,102.6 um2 (core 185.760 x 163.350 um) | `make signoff-64` |
-| Top outline | two rows of four, channels, about 2:1; goal to come | 802.224 x 401.760 um, 322,301.5 um2, 2.00:1, 13 um engine pin channels | `make signoff-64` |
-| Engine utilization, routed | 55% (band 52 to 58%) | 54.8% | `check-utilization`, `make signoff-64` |
-| SLVT share | at most 35% | engine 1.7%, top 17.3% | `check-slvt`, `make signoff-64` |
-| Static IR drop | engine 1%, top 2%, sum 3% | engine 0.47% (VDD), 0.77% (VSS); top 1.52% (VDD), 1.44% (VSS); sum 2.29% | `make signoff-64`, `check-ir-split` |
-| DRC, LVS, routing, slew and capacitance | clean | engine clean on 65 of 323 windows, top on 665 of 3,321; LVS, routing, slew and capacitance clean | `make signoff-64` |
-| Equivalence and RTL match | proved | proved at both levels | `make signoff-64` |
-| Scan shift, 19 chains | every chain shifts | passes on both final layouts (chains of up to 5,985) | `check-scan-shift`, `make signoff-64` |
-| Four-state reset, no control output unknown | none | passes on RTL, synthesized and final netlists | `check-reset-x*`, `make signoff-64` |
-| Search rate on hits | 6.6 M/s | 6.641 M/s | cluster bench, test=workload |
-| Fill beat written after the port | at most 5 cycles | 3 cycles | cluster bench, test=workload |
-| Engine size | ceiling 52,000 cells | 41,136 synthesized, 52,880 routed | `make signoff-64` |
-| Top size | ceiling 28,000 cells | 17,086 synthesized, 35,087 routed | `make signoff-64` |
-| Power | measured | engine 56.04 mW, top 457.0 mW | `make signoff-64` |
-| Coverage | 90% lines and branches | engine 99.9% and 99.7%; top 99.0% and 98.5% | `make signoff-64` |
-| Mutants caught | 85% of 30, 70% of 20 in control | engine 27 of 30, 19 of 20; top 27 of 30, 19 of 20 | `make signoff-64` |
+| Target | Limit | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| Sign-off verdict, engine | `SIGNOFF PASS` | PASS, 27 checks | PASS, 29 checks | whole runs |
+| Sign-off verdict, top | `SIGNOFF PASS` | PASS, 29 checks (levels and goals among them) | 29 checks pass; mutants fail (25 of 30), listed in `signoff/pending` | whole runs |
+| Core clock, setup at SS (engine) | 1.176 ns, slack >= 0 | +46.0 ps, extracted | +16.0 ps (`fill_valid` to `fill_ready_q`) | whole runs |
+| Hold at FF (engine) | slack >= 0 | +12.3 ps | +12.9 ps | whole runs |
+| Core clock, setup at SS (top, engine views) | 1.176 ns, slack >= 0 | +56.3 ps | +56.3 ps | whole runs |
+| Hold at FF (top, engine views) | slack >= 0 | +11.1 ps | +11.1 ps | whole runs |
+| Flat timing, eight routed engines | slack >= 0, both modes, no loaded net on wire load | setup +30.5 ps at SS, hold +13.6 ps at FF; all 4,354 nets across the engines' edges joined from both levels' parasitics, and the 660 drivers without parasitics are unloaded outputs | not run | `check-flat-timing` on the layouts of `d0bada3` ([runs/flat_timing.rst](runs/flat_timing.rst)) |
+| Engine port budgets on the routed cluster | within budget | every group, 140.9 ps at the tightest ([doc/port_budgets_64.rst](doc/port_budgets_64.rst)) | not run | `check-port-budgets`, `make signoff-64` |
+| Clock skew at port registers | 58.8 ps | engine 15.6 ps, top 19.5 ps; top tree latency 459 ps at SS | the same | whole runs |
+| Engine outline | die at most 31,350 um2 | 187.92 x 165.51 um, 31,102.6 um2 (core 185.760 x 163.350 um) | frozen | whole runs |
+| Top outline | die at most 324,300 um2; its own die within 0.5% (`check-top-floorplan`) | 802.224 x 401.760 um, 322,301.5 um2, 2.00:1, 13 um engine pin channels | frozen | whole runs |
+| Engine utilization, routed | 55% (band 52 to 58%) | 54.8% | frozen | `check-utilization`, `make signoff-64` |
+| SLVT share | at most 35% | engine 1.7%, top 17.3% | | `check-slvt`, `make signoff-64` |
+| Static IR drop | engine 1%, top 2%, sum 3% | engine 0.47% (VDD), 0.77% (VSS); top 1.52% (VDD), 1.44% (VSS); sum 2.29% | engine 0.47%, 0.78%; top 1.50%, 1.41% | whole runs, `check-ir-split` |
+| DRC, LVS, routing, slew and capacitance | clean | engine and top clean on the default draws (65 of 323 and 665 of 3,321 windows), and with engine seeds 26, 8 and 3 every bank and buffer pin edge, and with top seed 2 every engine edge, channel, the fabric port region and the die's pin edges; LVS, routing, slew and capacitance clean | clean on the default draws; LVS, routing, slew and capacitance clean | whole runs, [runs/seacliff_me_64_drc_draws.rst](runs/seacliff_me_64_drc_draws.rst) |
+| Equivalence and RTL match | proved | proved at both levels | proved at both levels | whole runs |
+| Scan shift, 19 chains | every chain shifts | passes on both final layouts (chains of up to 5,985) | passes (chains of up to 5,989) | `check-scan-shift`, `revb-checks` |
+| Four-state reset, no control output unknown | none | passes on RTL, synthesized and final netlists | passes on the final netlists | `check-reset-x*`, `revb-checks` |
+| Search rate on hits, sustained | 6.6 M/s | 6.616 M/s (1,027.8 cycles per search) | 6.614 M/s | cluster bench, test=workload |
+| Search rate, streaming | measured | 7.848 M/s | 5.522 M/s (70% of A) | cluster bench, test=workload |
+| Array utilization, streaming | measured | 42.44% | 30.23% | cluster bench, test=workload |
+| Fill-stall cycles, streaming | measured | 0 | 3,443 | cluster bench, test=workload |
+| Fill beats per 1,024 cycles, streaming (with a beat offered) | measured | 421.4 (1,024) | 296.5 (400.7) | cluster bench, test=workload |
+| Fill beat written after the port (conflict-free beats) | at most 5 cycles | 3 cycles | 3 cycles (19 over all beats) | cluster bench, test=workload |
+| Engine size | ceiling 52,000 cells | 41,136 synthesized, 52,880 routed | 41,196 synthesized, 52,903 routed | whole runs |
+| ECO cells added plus moved | at most 300 | | 142 (141 added, 1 moved; 118 removed, 2 resized) | whole runs |
+| Top size | ceiling 28,000 cells | 17,086 synthesized, 35,087 routed | unchanged | whole runs |
+| Power | measured | engine 56.04 mW, top 457.0 mW | engine 56.28 mW, top 458.3 mW | whole runs |
+| Coverage | 90% lines and branches | engine 99.9% and 99.7%; top 99.0% and 98.5% | engine 99.9% and 99.7%; top 99.9% and 99.5% | whole runs |
+| Mutants caught | 85% of 30, 70% of 20 in control | engine 27 of 30, 19 of 20; top 27 of 30, 19 of 20 | engine 28 of 30, 19 of 20; top 25 of 30 (fails), 20 of 20 | whole runs |
+
+The search rate on hits is sustained: the workload's hit phase now fills
+all 128 block slots before it takes the rate, so each block's four pixel
+writes wait for cycles without a buffer read, as design review finding G4
+predicted. The goal is met with 0.24% to spare (0.42% at 32 units, 3.314
+M/s). Revision B costs the streaming phase 30% of its search rate at 64
+units, against 17% at 32 units: every array step reads all eight banks, so a
+fill beat for a working engine is held for the whole four cycles, and the
+cluster then takes 400.7 of every 1,024 beats the fabric offers
+(specification, Revision B at 64 units; finding G6). The hit phase fetches
+no tiles, so its rate is the same in both revisions.
+
+Revision B's top is not signed off. Its mutation check catches 25 of 30,
+where 26 are needed, and the five survivors are the mutation points that
+survive in the 32-unit revision B top, with no new one. The row in
+[signoff/pending](signoff/pending) gives each cause. The row was added
+while the run was in DRC, so that run's verdict reads FAIL. With the row in
+place every failure of such a run is pending, which the sign-off command
+reports as OPEN; that has not been run yet.
 
 The testbench runs at both widths from one source ([tb/README.rst](tb/README.rst)),
 and the design review holds the derivative's findings G1 to G10
 ([doc/design_review.rst](doc/design_review.rst)). The 32-unit levels
 synthesize to the same netlists and build the same DEF files, views and GDS
-as before, from the tree of commit `04c17b1`.
+as before.
 
-What is open: nothing is pending. The thin figures and weaknesses
-left for the derivative's closure are listed in the record: the throughput
-margin of 0.6% (0.2% sustained by design review finding G4, not measured),
-the engine's VSS drop at 0.77% of 1%, the top's hold of +11.1 ps, DRC on
-the default draw of windows only, 660 port nets timed on wire load in the
-flat run, the mutant survivors (top control 109 with a written reason), and
-the testbench's watchdogs, which are sized for 32 units and not derived from
-the width. The outline goals are not yet in the derivative's limits.
+What is open for release 1.2: the release run itself, revision B's top
+mutants (pending), the own checks and the further DRC draws on revision B's
+layouts, and a whole run of `make signoff-64` with its revision B steps. The
+thin figures are the throughput margin of 0.24%, the engine's VSS drop at
+0.78% of 1%, revision B's engine setup of +16.0 ps and the top's hold of
++11.1 ps.
 
 ## Using the repository
 
@@ -230,7 +272,7 @@ The test command is
 
     make ci
 
-which CI runs through `.ci/run`. It runs the unit benches; the cluster testbench and the engine's own bench with coverage and mutants through the sign-off command; the engine's flow through placement with its floorplan and scan checks, their bad inputs, and an equivalence proof of the placed netlist; the top synthesized and placed on views written from the placed engine, with its floorplan check and its bad input; and the early constraint checks of both levels on their placed layouts. For Seacliff-ME 64 it runs the lock, design and bench checks of both levels, places the engine on its flow, and runs the early checks of both levels, the top placed on views of the placed engine. The jobs share fifteen threads. Clean-clone trials with an empty HOME printed 13 passed, 0 failed: for commit `5433363` in 17 minutes on a quiet machine, for `04e47a3` in 19 minutes beside a whole sign-off run at eight jobs, and for `6a66c16` in 25 minutes beside the top's run at twelve. `make model` runs the protocol
+which CI runs through `.ci/run`. It runs the unit benches; the cluster testbench and the engine's own bench with coverage and mutants through the sign-off command; the engine's flow through placement with its floorplan and scan checks, their bad inputs, and an equivalence proof of the placed netlist; the top synthesized and placed on views written from the placed engine, with its floorplan check and its bad input; and the early constraint checks of both levels on their placed layouts. For Seacliff-ME 64 it runs the lock, design and bench checks of both levels, places the engine on its flow, and runs the early checks of both levels, the top placed on views of the placed engine. The jobs share fifteen threads. Clean-clone trials with an empty HOME printed 13 passed, 0 failed: for commit `c1bbdf6` in 13 minutes with one DRC run at four jobs beside it, for commit `5433363` in 17 minutes on a quiet machine, for `04e47a3` in 19 minutes beside a whole sign-off run at eight jobs, and for `6a66c16` in 25 minutes beside the top's run at twelve. `make model` runs the protocol
 models (outside CI; needs Debian's `rumur`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS with the
@@ -254,8 +296,8 @@ took 2 hours 58 minutes: 7 minutes of layouts, 39 for each engine's whole run an
 Single stages: `make DESIGN=me_engine THREADS=6 synth floorplan place cts
 route finish gds views`, `make DESIGN=seacliff_me THREADS=6 synth floorplan
 place cts route finish gds`, `make final-image`, `make equiv`, `make
-port-budgets`, `make handoff` (the views of both revisions under
-`build/handoff`, described in the integration notes), the revision B targets
+port-budgets`, `make handoff` (the views of both designs and both revisions under
+`build/handoff`, each folder checked, described in the integration notes), the revision B targets
 above, and each own check (`check-reset-x`, `check-scan-shift`,
 `check-slvt`, `check-utilization`, `check-ir-split`, `check-flat-timing`,
 `check-port-budgets`, with their bad inputs in `test-own-checks`). A layout
