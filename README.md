@@ -108,6 +108,12 @@ bench of the revision B patch, which waits for every engine to be idle
 before clearing the counters; the frozen revision A bench gives 61.14% and 0
 on the same design.
 
+The search rates and streaming figures in the table come from release 1.1's
+bench, whose hit phase ended before the block slots filled. The sustained
+hit phase, recorded on commit `ba21fdc`, gives 3.314 M/s in both revisions
+(2,051.7 cycles per search), and in streaming 61.09% and 51.69% array
+utilization with 0 and 2,244 fill-stall cycles.
+
 The thin margins of the first pass: the engine's IR drop is 0.62% of its 1%
 share, as before, and the top's hold at FF is +12.6 ps against +9.9 ps in the
 first pass.
