@@ -329,9 +329,11 @@ layouts and on both levels' sign-off runs, and all twelve passed:
 The flat timing of the cluster with its eight routed engines gives +30.5 ps
 of setup at SS, less than the top's +56.3 ps on the engine views: the flat
 run sees each engine's own clock tree under the top's. Its 660 drivers
-without parasitics are the engines' port nets that the flat netlist joins
-across the boundary; they are timed on wire load, and that is a weakness of
-this check, listed below. The engine port budgets, derived from the routed
+without parasitics were read in this pass as the engines' port nets, timed on
+wire load. A later look found them to be outputs without loads (carries of
+full adders and unused tag SRAM bits), and the port nets joined from both
+levels' parasitics (record "Flat timing of the routed cluster", section
+"Nets across the engines' edges"). The engine port budgets, derived from the routed
 derivative top, are in ``doc/port_budgets_64.rst`` (generated, by ``make
 DESIGN=seacliff_me_64 port-budgets``, and unchanged by this run); every group is within the 32-unit budgets, the tightest,
 the fills, by 140.9 ps.
@@ -432,11 +434,9 @@ Weaknesses and thin figures, left for the derivative's closure:
 - The top's hold at FF is +11.1 ps, on a scan hop between fill capture
   registers; the flat run finds +13.6 ps at FF.
 - DRC ran on the sign-off command's default draw only: 65 of 323 windows of
-  the engine and 665 of 3,321 of the top. The 32-unit levels were also run
-  with further seeds that hold every macro pin edge, every engine edge and
-  channel; that was not done for the derivative.
-- The flat timing leaves 660 drivers without parasitics, the port nets that
-  join the top and the engines, which it times on wire load.
+  the engine and 665 of 3,321 of the top. Further draws that hold every
+  macro pin edge of the engine and every place of the top's list were run
+  after this pass (record "DRC draws of Seacliff-ME 64").
 - Surviving mutants: engine 1, 25 and 29 of the whole draw and 99 of the
   control draw; top 7, 16 and 26 of the whole draw and 109 (``advance`` of
   the fill route stuck at 1) of the control draw, for which the testbench
@@ -446,9 +446,9 @@ Weaknesses and thin figures, left for the derivative's closure:
   pace phases do; they hold at 64 units with the closest, ``one_engine``, at
   20,074 of 25,500 cycles. The 150-cycle window in which ``cache_corners``
   measures the array's work during a held miss is the same at both widths.
-- The top floorplan check's 10% outline tolerance cannot tell the
-  derivative's 802 x 402 um from the 32-unit top's 750 x 380 um.
-- The bad-input test of the floorplan check writes its logs into the
-  layout's build folder.
+- The top floorplan check's 10% outline tolerance could not tell the
+  derivative's 802 x 402 um from the 32-unit top's. It now holds each top to
+  its own die within 0.5%, and its bad-input test, like the engine's, writes
+  its logs under the checks' folder instead of the layout's build folder.
 - The derivative has no revision B and no outline goals in its limits yet;
   its die figures above are the candidates for those goals.

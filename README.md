@@ -189,15 +189,15 @@ figures are the derivative's rows of [runs/signoff.csv](runs/signoff.csv).
 | Hold at FF (engine) | slack >= 0 | +12.3 ps | `make signoff-64` |
 | Core clock, setup at SS (top, engine views) | 1.176 ns, slack >= 0 | +56.3 ps | `make signoff-64` |
 | Hold at FF (top, engine views) | slack >= 0 | +11.1 ps | `make signoff-64` |
-| Flat timing, eight routed engines | slack >= 0, both modes | setup +30.5 ps at SS, hold +13.6 ps at FF | `check-flat-timing`, `make signoff-64` |
+| Flat timing, eight routed engines | slack >= 0, both modes; no loaded net without parasitics | setup +30.5 ps at SS, hold +13.6 ps at FF; every net across an engine's edge joined from both levels' parasitics, 660 unloaded outputs without parasitics | `check-flat-timing`, `make signoff-64` |
 | Engine port budgets on the routed cluster | within budget | every group, 140.9 ps at the tightest ([doc/port_budgets_64.rst](doc/port_budgets_64.rst)) | `check-port-budgets`, `make signoff-64` |
 | Clock skew at port registers | 58.8 ps | engine 15.6 ps, top 19.5 ps; top tree latency 459 ps at SS | `make signoff-64` |
 | Engine outline | 55% utilization; goal to come | 187.92 x 165.51 um, 31,102.6 um2 (core 185.760 x 163.350 um) | `make signoff-64` |
-| Top outline | two rows of four, channels, about 2:1; goal to come | 802.224 x 401.760 um, 322,301.5 um2, 2.00:1, 13 um engine pin channels | `make signoff-64` |
+| Top outline | two rows of four, channels, its own die within 0.5%; goal to come | 802.224 x 401.760 um, 322,301.5 um2, 2.00:1, 13 um engine pin channels | `make signoff-64`, `check-top-floorplan` |
 | Engine utilization, routed | 55% (band 52 to 58%) | 54.8% | `check-utilization`, `make signoff-64` |
 | SLVT share | at most 35% | engine 1.7%, top 17.3% | `check-slvt`, `make signoff-64` |
 | Static IR drop | engine 1%, top 2%, sum 3% | engine 0.47% (VDD), 0.77% (VSS); top 1.52% (VDD), 1.44% (VSS); sum 2.29% | `make signoff-64`, `check-ir-split` |
-| DRC, LVS, routing, slew and capacitance | clean | engine clean on 65 of 323 windows, top on 665 of 3,321; LVS, routing, slew and capacitance clean | `make signoff-64` |
+| DRC, LVS, routing, slew and capacitance | clean | engine clean on 65 of 323 windows, and with seeds 26, 8 and 3 every bank and buffer pin edge; top clean on 665 of 3,321, and on the draw of seed 2, which holds every engine's spine edge, every channel, the fabric port region and the die's pin edges; LVS, routing, slew and capacitance clean | `make signoff-64`; `runs/seacliff_me_64_drc_draws.rst` |
 | Equivalence and RTL match | proved | proved at both levels | `make signoff-64` |
 | Scan shift, 19 chains | every chain shifts | passes on both final layouts (chains of up to 5,985) | `check-scan-shift`, `make signoff-64` |
 | Four-state reset, no control output unknown | none | passes on RTL, synthesized and final netlists | `check-reset-x*`, `make signoff-64` |
@@ -218,11 +218,10 @@ as before, from the tree of commit `04c17b1`.
 What is open: nothing is pending. The thin figures and weaknesses
 left for the derivative's closure are listed in the record: the throughput
 margin of 0.6% (0.2% sustained by design review finding G4, not measured),
-the engine's VSS drop at 0.77% of 1%, the top's hold of +11.1 ps, DRC on
-the default draw of windows only, 660 port nets timed on wire load in the
-flat run, the mutant survivors (top control 109 with a written reason), and
-the testbench's watchdogs, which are sized for 32 units and not derived from
-the width. The outline goals are not yet in the derivative's limits.
+the engine's VSS drop at 0.77% of 1%, the top's hold of +11.1 ps, the
+mutant survivors (top control 109 with a written reason), and the
+testbench's watchdogs, which are sized for 32 units and not derived from the
+width. The outline goals are not yet in the derivative's limits.
 
 ## Using the repository
 
