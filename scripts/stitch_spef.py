@@ -167,15 +167,15 @@ def main():
                 instance, pin = words[1].split(":", 1)
                 top_engine_pins.add((unescape(top_names.get(instance, instance)), unescape(pin)))
         for instance, pin, direction in pins_of_net[name]:
+            if top and (instance, pin) not in top_engine_pins:
+                failures.append(f"top net {name} reaches {instance}/{pin} in the netlist but not in {args.top_spef}")
+            top_engine_pins.discard((instance, pin))
             if instance not in instance_token:
                 failures.append(f"engine instance {instance} is not named in {args.top_spef}")
                 continue
             if pin not in port_net:
                 failures.append(f"{instance}/{pin} has no engine port net")
                 continue
-            if top and (instance, pin) not in top_engine_pins:
-                failures.append(f"top net {name} reaches {instance}/{pin} in the netlist but not in {args.top_spef}")
-            top_engine_pins.discard((instance, pin))
             piece = port_net[pin]
             renamed = {}
             for words in piece.cap + piece.res:
