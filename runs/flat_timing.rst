@@ -97,8 +97,8 @@ passed, with its worst setup moved from +30.5 to +40.5 ps:
 
 The timing session alone cannot see it either, since the 128 drivers have no
 load. The joining described next refuses that input at once, on each of the
-engine's 816 ports and 6,528 engine pins (7,344 faults, the first ``engine port asg_cmd_data[0]
-has no net``).
+engine's 816 ports and 6,528 engine pins (7,344 faults, the first
+``engine port asg_cmd_data[0] has no net``).
 
 The check now joins the pieces itself. A first session of the timer links the
 netlists and writes each engine pin with its top net and the number of pins

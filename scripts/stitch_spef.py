@@ -109,12 +109,16 @@ def main():
     pins_of_net = defaultdict(list)
     net_pins = {}
     instances = set()
+    failures = []
     for number, line in enumerate(Path(args.boundary).read_text().splitlines(), 1):
         words = line.split("\t")
         if len(words) != 5:
             sys.exit(f"stitch_spef: {args.boundary} line {number} not understood: {line}")
         instance, pin, direction, net, count = words
         instances.add(instance)
+        if net == "-":
+            failures.append(f"{instance}/{pin} has no top net, so its engine wire would go untimed")
+            continue
         pins_of_net[net].append((instance, pin, direction))
         net_pins[net] = int(count)
     if not pins_of_net:
@@ -133,7 +137,6 @@ def main():
             sys.exit(f"stitch_spef: engine net {engine_name(net.token)} has {len(ports)} ports")
         port_net[engine_name(ports[0])] = net
     port_tokens = {net.token for net in port_nets}
-    failures = []
     for port in engine_ports:
         if port not in port_net:
             failures.append(f"engine port {port} has no net in {args.engine_spef}")
