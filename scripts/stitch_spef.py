@@ -109,12 +109,16 @@ def main():
     pins_of_net = defaultdict(list)
     net_pins = {}
     instances = set()
+    failures = []
     for number, line in enumerate(Path(args.boundary).read_text().splitlines(), 1):
         words = line.split("\t")
         if len(words) != 5:
             sys.exit(f"stitch_spef: {args.boundary} line {number} not understood: {line}")
         instance, pin, direction, net, count = words
         instances.add(instance)
+        if net == "-":
+            failures.append(f"{instance}/{pin} has no top net, so its engine wire would go untimed")
+            continue
         pins_of_net[net].append((instance, pin, direction))
         net_pins[net] = int(count)
     if not pins_of_net:
@@ -133,7 +137,6 @@ def main():
             sys.exit(f"stitch_spef: engine net {engine_name(net.token)} has {len(ports)} ports")
         port_net[engine_name(ports[0])] = net
     port_tokens = {net.token for net in port_nets}
-    failures = []
     for port in engine_ports:
         if port not in port_net:
             failures.append(f"engine port {port} has no net in {args.engine_spef}")
@@ -167,15 +170,15 @@ def main():
                 instance, pin = words[1].split(":", 1)
                 top_engine_pins.add((unescape(top_names.get(instance, instance)), unescape(pin)))
         for instance, pin, direction in pins_of_net[name]:
+            if top and (instance, pin) not in top_engine_pins:
+                failures.append(f"top net {name} reaches {instance}/{pin} in the netlist but not in {args.top_spef}")
+            top_engine_pins.discard((instance, pin))
             if instance not in instance_token:
                 failures.append(f"engine instance {instance} is not named in {args.top_spef}")
                 continue
             if pin not in port_net:
                 failures.append(f"{instance}/{pin} has no engine port net")
                 continue
-            if top and (instance, pin) not in top_engine_pins:
-                failures.append(f"top net {name} reaches {instance}/{pin} in the netlist but not in {args.top_spef}")
-            top_engine_pins.discard((instance, pin))
             piece = port_net[pin]
             renamed = {}
             for words in piece.cap + piece.res:
