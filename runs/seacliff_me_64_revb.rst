@@ -367,6 +367,6 @@ steps ran one by one as above. The own checks of the derivative (utilization,
 SLVT, IR split, flat timing, port budgets) were not run on revision B, whose
 engine is revision A's with 142 cells changed. The DRC of both revision B
 levels ran on the default draw of windows only; the further draws that hold
-every place were made on revision A's layouts (*Seacliff-ME 64, DRC draws*),
+every place were made on revision A's layouts (*DRC draws of Seacliff-ME 64*),
 and they are not repeated on revision B's. The lock check of the ``--only``
 runs found no locked copy in the work tree; the whole runs passed it.
