@@ -79,7 +79,15 @@ reason = "the asynchronous ring reset enters me_reset_sync, whose first two flop
 
 [[crossing]]
 scheme = "static"
-from = ["u_engine*.req_data"]
+from = [
+  "u_engine*.req_data[0]", "u_engine*.req_data[1]", "u_engine*.req_data[2]", "u_engine*.req_data[3]", "u_engine*.req_data[4]", "u_engine*.req_data[5]",
+  "u_engine*.req_data[6]", "u_engine*.req_data[7]", "u_engine*.req_data[8]", "u_engine*.req_data[9]", "u_engine*.req_data[10]", "u_engine*.req_data[11]",
+  "u_engine*.req_data[12]", "u_engine*.req_data[13]", "u_engine*.req_data[14]", "u_engine*.req_data[15]", "u_engine*.req_data[16]", "u_engine*.req_data[17]",
+  "u_engine*.req_data[18]", "u_engine*.req_data[19]", "u_engine*.req_data[20]", "u_engine*.req_data[21]", "u_engine*.req_data[22]", "u_engine*.req_data[23]",
+  "u_engine*.req_data[24]", "u_engine*.req_data[25]", "u_engine*.req_data[26]", "u_engine*.req_data[27]", "u_engine*.req_data[28]", "u_engine*.req_data[29]",
+  "u_engine*.req_data[30]", "u_engine*.req_data[31]", "u_engine*.req_data[32]", "u_engine*.req_data[33]", "u_engine*.req_data[34]", "u_engine*.req_data[35]",
+  "u_engine*.req_data[36]", "u_engine*.req_data[37]", "u_engine*.req_data[38]", "u_engine*.req_data[39]", "u_engine*.req_data[62]", "u_engine*.req_data[63]",
+]
 reason = "bits 63:62 and 39:0 of a tile request are zero by format, and the engine drives them from tie cells, so its timing model gives them no clock"
 
 [[crossing]]
