@@ -52,7 +52,11 @@ Clocks
      - 100 MHz
 
 The cluster's timing allows 35 ps of setup uncertainty and 8 ps of hold
-uncertainty on both clocks. The two clocks need no phase relation. In
+uncertainty on both clocks. Its SS and FF timing, and every Liberty view
+handed over at SS and FF, rest on the SRAM macros' single typical-corner view,
+whose delay arcs are derated by 10% and whose setup and hold checks keep their
+typical values, so those figures and views are estimates (specification,
+Clocks and resets). The two clocks need no phase relation. In
 functional use ``scan_en`` and ``scan_mode`` must be held at 0, and the SoC's
 clock tree must balance the cluster's ``core_clk`` insertion delay, which the
 Liberty view gives, against the flops that talk to the cluster's ports.
@@ -76,8 +80,10 @@ so three things must happen in the SoC at the same time:
 - The result sink drops a search whose three beats had not all left before the
   reset.
 
-A ring reset alone loses only the ring access in flight. The ring master should
-repeat it, keeping in mind that a write may already have taken effect.
+A ring reset alone loses the ring access in flight and every byte that reaches
+the node while it is in reset, up to edge 4 of the release, packets for other
+nodes included. The ring master should repeat the access, keeping in mind that
+a write may already have taken effect.
 
 Port timing
 -----------
@@ -419,7 +425,9 @@ which ``ENGINE`` and ``TOP`` are the folder's two cells and ``NAME`` is either.
    * - engine timing
      - ``ENGINE_SS.lib``, ``ENGINE_TT.lib``, ``ENGINE_FF.lib``
      - each written in a session of its own corner, from constraints without
-       the driving cell and the scan enable's case analysis
+       the driving cell and the scan enable's case analysis; the SS and FF
+       views are estimates, since the SRAM arcs inside them come from the
+       typical-corner SRAM view
    * - parasitics
      - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
      - one extraction of each final layout, the same for every corner, since

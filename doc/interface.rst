@@ -142,7 +142,8 @@ Commands
 --------
 
 A block is a run of one to four search commands, the last with ``last`` set,
-together with the eight pixel beats of its current block. A fourth search
+together with the eight pixel beats of its current block. A block may hold
+more than one search of one reference. A fourth search
 command ends its block whether or not ``last`` is set. Commands and pixels
 arrive on separate ports and are paired by order: the n-th block of commands
 goes with the n-th eight pixel beats. Blocks are numbered in arrival order from
@@ -189,14 +190,17 @@ reference ``ref`` whose top-left pixel is at
 Reference coordinates may be negative or beyond the picture; the fabric stop
 supplies whatever pixels the SoC defines there (usually edge padding).
 
-An invalidate command (kind 1) takes no pixels and carries no other field. It
+An invalidate command (kind 1) takes no pixels and carries no other field;
+its other bits are ignored. It
 waits until every search of earlier blocks has finished and handed its last
 result beat to the result path, and no fill is owed, then clears every
-engine's tile cache, and only then lets later commands in. Up to three result
-beats of earlier blocks may still be on their way out when later commands are
-taken; they leave in order as usual. An
-invalidate must come between blocks; one that arrives between the commands of
-a block is dropped like a reserved kind.
+engine's tile cache, and only then dispatches later commands. While it waits,
+the dispatcher's buffer can take up to three later commands at the port
+(besides commands dropped inside a block), so a transfer on ``cmd_*`` does not
+mark the drain. Up to three result beats of earlier blocks may still be on
+their way out when later blocks are dispatched; they leave in order as usual.
+An invalidate must come between blocks; one that arrives between the commands
+of a block is dropped like a reserved kind.
 Software sends it after a reference picture has been rewritten and before the
 first command that uses the new picture. Reserved kinds are accepted and
 dropped. A search command of kind 0 must be part of a block: the pixel source
@@ -425,7 +429,8 @@ value; a ring reset changes none.
      - 0
      - sum over the engines of cycles in which the array computed a group of
        rows; a repeated read cycle does not count, a row that is later
-       discarded does
+       discarded does: up to two rows after an early finish, which can be
+       computed after the search's last result beat has left
    * - 0x12
      - ``FILL_STALL``
      - read
@@ -465,8 +470,11 @@ Each round gives engine *e* up to its weight in requests. Credit that an engine
 leaves unused because it had no request carries into the next round, capped at
 one round's weight. Engines whose array is idle for want of a tile are served
 first, in round-robin order among themselves, and spend credit like the rest.
-A weight of 0 reads back as written and serves the engine only when no other
-engine has a request.
+A weight of 0 reads back as written and serves the engine only when no engine
+with a nonzero weight has a request; engines of weight 0 are then served round
+robin. Requests are granted into a two-entry queue in front of the request
+register, so while ``fab_req_ready`` is low up to three granted requests wait,
+and the rules above apply when a request is granted.
 
 Resets
 ------
@@ -493,7 +501,8 @@ search. After release, the first command is block 0.
 
 **Ring reset alone.** The ring node and its half of the crossing are cleared.
 An access in progress is lost (a write may or may not have taken effect). The
-core keeps working with its configuration.
+core keeps working with its configuration. The node passes bytes taken from
+edge 5 of the release on, so no packet may reach it earlier.
 
 Requests that meet
 ------------------
@@ -530,7 +539,8 @@ Requests that meet
    * - Ring access while the core is in reset
      - Status 0x02; nothing is read or written.
    * - Invalidate while fills are owed
-     - The invalidate waits for them; later commands wait for the invalidate.
+     - The invalidate waits for them; later commands are dispatched only
+       after it.
 
 Result values never depend on timing: only the order of release is fixed, and
 within the rules above every interleaving gives the same beats.

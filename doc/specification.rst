@@ -179,7 +179,8 @@ full.
 An invalidate command (kind 1) stops the command stream. The dispatcher waits
 until every engine shows ``stat_idle``, the outstanding-request FIFO is empty and
 the fill route holds no beat. It then pulses ``cfg_invalidate`` to all engines
-and takes the next command in the following cycle. Reserved kinds are taken
+and dispatches the next block after it. Up to three later commands may
+already wait in the buffer behind the invalidate. Reserved kinds are taken
 and dropped.
 
 Refill arbiter
@@ -192,8 +193,9 @@ Within a class the arbiter goes round robin and charges every grant against the
 engine's credit. A round ends when no engine that has a request has credit
 left. Every engine then gets its weight (``WEIGHTS_LO``, ``WEIGHTS_HI``) as new
 credit, plus what it left unused for want of requests, with the carried part
-capped at one weight. An engine with weight 0 is granted only when no other
-engine has a request. The credit counters are 9 bits wide.
+capped at one weight. An engine with weight 0 is granted only when no engine
+with a nonzero weight has a request; engines of weight 0 are then served round
+robin. The credit counters are 9 bits wide.
 
 The request register follows one rule, which is the only use of
 ``fab_req_ready``::
@@ -901,7 +903,17 @@ In ``func`` mode ``scan_en`` and ``scan_mode`` are 0. In ``shift`` mode the
 tester drives both clocks at 100 MHz, ``scan_en`` and ``scan_mode`` are held at
 1 by case analysis, and only the scan chains are timed. Uncertainty is 35 ps
 for setup and 8 ps for hold on every clock in both modes, with a 5% on-chip
-variation derate. The two clocks have no timed path between them. Every
+variation derate. Timing is signed off at SS (0.63 V, 100 C) for setup and at
+FF (0.77 V, 0 C) for hold. The kit gives the three SRAM macros (``fakeram_256x128``,
+``fakeram7_64x256``, ``fakeram_32x46``) a single Liberty view, characterized at
+the typical corner (0.7 V, 25 C), and every flow and check here reads that view
+at SS and at FF alike. The SRAMs' delay arcs are derated by 10% (0.90 early,
+1.10 late) in place of 5%; their setup and hold checks keep their typical
+values at both corners. Every SS and FF timing figure that includes an SRAM
+arc, which covers the slacks of the engine, of the top through the engine's
+timing views, of flat timing and of the hand-off Liberty views, is therefore
+an estimate that rests on typical-only SRAM views. The two clocks have no timed
+path between them. Every
 crossing goes through ``me_sync`` or is data held stable under a synchronized
 handshake.
 

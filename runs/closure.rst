@@ -1,6 +1,13 @@
 Closure of revision A at the 55% outlines
 =========================================
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 The first full pass left both levels at SIGNOFF FAIL with their misses in the
 pending list. This record goes through the classes of violation in the order
 they were closed, with the runs that decided each. The release run at the end

@@ -1,6 +1,13 @@
 Flat timing of the routed cluster
 =================================
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 The project's flat timing check (``make check-flat-timing``) reads the
 final top netlist and eight copies of the final engine netlist, each engine's
 parasitics at its instance path (``read_spef -path``), and the top's

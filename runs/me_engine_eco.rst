@@ -1,6 +1,13 @@
 Engine: revision B as an ECO on revision A's final layout
 ==========================================================
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 Revision B changes only ``me_bank_arb``, but synthesis of the patched RTL
 restructures the whole engine a little (34,398 cells against 34,442), so the
 two netlists cannot be compared gate by gate. ``scripts/eco_cones.py``

@@ -1,6 +1,13 @@
 Engine: first whole sign-off
 ============================
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 This was the first engine layout taken past routing. The routed database of
 the flow as it stood (the stock tree settings with the SRAM clock pins left
 on the clock net) was filled, checked and streamed to GDS by the new finish

@@ -1,6 +1,13 @@
 Engine: power grid over the tag SRAMs, the channel feet and hold margin
 =======================================================================
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 The fourth whole run left the engine's static drop over its 1% share, and
 all of it sat in the two tag SRAMs:
 

@@ -1,6 +1,13 @@
 Engine: SRAM clock branches off the register tree
 =================================================
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 In the second and third runs the SRAM clock buffers hung straight on the
 register tree, four bank branches on one net of its second level. Those
 long loads slowed that net's subtree, and the registers' arrivals spread from

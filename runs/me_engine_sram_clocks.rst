@@ -1,6 +1,13 @@
 Engine: SRAM clock branches and a hold round on extracted wires
 ===============================================================
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 The first sign-off run left the SRAM clocks to the tree builder, which
 reached the bank clock pins over 84 um of minimum-width M5 and clocked the
 current-block buffers on a tree of their own, 172 ps ahead of the registers.

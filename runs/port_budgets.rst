@@ -1,6 +1,13 @@
 Engine port budgets against the routed cluster
 ==============================================
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 The engine is signed off alone against port budgets, the share of the cycle
 that its constraints give the top at each port group. An abstract signed off
 against a budget that the top does not keep says nothing about those ports, so

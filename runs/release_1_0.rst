@@ -1,6 +1,13 @@
 Release 1.0, commit ``05d61e4``
 ===============================
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 Release 1.0 is the run ``make signoff SIGNOFF_RELEASE=--release`` on a clean
 checkout of commit ``05d61e4``, with ``build/`` empty. It built the engine and
 the top to GDS with the layout stages at six threads, ran every own check,

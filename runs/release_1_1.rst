@@ -1,6 +1,13 @@
 Release 1.1, commit ``cd76b34``
 ===============================
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 Release 1.1 is the run ``make signoff SIGNOFF_RELEASE=--release`` on a clean
 checkout of commit ``cd76b34``, with ``build/`` empty. It built both levels to
 GDS with the layout stages at six threads, ran every own check, built

@@ -1,6 +1,13 @@
 Second release run, commit ``c2108c1``
 ======================================
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 This was to be the run of release 1.0, for revisions A and B:
 ``make signoff SIGNOFF_RELEASE=--release`` on a clean checkout of commit
 ``c2108c1``, with ``build/`` empty and nothing pending. It built the engine

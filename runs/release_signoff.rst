@@ -1,6 +1,13 @@
 Release run of revision A
 =========================
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 The release run is ``make signoff SIGNOFF_RECORD=--record`` on a clean
 checkout of commit ``a2f0185``, with ``build/`` empty. It built the engine and
 the top to GDS with the layout stages at six threads, ran the sign-off command

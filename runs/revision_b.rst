@@ -1,6 +1,13 @@
 Revision B: review, patches, ECO and workload
 =============================================
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 Revision B holds a fill beat that meets an array read on one of its banks for
 up to four cycles, with ``fill_ready`` low, and then writes it. The change was
 reviewed before the patch was written, by a reviewer who had only the

@@ -1,6 +1,13 @@
 Runs
 ====
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 Each row is a run that decided something. Placement runs of both levels are
 described in "Placement of both levels", and the trial synthesis in "Trial
 synthesis and array width". Timing figures are those of the sign-off run:

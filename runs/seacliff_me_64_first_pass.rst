@@ -1,6 +1,13 @@
 Seacliff-ME 64, first full pass
 ===============================
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 Seacliff-ME 64 is the cluster with 64 array units per engine, built from
 revision A's RTL with ``SEACLIFF_ME_64`` defined (specification, Seacliff-ME
 64). This record covers its trial synthesis and placement, the choice of the

@@ -1,6 +1,13 @@
 Seacliff-ME 64: revision B by ECO
 =================================
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 Revision B of Seacliff-ME 64 is the 32-unit revision B (the deferring bank
 arbitration, with ``fill_ready`` from a flip-flop) patched into the
 derivative's final engine by the same ECO stage. Both widths take one patched

@@ -1,6 +1,13 @@
 Trial synthesis and array width
 ===============================
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 The first full synthesis of the engine, at commit aa1f533, came out well
 above the plan's 26,000 instances at either array width. The requirements let
 the array be anything from 32 to 64 units after trial synthesis, with

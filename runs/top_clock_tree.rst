@@ -1,6 +1,13 @@
 Top: first clock tree and global route
 ======================================
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 The first clock tree of the top allows for the engines' own insertion: the
 engine's SS model gives 245.45 ps from its clock pin to its registers, and the
 tree feeds the engine clock pins 229 to 245 ps ahead of the top's registers.

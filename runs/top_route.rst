@@ -1,6 +1,13 @@
 Top: routing to GDS
 ===================
 
+.. note::
+   Timing figures at SS and FF in this record are estimates wherever a path
+   or check includes an SRAM arc: the three SRAM macros have only a view
+   characterized at the typical corner, whose delay arcs are derated by 10%
+   and whose setup and hold checks keep their typical values (specification,
+   Clocks and resets).
+
 The top now goes from placement through the clock tree, routing and finish to
 a GDS with the engines' layout merged in. Global routing ends with no
 overflow, the router leaves no violation, and the sign-off command's slack,
