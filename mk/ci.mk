@@ -3,19 +3,20 @@
 CI_OUT := build/ci
 CI_LAYOUT := $(CI_OUT)/layout
 CI_JOBS := ci-units ci-function-engine ci-function-top ci-engine-layout ci-engine-checks ci-engine-early \
-  ci-top-layout ci-top-early ci-function-64 ci-engine-64-layout ci-engine-64-early ci-top-64-layout ci-top-64-early
+  ci-top-layout ci-top-early ci-function-64 ci-engine-64-layout ci-engine-64-early ci-top-64-layout ci-top-64-early ci-revb
 
 .PHONY: ci ci-engine-lanes ci-layout ci-64-lane $(CI_JOBS)
 
 # Fifteen threads in all. A sign-off run keeps its share to the end, so the
-# top's function run, whose mutants take longest, gets eight from the start.
+# top's function run, whose mutants take longest, gets six from the start.
 # Four more first run the unit benches and place the engine, then hold the
-# engine's function run and the layout lane, two each. The last three take
-# Seacliff-ME 64's function runs, its engine's placement and early runs.
+# engine's function run and the layout lane, two each. Three take
+# Seacliff-ME 64's function runs, its engine's placement and early runs, and
+# the last two revision B's function runs, one width each.
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/*.ok
-	@$(MAKE) --no-print-directory -k -j 3 ci-function-top ci-engine-lanes ci-64-lane; status=$$?; \
+	@$(MAKE) --no-print-directory -k -j 4 ci-function-top ci-engine-lanes ci-64-lane ci-revb; status=$$?; \
 	  passed=0; failed=0; \
 	  for job in $(CI_JOBS); do \
 	    if [ -f $(CI_OUT)/$$job.ok ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$job failed"; fi; \
@@ -31,7 +32,7 @@ ci-engine-lanes:
 # Function
 ci-function-top:
 	@rm -f $(CI_OUT)/$@.ok
-	signoff run signoff/seacliff_me.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function/seacliff_me
+	signoff run signoff/seacliff_me.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/function/seacliff_me
 	@touch $(CI_OUT)/$@.ok
 
 ci-function-engine:
@@ -139,3 +140,29 @@ ci-top-64-early: ci-top-64-layout
 	@rm -f $(CI_OUT)/$@.ok
 	signoff run signoff/seacliff_me_64.toml --early $(CI_LAYOUT_64)/seacliff_me_64/placed.def -j 1 --out $(CI_OUT)/early/seacliff_me_64
 	@touch $(CI_OUT)/$@.ok
+
+# Revision B: the patched copy of the sources, the unit benches in it (the
+# bank arbitration of both revisions), then the lock, design and bench checks
+# of revision B's four configurations, one width on each of two threads. CI
+# builds no layout, so the engines' runs read no frozen-check exceptions
+# (signoff/revb_without_layout.toml).
+CI_REVB_RUN = signoff run signoff/$(1).toml $(2) --only lock,design,bench -j 1 --out $(CI_OUT)/function/$(1)
+CI_REVB_ENGINE = -D frozen_except=signoff/revb_without_layout.toml
+
+ci-revb:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/$@.ok
+	$(MAKE) --no-print-directory revb-sources
+	bash $(REVB)/tb/unit/run.sh $(abspath $(CI_OUT))/unit_revb > $(CI_OUT)/$@.log 2>&1 || { tail -30 $(CI_OUT)/$@.log; exit 1; }
+	@grep -E 'BENCH' $(CI_OUT)/$@.log
+	@$(MAKE) --no-print-directory -k -j 2 ci-revb-32 ci-revb-64
+	@touch $(CI_OUT)/$@.ok
+
+.PHONY: ci-revb-32 ci-revb-64
+ci-revb-32:
+	$(call CI_REVB_RUN,seacliff_me_revb)
+	$(call CI_REVB_RUN,me_engine_revb,$(CI_REVB_ENGINE))
+
+ci-revb-64:
+	$(call CI_REVB_RUN,seacliff_me_64_revb)
+	$(call CI_REVB_RUN,me_engine_64_revb,$(CI_REVB_ENGINE))

@@ -1,8 +1,13 @@
 # The ECO writes the frozen check's exceptions for its own build beside the
 # layout (frozen_except.toml), since the names of swept and moved cells change
 # with every build of revision A.
-include = ["signoff/me_engine_64.limits.toml", "build/revb/me_engine_64/frozen_except.toml"]
+include = ["signoff/me_engine_64.limits.toml", "$frozen_except"]
 design = "build/revb/designs/me_engine_64_revb.json"
+
+# Runs without a layout (CI's lock, design and bench) read no exceptions:
+# -D frozen_except=signoff/revb_without_layout.toml
+[vars]
+frozen_except = "build/revb/me_engine_64/frozen_except.toml"
 
 [files]
 synth = "build/revb/me_engine_64/synth.v"
