@@ -303,7 +303,10 @@ Single stages: `make DESIGN=me_engine THREADS=6 synth floorplan place cts
 route finish gds views`, `make DESIGN=seacliff_me THREADS=6 synth floorplan
 place cts route finish gds`, `make final-image`, `make equiv`, `make
 port-budgets`, `make handoff` (the views of both designs and both revisions under
-`build/handoff`, each folder checked, described in the integration notes), the revision B targets
+`build/handoff`, each folder checked, described in the integration notes), `make view-arcs`
+(the integration notes' table of the cluster models' worst arcs against the
+port budgets, from revision A's hand-off and final tops in `build/` or in
+`BUILD_ROOT`, into `build/view_arcs`, with its bad input in `test-view-arcs`), the revision B targets
 above, and each own check (`check-reset-x`, `check-scan-shift`,
 `check-slvt`, `check-utilization`, `check-ir-split`, `check-flat-timing`,
 `check-port-budgets`, with their bad inputs in `test-own-checks`). A layout
