@@ -504,7 +504,9 @@ leaves it the cycle less 35 ps of uncertainty and the outside share. An
 output arc is derated by 5% and counted from L. L is the mean register clock
 arrival of the final top at SS with the same constraints, 460.1 ps with 32
 units and 441.5 ps with 64. Output arcs are read at 10 fF, and every slew at
-0.
+0. ``make view-arcs`` writes the table and both figures of L, here from
+revision A's hand-off folders and final tops in the build folder of the
+release run of commit 831bb63.
 
 .. list-table:: Worst model arcs at SS against the budgets
    :header-rows: 1
@@ -556,7 +558,7 @@ units and 441.5 ps with 64. Output arcs are read at 10 fF, and every slew at
      - 879.2 ps
      - 208.0 ps
      - 726.0 ps
-     - 350.1 ps
+     - 350.2 ps
    * - ``res_*`` outputs (clock to output)
      - 530 ps
      - 849.6 ps
