@@ -44,8 +44,8 @@ signoff-step-own-port-budgets = $(MAKE) --no-print-directory check-port-budgets
 
 # Revision B: the ECO on revision A's final engine, its views and the frozen
 # top merged with it, then both levels' sign-off runs. Both widths patch one
-# copy of the sources, and a release runs make signoff and make signoff-64
-# side by side, so the steps that may rebuild that copy hold a lock.
+# copy of the sources, and make signoff and make signoff-64 may run side by
+# side, so the steps that may rebuild that copy hold a lock.
 REVB_LOCK := build/revb.lock
 signoff-step-revb-layout = flock $(REVB_LOCK) $(MAKE) --no-print-directory DESIGN=me_engine THREADS=$(SIGNOFF_LAYOUT_THREADS) \
   revb-sources revb-synth revb-eco revb-views revb-top-gds
@@ -100,7 +100,9 @@ signoff:
 # Seacliff-ME 64: both levels from a clean checkout to GDS, their sign-off
 # runs, the own checks on them, and revision B as for 32 units. It is a
 # target of its own because the whole with make signoff would not end within
-# four hours on 15 cores; a release runs it beside make signoff.
+# four hours on 15 cores. A top's run takes up to 15 GB, so no more than two
+# may overlap on 47 GB: a release runs make signoff and make signoff-64 one
+# after the other, or their tops' steps two at a time.
 STEP_DIR_64 := build/signoff_steps_64
 SIGNOFF_64_STEPS := engine-64-layout engine-64-signoff top-64-layout top-64-signoff own-64-checks \
   revb-64-layout revb-64-checks revb-64-engine-signoff revb-64-top-signoff
