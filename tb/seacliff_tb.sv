@@ -845,7 +845,7 @@ module seacliff_tb;
     logic [31:0] value;
     longint started;
 
-    watchdog_cycles = 14000;
+    watchdog_cycles = 24000;
     start_up();
     ring_write(REG_WEIGHTS_LO, 32'h04030201);
     ring_write(REG_RUN_LENGTH, 1);
@@ -918,6 +918,64 @@ module seacliff_tb;
     u_sink.force_ready = 0;
     u_fabric.ready_percent = 80;
     wait_drain(5000, "after the second core reset");
+
+    short_resets_on_ring();
+  endtask
+
+  // Short core resets across ring reads of ID, with no core traffic. Trial t
+  // (0 to 20) holds core_rst_n low for four, five or eight core cycles, four
+  // being the interface's least, from 2t - 25 ns after the rising edge at
+  // which the node takes byte 5, or up to one core cycle later, so that the
+  // reset never changes at a core clock edge. Some resets reach the core after
+  // the node has raised its request and before the core has taken it, and the
+  // node may miss a reset that short. The raced read may come back done, core
+  // in reset or late. The next read, repeated while the node still sees the
+  // core in reset, must be done, because a request that the core never
+  // answered is withdrawn after seven ring cycles (Seacliff-ME specification,
+  // Ring crossing). At least one raced read must come back late, or the phase
+  // never reached that case.
+  task automatic short_resets_on_ring();
+    logic [31:0] id;
+    logic [31:0] value;
+    logic [7:0] status;
+    int count [3] = '{0, 0, 0};
+
+    ring_read(REG_ID, id);
+    for (int trial = 0; trial < 21; trial++) begin
+      u_ring.post(RING_ACCESS, 0, ring_node_id, REG_ID, 32'd0, 16);
+      // The node takes byte 2 at the rising edge where three bytes have gone
+      // out, and byte 5 three ring cycles later
+      while (u_ring.transmit.size() != 13)
+        @(posedge ring_clk);
+      #(5.0 + 2.0 * trial);
+      @(negedge core_clk);
+      #(period_ns * 0.19);
+      core_rst_n = 0;
+      repeat (trial % 3 == 2 ? 8 : trial % 3 + 4)
+        @(negedge core_clk);
+      #(period_ns * 0.23);
+      core_rst_n = 1;
+      ring_wait_done();
+      status = u_ring.answer_status;
+      if (status === STATUS_DONE) begin
+        count[0]++;
+        if (u_ring.answer_data !== id)
+          fail($sformatf("short core reset %0d: ID read gave %h", trial, u_ring.answer_data));
+      end else if (status === STATUS_CORE_RESET) begin
+        count[1]++;
+      end else if (status === STATUS_LATE) begin
+        count[2]++;
+      end else begin
+        fail($sformatf("short core reset %0d: ID read gave status %h", trial, status));
+      end
+      ring_read_after_core_reset(REG_ID, value);
+      if (value !== id)
+        fail($sformatf("short core reset %0d: the next ID read gave %h", trial, value));
+    end
+    $display("short core resets: raced reads done %0d, core in reset %0d, late %0d", count[0],
+             count[1], count[2]);
+    if (count[2] == 0)
+      fail("short core resets: no raced read came back late");
   endtask
 
   // Ring reset alone while core traffic and ring accesses go on

@@ -169,6 +169,7 @@ package seacliff_tb_pkg;
   localparam logic [7:0] STATUS_DONE = 8'h01;
   localparam logic [7:0] STATUS_CORE_RESET = 8'h02;
   localparam logic [7:0] STATUS_NO_REGISTER = 8'h03;
+  localparam logic [7:0] STATUS_LATE = 8'h04;
   localparam logic [7:0] STATUS_ABORTED = 8'hFF;
 
   // Ring master requests

@@ -54,6 +54,15 @@ and the pending row was added during the run. Both rows are in
 attempts in [runs/revb_mutants.rst](runs/revb_mutants.rst), so those
 configurations run without `--release`.
 
+Since that run, the cluster bench's `reset_core` run ends with 21 short core
+resets raced against ring reads ([tb/README.rst](tb/README.rst), Runs). It
+passes on both revisions at both widths, and it fails when the ring node
+never withdraws a request that the core did not answer.
+The release run above used the bench without that phase, so release 1.2
+needs the four tops' function checks (bench, coverage, mutants and
+gate-level simulation) on a commit that holds it; the gate-level runs of the
+longer `reset_core` have not been run yet.
+
 Revision A is signed off at both levels and both widths, and so are
 revision B's engines. Revision B's tops are not signed off: their mutation
 check catches 25 of the 30 mutants drawn from the patched RTL, where 26 are
@@ -126,6 +135,9 @@ at FF of +12.6 ps.
 - Release 1.2: the whole runs of the 64-unit revision A top and both
   revision B tops on the release commit, two tops at a time at most
   (memory), and the 64-unit IR split; then the release can be declared.
+  The release commit must now hold the short-reset phase of `reset_core`,
+  so the 32-unit revision A top's function checks (bench, coverage,
+  mutants, gate-level simulation) need running again on it too.
 - DRC draws beyond the default on revision B's layouts: at 64 units seeds 26
   and 8 with the default draw hold 9 of the engine's 10 bank and buffer pin
   edges (bank 2's is in none); seed 3 there, seeds 7 and 4 on the 32-unit
