@@ -307,7 +307,7 @@ The test command is
 
     make ci
 
-which CI runs through `.ci/run`. It runs the unit benches; the cluster testbench and the engine's own bench with coverage and mutants through the sign-off command; the engine's flow through placement with its floorplan and scan checks, their bad inputs, and an equivalence proof of the placed netlist; the top synthesized and placed on views written from the placed engine, with its floorplan check and its bad input; and the early constraint checks of both levels on their placed layouts. For Seacliff-ME 64 it runs the lock, design and bench checks of both levels, places the engine on its flow, and runs the early checks of both levels, the top placed on views of the placed engine. For revision B it applies the patches to a copy of the sources, runs the unit benches in that copy (the bank arbitration of both revisions among them), and runs the lock, design and bench checks of revision B's four configurations at both widths; it builds no revision B layout, so revision B's layout, its coverage and its mutants are checked only by `make signoff` and `make signoff-64`. The jobs share fifteen threads. Clean-clone trials with an empty HOME printed 14 passed, 0 failed for commit `f517dd2` in 33 minutes, beside two tops' whole sign-off runs at nine jobs in all; before revision B's jobs were added, 13 passed, 0 failed for commit `d758069` in 13 minutes on a quiet machine. `make model` runs the protocol
+which CI runs through `.ci/run`. It runs the unit benches; the cluster testbench and the engine's own bench with coverage and mutants through the sign-off command; the engine's flow through placement with its floorplan and scan checks, their bad inputs, and an equivalence proof of the placed netlist; the top synthesized and placed on views written from the placed engine, with its floorplan check and its bad input; and the early constraint checks of both levels on their placed layouts. For Seacliff-ME 64 it runs the lock, design and bench checks of both levels, places the engine on its flow, and runs the early checks of both levels, the top placed on views of the placed engine. For revision B it applies the patches to a copy of the sources, runs the unit benches in that copy (the bank arbitration of both revisions among them), and runs the lock, design and bench checks of revision B's four configurations at both widths; it builds no revision B layout, so revision B's layout, its coverage and its mutants are checked only by `make signoff` and `make signoff-64`. The jobs share fifteen threads. A clean-clone trial with an empty HOME printed 14 passed, 0 failed for commit `7ed48c5` in 19 minutes on a quiet machine; the trial of commit `f517dd2` took 33 minutes beside two tops' whole sign-off runs. `make model` runs the protocol
 models (outside CI; needs Debian's `rumur`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS with the
